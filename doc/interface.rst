@@ -82,7 +82,7 @@ port                       dir     function
 ``cmd_action[22:0]``       in      entry action, insert only
 ``status_valid``           out     a status is offered
 ``status_ready``           in      the status can be taken
-``status_code[2:0]``       out     outcome, see section 5.3
+``status_code[2:0]``       out     outcome, see section 5.2
 =========================  ======  =================================================
 
 2.4 Result interface
@@ -214,22 +214,22 @@ write, three slots later, writes what the check decided, at the bucket that
 the check computed. Both ways' action words are rewritten from the check's
 read, because the macros have no write mask.
 
-==========  ==================================  =============================  ==========================
-op          bucket state at the check            write                          status
-==========  ==================================  =============================  ==========================
-insert      tuple disabled                       none                           tuple disabled (5)
-insert      way 0 matches                        way 0 priority and action      updated (1)
-insert      way 1 matches, way 0 does not         way 1 priority and action      updated (1)
-insert      no match, way 0 invalid              way 0 key, priority, action    inserted (0)
-insert      no match, way 0 valid, way 1 invalid  way 1 key, priority, action    inserted (0)
-insert      no match, both ways valid            none                           bucket full (4)
-delete      tuple disabled                       none                           tuple disabled (5)
-delete      way 0 matches                        way 0 made invalid             deleted (2)
-delete      way 1 matches, way 0 does not         way 1 made invalid             deleted (2)
-delete      no match                             none                           not found (3)
-reserved    any                                  none                           bad operation (6)
-any         ``cmd_tuple`` >= ``TUPLES``            none                           tuple disabled (5)
-==========  ==================================  =============================  ==========================
+========  ====================================  ===========================  ==================
+op        bucket state at the check             write                        status
+========  ====================================  ===========================  ==================
+insert    tuple disabled                        none                         tuple disabled (5)
+insert    way 0 matches                         way 0 priority and action    updated (1)
+insert    way 1 matches, way 0 does not         way 1 priority and action    updated (1)
+insert    no match, way 0 invalid               way 0 key, priority, action  inserted (0)
+insert    no match, way 0 valid, way 1 invalid  way 1 key, priority, action  inserted (0)
+insert    no match, both ways valid             none                         bucket full (4)
+delete    tuple disabled                        none                         tuple disabled (5)
+delete    way 0 matches                         way 0 made invalid           deleted (2)
+delete    way 1 matches, way 0 does not         way 1 made invalid           deleted (2)
+delete    no match                              none                         not found (3)
+reserved  any                                   none                         bad operation (6)
+any       ``cmd_tuple`` >= ``TUPLES``           none                         tuple disabled (5)
+========  ====================================  ===========================  ==================
 
 A valid entry is written with valid set, the command's priority and action,
 and the masked key. Status code 7 is never returned.
@@ -240,15 +240,15 @@ and the masked key. Status code 7 is never returned.
 The following outcomes hold where a lookup and a command, or two commands,
 meet on one bucket. Slot offsets count from the command's check slot.
 
-=======================================  ===========================================================
-case                                     outcome
-=======================================  ===========================================================
+========================================  ===========================================================
+case                                      outcome
+========================================  ===========================================================
 lookup in an earlier slot than the check  sees the bucket before the command
 lookup 1 or 2 slots after the check       sees the bucket before the command's write
 lookup 4 or more slots after the check    sees the bucket after the command's write
 two commands on one bucket                applied in command order; the second sees the first's write
 two inserts of one masked key             the first inserts, the second updates the same way
-=======================================  ===========================================================
+========================================  ===========================================================
 
 Slot 3 after the check is the command's write slot and carries no lookup. A
 lookup never sees a half-written entry: key, valid bit, priority and action of
@@ -319,9 +319,11 @@ live in the ``clk`` domain.
 While a node is busy, it forwards every other transfer addressed to it
 unchanged. A node whose crossing is in reset forwards every transfer
 unchanged. A transfer to an address that no node decodes comes back
-unchanged. Every write of a node is applied at most once for each pass
-that returns write done, and no transfer returns done unless the ``clk``
-domain applied or read it.
+unchanged. No transfer returns done unless the ``clk`` domain applied or
+read it. A write can be applied twice when a reset clears the crossing after
+the ``clk`` domain applied it and before its done pass, because the master
+then sends it again. Every register is idempotent under a repeated write
+except CONTROL.CLEAR, where the repeat runs a second clear walk.
 
 6.3 Ring master rules
 ---------------------
@@ -335,6 +337,8 @@ The master must follow these rules.
   Without this rule a resent write could overtake a later write to the same
   register, or a tuple enable could overtake the mask words before it.
 - It ignores returned transfers that it has not sent.
+- It never abandons a transfer that a node may have taken. The node stays
+  busy until that transfer passes again or a reset clears the crossing.
 
 With the crossing latency, the second pass of a transfer normally completes
 it, so a ring access takes 22 ``ring_clk`` cycles.
@@ -364,19 +368,18 @@ Both resets are asynchronous at the ports and are synchronized inside, so
 they act two to three cycles of their own clock after they change. The
 effect of each is shown below.
 
-===============================  ==============================================  ================================================
-                                 ``rst_n`` alone                                  ``ring_rst_n`` alone
-===============================  ==============================================  ================================================
-lookups and commands             stopped; in-flight keys, results and statuses    continue unaffected
-                                 are dropped; ``key_ready``, ``cmd_ready``,
-                                 ``result_valid``, ``status_valid`` low
-masks, enables, destination      reset to 0                                       unchanged
-lists, CONTROL
-hash tables                      cleared by the clear walk after release          unchanged
-ring transfers                   pass unchanged; none is taken while the          pass unchanged; none is taken while the
-                                 crossings are in reset                           crossings are in reset
-crossings                        reset                                            reset
-===============================  ==============================================  ================================================
+==========================================  =============================================  =======================================
+item                                        ``rst_n`` alone                                ``ring_rst_n`` alone
+==========================================  =============================================  =======================================
+lookups and commands                        stopped; in-flight keys, results and statuses  continue unaffected
+                                            are dropped; ``key_ready``, ``cmd_ready``,
+                                            ``result_valid``, ``status_valid`` low
+masks, enables, destination lists, CONTROL  reset to 0                                     unchanged
+hash tables                                 cleared by the clear walk after release        unchanged
+ring transfers                              pass unchanged; none is taken while the        pass unchanged; none is taken while the
+                                            crossings are in reset                         crossings are in reset
+crossings                                   reset                                          reset
+==========================================  =============================================  =======================================
 
 The two halves of every crossing are reset together whenever either reset
 is asserted, so a reset of one side never replays a write or completes a
@@ -403,13 +406,13 @@ during the walk, and STATUS.READY reads 0 until it ends.
 The minimum lengths below cover the synchronizers, the crossings and the
 ring pipeline.
 
-================  ==============================  ================================================
-reset             minimum length                   reason
-================  ==============================  ================================================
-``rst_n``         3 ``ring_clk`` cycles (12 ns)     both halves of every crossing see it
-``ring_rst_n``    12 ``ring_clk`` cycles (48 ns)    crossings, and at power-up the ring pipeline,
-                                                   which is flushed by ``ring_in_valid`` low
-================  ==============================  ================================================
+==============  ==============================  =============================================
+reset           minimum length                  reason
+==============  ==============================  =============================================
+``rst_n``       3 ``ring_clk`` cycles (12 ns)   both halves of every crossing see it
+``ring_rst_n``  12 ``ring_clk`` cycles (48 ns)  crossings, and at power-up the ring pipeline,
+                                                which is flushed by ``ring_in_valid`` low
+==============  ==============================  =============================================
 
 The ring pipeline registers are not reset. At power-up the master holds
 ``ring_in_valid`` low for the 12 cycles of ``ring_rst_n``, which fills the

@@ -3,6 +3,7 @@
 # hash_matrix.py : bucket hash matrices and their SystemVerilog package
 # ------------------------------------------------------------------------------
 import argparse
+import re
 import sys
 
 KEY_BITS = 256
@@ -78,20 +79,34 @@ def package(name, seed):
     return "\n".join(lines) + "\n"
 
 
+def read_package(path):
+    """Rows of a committed package, in order."""
+    text = open(path).read()
+    found = re.findall(r"\b256'h([0-9a-fA-F_]+)", text)
+    if len(found) != BUCKET_BITS:
+        raise ValueError(f"{path}: {len(found)} rows of 256 bits, expected {BUCKET_BITS}")
+    return [int(row.replace("_", ""), 16) for row in found]
+
+
+def check(path):
+    package_rows = read_package(path)
+    cols = [sum(((package_rows[i] >> j) & 1) << i for i in range(BUCKET_BITS)) for j in range(KEY_BITS)]
+    bad = [g for g in range(KEY_BITS // BUCKET_BITS) if rank(cols[8 * g:8 * g + 8]) != BUCKET_BITS]
+    if bad:
+        print(f"hash_matrix: {path}: groups without full rank: {bad}")
+        return 1
+    print(f"hash_matrix: {path}: all 32 groups have full rank")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--package", default="mfc_hash_pkg")
     parser.add_argument("--seed", type=lambda text: int(text, 0), default=BUCKET_HASH_SEED)
-    parser.add_argument("--check", action="store_true", help="fail unless every 8x8 group has full rank")
+    parser.add_argument("--check", metavar="FILE", help="fail unless every 8x8 group of FILE has full rank")
     arguments = parser.parse_args()
     if arguments.check:
-        cols = columns(arguments.seed)
-        bad = [g for g in range(KEY_BITS // BUCKET_BITS) if rank(cols[8 * g:8 * g + 8]) != BUCKET_BITS]
-        if bad:
-            print(f"hash_matrix: groups without full rank: {bad}")
-            return 1
-        print("hash_matrix: all 32 groups have full rank")
-        return 0
+        return check(arguments.check)
     sys.stdout.write(package(arguments.package, arguments.seed))
     return 0
 

@@ -1,0 +1,64 @@
+.. ----------------------------------------------------------------------------
+.. design_review.rst : faults found in the plan and their cover
+.. ----------------------------------------------------------------------------
+
+=============================================
+Harmony-MFC Megaflow Cache: Design Review
+=============================================
+
+The plan was reviewed in two rounds before design work, by working concrete
+cases through it (rows R and C). The table below gives every fault that held,
+its severity, the fix now in the design and the test or run that covers it.
+Bench runs are named by their ``+test`` argument.
+
+====  ===============================================  ========  ===============================================  ====================================
+id    failing case                                     severity  fix                                              test or run
+====  ===============================================  ========  ===============================================  ====================================
+R1    a reset of one domain alone desynchronizes a     serious   both halves of every crossing are reset by the   ``reset_crossing``, ``resets``
+      toggle crossing, and a stale write is applied              AND of both resets, synchronized into each
+      after release                                              domain, for at least three ``ring_clk`` cycles
+R2    a write to a node whose register is in reset     serious   the node marks a transfer that it takes (read    ``resets``
+      comes back as if complete                                  done, write done) and forwards one that it
+                                                                 cannot take unchanged, and the master resends
+R3    at 21,500 cells per partition the sizing rule    serious   ``TUPLES`` stays 8, an overrun is recorded       cell count table (specification,
+      picks 7 tuples and loses five macros and a                 against the estimate, widths follow ``TUPLES``   section 14), ``commands``
+      placement                                                  and the arbiter answers tuples out of range
+R4    the macro row needs 143.6 um with 20 um          serious   channels are derived from the frozen width, at   floorplan check, outline derivation
+      channels against a 146 um outline                          least 16 um each, and the floorplan script       (specification, sections 7.1 and
+                                                                 stops if the row does not fit                    7.2)
+R5    with zero masks every walk slot hashes to        moderate  a clear slot carries its bucket index, acts in   ``buckets`` from random macro
+      bucket 0, and random valid bits stay in the                every partition and writes zero without a check  contents
+      other buckets
+R6    a fixed frame of check, lookup, lookup and       moderate  a lookup takes every slot that no check, write   ``workload``
+      write gives 531 M lookups/s                                or clear holds, and a check reserves its write
+                                                                 three slots later
+R7    a write that recomputes its bucket after a mask  moderate  the write uses the bucket and key kept from its  ``ring_live``, ``cases``, slot
+      change overwrites an unrelated entry                       check, and mask and enable updates wait while a  pipeline model (``make model``)
+                                                                 check of the tuple is in stages A to C
+R8    back-to-back ring writes to one node replace     moderate  the holding register stays busy until the        ``ring``
+      the holding register before ``clk`` has read it            acknowledge returns, and a transfer that meets
+                                                                 a busy node comes back unchanged
+R9    ``ring_rst_n`` alone clears masks held in the    moderate  every configuration register is in the ``clk``   ``resets``
+      ring domain while the tables keep their entries            domain and reset by ``rst_n`` only
+R10   the south band is fed over up to 34 um of M5,    moderate  partition M6 straps run over the full height,    partition IR run (south edge as a
+      1.5% drop against the 1.0% partition share                 with the reserved band about 38 um tall          named worst point), floorplan check
+R11   a 600-cell seed hash lets 2^24 crafted flows     moderate  G = M(k AND E(seed)) with a full matrix M,       ECO bench case of colliding keys
+      stay in two buckets under every seed                       about 1,350 cells, with area and slack kept in   spread by a seed, hash matrix rank
+                                                                 the frozen design                                check
+R12   the east result register, at the end of a 700    moderate  every port register, the result queue's          top clocks check
+      um clock arm, lands 45 ps from the port                    included, stays in the west column, and the
+      register mean                                              result bus crosses on repeated wires
+R13   the broadcast figure left out the launch         minor     recomputed at about 380 ps, 430 ps with clock    flat timing of the broadcast to the
+      clock-to-output and assumed SLVT repeaters                 OCV, inside the 550 ps top share                 farthest column
+C1    singular blocks of the seed matrix let crafted   moderate  every 8x8 block of the seed matrix is            hash matrix rank check
+      flows share one bucket under every seed                    invertible, like those of the bucket matrix      (``scripts/hash_matrix.py --check``)
+                                                                 (specification, section 13)
+C2    a resent ring write overtakes a later write to   serious   the master keeps one transfer outstanding per    ``ring``
+      the same register                                          node (interface, section 6.3)
+C3    old entries left by a mask or seed change block  moderate  software deletes the tuple's entries, or runs a  ``clear``
+      inserts or hit keys that they were not written             clear walk with CONTROL.CLEAR, before it
+      for                                                        changes the mask (interface, section 6.4)
+C4    a ring write is reported done although           serious   writes take two passes like reads, done returns  ``reset_crossing``
+      ``rst_n`` discarded it                                     only after the ``clk`` side acknowledges, and
+                                                                 either reset clears the crossing
+====  ===============================================  ========  ===============================================  ====================================

@@ -1,0 +1,590 @@
+.. ----------------------------------------------------------------------------
+.. specification.rst : structure, floorplan, clocking and budgets
+.. ----------------------------------------------------------------------------
+
+=============================================
+Harmony-MFC Megaflow Cache: Specification
+=============================================
+
+1. Design
+=========
+
+Harmony-MFC is the megaflow cache of a DPU's virtual-switch offload, built in
+ASAP7. It is a tuple-space classifier. Eight hardened
+partitions (``tuple_engine``) each hold one 256-bit mask and a two-way hash
+table of 256 buckets in five SRAM macros. The top level (``megaflow_cache``)
+accepts one flow key per cycle, broadcasts it to every partition, merges the
+eight results by priority and resolves the destination bitmap. Insert and
+delete commands share the partitions with lookups in slots that the top
+schedules, and masks, tuple enables and destination lists are loaded over a
+register ring on a clock of its own. The DPU carries two caches, one for each
+400 Gb/s packet pipeline. Ports, registers and behaviour are specified in
+*Harmony-MFC Megaflow Cache: Interface*, called the interface below.
+
+2. Structure
+============
+
+2.1 Top level
+-------------
+
+The top level contains the units below, placed in one column at the west end
+of the die.
+
+========================  =========================================================
+unit                      function
+========================  =========================================================
+slot arbiter              key and command skid registers (two entries each) with
+                          registered ready, slot schedule, result and status
+                          credits, clear walk, answers for reserved operations
+                          and out-of-range tuples
+key broadcast             slot register, one copy for each partition row
+                          (tuples 0 to 3 in the south row, 4 to 7 in the north row)
+priority merge            registers the eight partition results, then two merge
+                          stages, with ties to the lower tuple index
+destination resolve       48 x 32-bit flop table in the ``clk`` domain, written
+                          from the ring
+result and status queues  output queues with credit return to the slot arbiter
+ring slave                ring input register, top ring node (STATUS, CONTROL,
+                          DEST), ring output register
+========================  =========================================================
+
+2.2 Partition
+-------------
+
+Each partition contains the units below. A partition answers the slot bus
+through a fixed pipeline and never stalls.
+
+=================  ================================================================
+unit               function
+=================  ================================================================
+ingress            registers the slot bus at the south pins
+mask and hash      ANDs the key with the mask and computes the 8-bit bucket index
+bucket store       macro wrappers, address and write-data selection, write and
+                   clear slots
+compare            two 256-bit equality compares, way select (way 0 first), hit,
+                   priority and action
+command control    check decision, kept bucket index, masked key and action word
+                   for the write slot, check status
+ring node          ring pipeline register, decode, holding and read registers,
+                   crossing into the ``clk`` domain where mask and enable live
+=================  ================================================================
+
+2.3 Memories
+------------
+
+Each partition holds the five macros below, 40 in all. Because the macros
+have no write mask, the action macro is rewritten for both ways from the
+check's read whenever a command writes.
+
+===============  ===============  ==========================================  ===========
+instance         macro            contents                                    orientation
+===============  ===============  ==========================================  ===========
+``u_way0_low``   fakeram_256x128  way 0 masked key, bits 127:0                MY
+``u_way0_high``  fakeram_256x128  way 0 masked key, bits 255:128              R0
+``u_way1_low``   fakeram_256x128  way 1 masked key, bits 127:0                MY
+``u_way1_high``  fakeram_256x128  way 1 masked key, bits 255:128              R0
+``u_action``     fakeram_256x64   way 0 entry in bits 31:0, way 1 in 63:32    R0
+===============  ===============  ==========================================  ===========
+
+A 32-bit entry holds the valid bit in bit 31, the priority in bits 30:23 and
+the action in bits 22:0. The key words of a way count only while its valid
+bit is set, and the clear walk therefore writes only the action macro.
+
+3. Pipeline and Slots
+=====================
+
+3.1 Stages
+----------
+
+Each slot passes the registers below. Edges count rising edges of ``clk``
+from the acceptance of a key (edge 0), as in the interface.
+
+====  =========  ==========================================  ==================================================
+edge  level      register                                    remark
+====  =========  ==========================================  ==================================================
+0     top        key or command skid register                transfer accepted
+1     top        slot register and broadcast launch          slot kind, key, tuple, operation and entry
+2     partition  ingress at the south pins                   slot kind reset to idle
+3     partition  stage A, masked key and bucket index        tuple enable sampled, clear slot takes key bits 7:0
+4     partition  macro address, enables and write data       write slot driven from command control
+5     partition  stage B, read data of all five macros       clock-gated, loads only on a read
+6     partition  stage C, compare and partition outputs      check decision kept by command control
+7     top        merge input registers                       check status passed to the status queue
+8     top        merge, first stage
+9     top        merge, second stage
+10    top        destination resolve                         destination list read
+11    top        result queue output register                ``result_valid`` high after this edge
+====  =========  ==========================================  ==================================================
+
+A write slot hashes nothing. It reaches stage A at the edge at which its
+check's decision is registered, and the macros take the kept bucket index,
+masked key and action word at the next edge. A clear slot acts in all
+partitions, whatever the tuple enable, and writes zero to the action word of
+bucket ``slot_key[7:0]``.
+
+3.2 Slot schedule
+-----------------
+
+A command takes a check slot and the write slot three slots later. The table
+below follows one command from its check in slot *s*. The macro edge is counted
+in the check's time base.
+
+==========  =========================  ===========  ================================
+slot        carries                    macro edge   bucket seen
+==========  =========================  ===========  ================================
+*s*         check                      4, read      before the command
+*s* + 1     lookup                     5, read      before the command
+*s* + 2     lookup                     6, read      before the command
+*s* + 3     write                      7, write
+*s* + 4     next check or a lookup     8, read      after the command
+==========  =========================  ===========  ================================
+
+The write needs no bypass, because the decision registered at edge 6 reaches
+the macros at edge 7. A check four slots after the previous one reads at edge 8,
+one edge after that write, which is why one command in flight and a check
+spacing of four slots need no forwarding path from the write data. The
+outcomes seen at the ports are listed in section 5.3 of the interface.
+
+3.3 Latency
+-----------
+
+A key accepted at edge 0 without contention has its result registered at edge
+11, four cycles inside the limit of section 3.4 of the interface. The spare
+cycles allow one retiming register on the broadcast trunk, the result return
+or the result bus if flat timing needs it. Commands delay a waiting key by at
+most two cycles, because only a write followed by the next check can occupy
+adjacent slots.
+
+3.4 Throughput
+--------------
+
+A 400 Gb/s port carries 595.2 M packets/s at 64 bytes, counting the 20 bytes
+of preamble and gap of each frame. Section 3.4 of the interface shows that the
+slots left by 200 M commands/s exceed this by 67.3 M/s, about 11%. Lookups stay
+above the line rate up to (1,062.5 - 595.2) / 2 = 233.6 M commands/s. The
+highest command rate is one check every four slots, 265.6 M/s.
+
+3.5 Queue sizes
+---------------
+
+A key holds a result credit from its acceptance until its result leaves the
+result queue. With ``result_ready`` high that loop is about 14 cycles (two
+skid entries, eleven pipeline edges and the registered credit return). The 16
+entries of section 4 of the interface cover it and sustain one key per cycle.
+A command holds a status credit for about 10 cycles. With checks at least four
+slots apart, at most three commands hold credits at the highest command rate,
+and the four entries of the status queue do not throttle commands while
+statuses are taken.
+
+4. Register Ring
+================
+
+4.1 Order and latency
+---------------------
+
+The ring passes 11 ``ring_clk`` registers in the order below, one transfer a
+beat, which gives the latency of section 6.2 of the interface.
+
+=====  =======================  ============================================
+count  register                 location
+=====  =======================  ============================================
+1      ring input register      top, west column
+1      top node                 top, west column
+8      tuple nodes 0 to 7       one ring pipeline register in each partition
+1      ring output register     top, west column
+=====  =======================  ============================================
+
+A node decodes ``ring_in`` and registers the result as ``ring_out``. The path
+between two neighbouring partitions is therefore one wire and one decode. The
+longest hops, from tuple 3 at the east end of the south row to tuple 4 at the
+west end of the north row and from tuple 7 back to the west column, span
+about four partition pitches, roughly 300 ps with repeaters, well inside one
+``ring_clk`` period.
+
+4.2 Crossing and access time
+----------------------------
+
+All registers behind the ring are in the ``clk`` domain. A node that takes a
+transfer on its first pass toggles a request through a two-flop synchronizer
+into ``clk`` (at most three ``clk`` cycles), waits for the grant of section
+6.4 of the interface (at most three cycles), applies or reads in one cycle and
+toggles the acknowledge back through a two-flop synchronizer (at most three
+``ring_clk`` cycles). That is at most 7 x 0.941 + 3 x 4.0 = 18.6 ns, while a
+transfer cannot return to the same node within 11 ``ring_clk`` cycles (44 ns).
+The second pass therefore completes the access, and an access takes the two
+trips given in section 6.3 of the interface. The holding register is read by
+``clk`` only after the synchronized request toggle, and the read register by
+``ring_clk`` only after the synchronized acknowledge. Neither is sampled while
+it changes.
+
+4.3 Register map
+----------------
+
+The register map is section 6.1 of the interface. The configuration
+registers (masks, tuple enables, destination lists and CONTROL) are all in the
+``clk`` domain and are reset by ``rst_n`` alone. The ring domain holds only
+ring logic.
+
+5. Clocks
+=========
+
+5.1 Clock domains
+-----------------
+
+The frequencies of ``clk`` and ``ring_clk`` are given in section 2.1 of the
+interface and the shift mode in section 8. The two clocks are asynchronous.
+The table below lists what each clock runs.
+
+============  ======================================================================
+clock         registers
+============  ======================================================================
+``clk``       slot arbiter, broadcast, partition pipelines, merge, destination
+              table, queues, configuration registers, ``clk`` side of the crossings
+``ring_clk``  ring pipeline registers, decode, holding and read registers,
+              ``ring_clk`` side of the crossings
+============  ======================================================================
+
+Crossing paths are bounded in the constraints by a maximum delay with no
+hold check, and the first stage of each synchronizer stays off the scan
+chains.
+
+5.2 Clock gating
+----------------
+
+Wide registers that load rarely, such as the stage B read registers, the
+masks, the destination table and the kept write data, stand behind the kit's
+ICG cell. Its test enable is driven by ``scan_en``, which opens the gates for
+shifting, and the gates work in both modes.
+
+5.3 Clock trees
+---------------
+
+``clk`` enters on the west edge. The top's tree runs along the two trunks
+(section 8.2) to the ``clk`` pin of each partition and is balanced against
+the partition's own insertion delay, so that a top register and a partition
+register on one slot or result path see nearly the same clock. All port
+registers of the top, those of the result queue included, stand in the west
+column to keep their clock arrivals within 5% of the period or 30 ps of their
+mean at each corner.
+
+Inside a partition the macro clock pins are fed from their own branch, which
+arrives about 50 ps before the clock of the registers that launch the macro
+inputs. The macros need 50 ps of hold at their inputs (55 ps with the derate
+of section 11), and the early branch covers it without delay cells on the 626
+macro input pins of a partition. The same offset gives the read data 50 ps
+more and takes 50 ps from the short path out of stage A. The channels keep
+room for delay cells in case the built tree does not reach the offset.
+
+6. Resets
+=========
+
+The effect of each reset alone, the clear walk and the minimum lengths are
+given in section 7 of the interface. Both resets act synchronously, because
+the kit's scan flops have no asynchronous clear. Both clocks must therefore
+run while either reset is asserted. Each reset synchronizer is two flops, which
+delay both the assertion and the release of the raw reset, and the crossings
+take the AND of both raw resets synchronized into each domain.
+
+The minimum lengths follow from these synchronizers.
+
+- ``rst_n`` must reach the ``ring_clk`` half of each crossing. A pulse of
+  three ``ring_clk`` cycles holds at least two ``ring_clk`` edges that are
+  half a cycle or more from its ends, whatever its phase, and the synchronizer
+  samples it cleanly at least twice. The same pulse is about 12.7 ``clk``
+  cycles, more than the 11 edges of the ``clk`` pipeline, which leaves no
+  slot or result from before the reset.
+- ``ring_rst_n`` must also flush the ring, whose 11 pipeline registers have
+  no reset and hold random beats at power-up. A random beat could be taken as
+  a write once the crossings leave reset. With ``ring_in_valid`` held low,
+  11 cycles fill the ring with idle beats. The twelfth is a margin for the
+  first edge, at which the master may not yet hold ``ring_in_valid`` low, and
+  the synchronized release adds two to three cycles more.
+
+No port accepts a transfer while the logic behind it is in reset.
+``key_ready`` and ``cmd_ready`` are register outputs that reset low, and a
+node whose crossing is in reset forwards all transfers unchanged.
+
+7. Partition Floorplan
+======================
+
+7.1 Outline
+-----------
+
+The outline is a rectangle 1.5 wide to 1 tall at 54% starting utilization,
+counted as sign-off counts it: standard cells of the scan-inserted netlist at
+the floorplan and macros, over the core. The five macros take
+4 x (16.72 x 84) + 16.72 x 42 = 6,320 um\ :sup:`2`. The core area is
+(cells + 6,320) / 0.54, its width W = sqrt(1.5 x area) and its height W / 1.5.
+The table below applies this to the estimate and to the floorplanned netlist.
+
+=========================================  ==========  =============  =============
+case                                       cells       core area      W x H
+=========================================  ==========  =============  =============
+estimate, 19,000 placed cells              2,300 um2   15,960 um2     155 x 103 um
+floorplanned netlist, before buffering     1,300 um2   14,110 um2     146 x 97 um
+=========================================  ==========  =============  =============
+
+The outline is fixed at RTL freeze from the measured area, and then stays as
+frozen through the late change.
+
+7.2 Macro row and channels
+--------------------------
+
+The macros stand in one row along the north edge, 84 um tall, with their
+pins on M4 along one side edge. From west to east the row holds way 0 low
+(MY, pins east), a channel, way 0 high (R0, pins west) abutting way 1 low (MY)
+on their pinless sides, a channel, way 1 high (R0), a channel and the action
+macro (R0, pins west). Each channel holds the read registers and compare of
+the macros that face it. The three channels share the width that the row
+leaves.
+
+   channel = (W - 83.6 um - halos) / 3, at least 16 um
+
+With the row's halos at 4.4 um in all, the row fits for W of 136 um or more.
+At the floorplanned 146 um each channel is about 19.3 um wide, and at the
+estimated 155 um about 22.3 um. The floorplan script stops with an error when
+the frozen width gives channels below 16 um.
+
+7.3 South band and pins
+-----------------------
+
+The band between the macros and the south edge, about 13 um tall at the
+floorplanned outline, holds ingress, mask and hash, command control and the
+output registers, next to the south pins. The table below gives the pins by
+edge.
+
+=====  ==========================================================  =====
+edge   pins                                                        count
+=====  ==========================================================  =====
+south  slot bus (294), results (35), clocks, resets, scan,         341
+       ``tuple_id``
+west   ``ring_in_*``                                               51
+east   ``ring_out_*``                                              51
+=====  ==========================================================  =====
+
+The 341 south pins are about 0.43 um apart on average along 146 um. Signal
+pins stay below M6 so that the reserved band of section 7.4 stays free.
+
+7.4 M6 band and power straps
+----------------------------
+
+The partition routes on M1 to M6 with its supply pins on M6. One third of the
+M6 tracks is reserved for the top as a band along the south edge, so that the
+top's trunks run directly above the pins they feed. The partition's M6 straps
+run over the full height, through the band as well, because without them the
+south ends of the macros and the south band would be fed over 15 to 34 um of
+M5, about 1.5% of drop against the partition share of section 10.
+
+A third of 97 um is 32.3 um, or 505 M6 tracks at the 64 nm pitch. The band is
+about 38 um tall, which leaves those tracks free as long as the straps take
+no more than 15% of the band's tracks. A trunk needs about 434 of them
+(section 8.2).
+
+8. Top Floorplan
+================
+
+8.1 Array
+---------
+
+The eight partitions are placed R0 in four columns and two rows, with plain
+channels of at most 10 um between them. At the floorplanned outline the
+column pitch is about 156 um and the array about 614 x 204 um. The top's
+logic stands in a column at the west end beside the parser, with the key
+ports and ``clk`` on the west edge. Command, status, ring and scan ports are
+on the north edge toward the west end, and the result ports on the east edge.
+The top routes signals on M1 to M7. M8 and M9 carry the power mesh, which
+reaches the partitions' M6 supply pins through M7 straps.
+
+8.2 Trunks
+----------
+
+Because all instances are R0, the pins of the south row face a strip along
+the south edge of the die, and those of the north row face the channel
+between the rows. Each of these carries one trunk, made of one copy of the
+slot bus going east (294 wires) and the results of four partitions coming
+back (4 x 35 wires), 434 wires in all. The trunk runs in the strip or channel
+and in the reserved M6 band of the partitions beside it, with its repeaters in
+the channel.
+
+M6 at 11.9 ohm/um and 0.176 fF/um gives about 66 ps for each partition pitch
+of 165 um with one LVT repeater (60 ps with SLVT). The far pins of the last
+column are four pitches away, and a slot reaches them about 380 ps after the
+launch clock, the register's 90 ps clock-to-output included, and about 430 ps
+with clock OCV. The pitch at the floorplanned outline is shorter than the
+165 um used here, which makes the figure conservative. The results return
+over the same distance.
+
+8.3 Result bus
+--------------
+
+The result queue's output register stays in the west column with the other
+port registers (section 5.3). The result bus crosses the die to the east edge
+on repeated M6 and M7 wires, about 300 ps of the 486 ps that the output budget
+of section 9.2 leaves.
+
+9. Timing Budgets
+=================
+
+9.1 Conditions
+--------------
+
+Timing is held to the conditions below at both levels and in flat timing.
+
+=============  ==================================================================
+item           condition
+=============  ==================================================================
+setup          SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty
+hold           FF and SS, 8 ps uncertainty
+macros         10% derate on the typical view (section 11)
+cells          LVT and SLVT, SLVT at most 35% of cells at each level and in all
+placed slack   within 5% of the period by the end of the trial netlist
+=============  ==================================================================
+
+9.2 Top ports
+-------------
+
+The external delays of the top's ports are given below, with what remains
+inside of the clock periods of the interface (sections 2.1 and 8) at 30 ps of
+uncertainty.
+
+==================  =========  =================  ==============  =============
+interface           edge       clock              outside         inside
+==================  =========  =================  ==============  =============
+key                 west       ``clk``            375 ps          536 ps
+result              east       ``clk``            425 ps          486 ps
+command and status  north      ``clk``            515 ps          396 ps
+ring                north      ``ring_clk``       1.8 ns          2.17 ns
+scan                north      shift mode         2.5 ns          7.47 ns
+==================  =========  =================  ==============  =============
+
+With all port registers in the west column, the key, command and status
+budgets are spent on the wire to the port and the register's setup or
+clock-to-output. The inside share of the result ports also carries the bus
+across the die (section 8.3).
+
+9.3 Partition ports
+-------------------
+
+The first split of each crossing between a top register and a partition
+register, in both directions, gives the top 550 ps and the partition the rest
+of the period, 391 ps, from which its constraints take the uncertainty and
+the register's setup. The slot bus inputs carry 550 ps of input delay and the
+result outputs (``lookup_*``, ``check_status``) 550 ps of output delay. The
+broadcast figure of section 8.2, about 430 ps with clock OCV, leaves 120 ps of
+the top share. Because the ingress and output registers stand at the south
+pins, the partition share is spent on the pin wire and the register alone. The
+budgets are tightened from the top's placed wires and held by flat timing.
+
+The ring ports take a share of the ``ring_clk`` period that the partition's
+constraints state, and the hops of section 4.1 leave it large margins. ``tuple_id`` is tied by the top to the instance index and carries no
+timing budget.
+
+10. Power and IR Drop
+=====================
+
+The drops of the two levels add, and the static IR limit is shared between
+them as below.
+
+=========  =======  ============================================================
+level      share    path
+=========  =======  ============================================================
+partition  1.0%     M6 pins through the partition grid to the cells and macros
+top        2.0%     M8 and M9 mesh and M7 straps to the partitions' M6 pins
+in all     3%       per rail
+=========  =======  ============================================================
+
+The top takes the larger share because its mesh carries the current of all
+eight partitions and its own logic across the die. For the IR analysis each
+256x128 macro draws 5 mW and each 256x64 macro 3 mW at one access per cycle,
+which is 23 mW of macros in each partition. Because a lookup reads all five
+macros, the analysis takes one access per cycle on each macro. The logic
+takes the activity of the testbench's workload run. The south edge of the
+partition is reported as a named worst point.
+
+11. SRAM Timing Model
+=====================
+
+The kit gives the macros a typical view only. Their timing therefore carries a
+10% derate at all corners, which turns the 218 ps clock-to-output into
+240 ps and the 50 ps setup and hold at the inputs into 55 ps. Each figure
+that rests on these arcs is an estimate: setup into and out of the macros,
+hold at the macro inputs, the partition's timing views and the flat timing of
+paths through a partition. Run records and the README mark such figures as
+estimates.
+
+12. Sizing Parameter
+====================
+
+The tuple count is the parameter ``TUPLES``, planned at 8 and accepted from 6
+to 8. It is set once from the cell count of the first synthesis. The size
+that the requirements set is 40 macros and about 169,000 placed cells, and
+only 8 tuples give 40 macros (eight partitions of five) and the eight R0
+placements that the floorplan and the late change need. ``TUPLES`` is
+therefore 8 unless the count shows otherwise. A count off the estimate at 8
+is recorded against the estimate in section 14, and the design is neither
+padded nor cut to meet it.
+
+Each width that follows the parameter is written from it, for example
+``scan_in[2*TUPLES+1:0]`` and the tuple count in STATUS. The slot arbiter
+answers a command to a tuple of ``TUPLES`` or more with tuple disabled,
+without a check. At 8 tuples no such ``cmd_tuple`` value exists, because the
+field is three bits wide.
+
+13. Late Change Provision
+=========================
+
+A later change adds a 32-bit hash seed from a new ring register in each
+partition, at the offset that section 6.1 of the interface keeps free. The
+seeded bucket index is H(k) XOR G(k, seed), where H is the present hash and
+
+   G = M (k AND E(seed))
+
+E repeats each seed bit over eight key bits, and seed bit *g* gates key bits
+8\ *g* to 8\ *g* + 7. M is a fixed 8 x 256 matrix, independent of H, with
+about half of its entries ones. G is zero for a zero seed, and the
+changed design therefore behaves as the frozen one until software writes a
+seed.
+
+Each 8 x 8 block of M (columns 8\ *g* to 8\ *g* + 7) must be invertible, as
+those of H are. Two keys that collide under H and differ by *d* land in
+buckets that differ by the XOR of M\ :sub:`g` d\ :sub:`g` over the groups *g*
+whose seed bit is set. With invertible blocks, a seed that selects exactly
+one group in which the keys differ separates them. If some blocks were
+singular, keys that collide under H and differ only inside those blocks, by
+vectors in their null spaces, would share one bucket under every seed. The hash matrix rank check (``scripts/hash_matrix.py --check``)
+tests all 32 blocks of each matrix.
+
+The table below gives the cost and what the frozen design keeps for it.
+
+=======================  ==================================  ==========================
+item                     cost of the change                  kept in the frozen design
+=======================  ==================================  ==========================
+cells                    about 1,350 (256 AND, about 1,000   free area for 1,400 cells
+                         XOR, seed register)                 beside mask and hash
+hash stage delay         one AND and one XOR level, about    150 ps of setup slack
+                         55 ps at SS
+ring address             seed register                       reserved offset of the
+                                                             interface, section 6.1
+=======================  ==================================  ==========================
+
+The 1,400 cells take about 170 um\ :sup:`2` at the average cell size of the
+estimate (2,300 um\ :sup:`2` for 19,000 cells). The 95 ps of slack beyond the
+added levels covers the wire from the seed register and the displacement of
+an ECO placement. The seed register is written like a mask, in a ``clk`` cycle
+granted by the rule of section 6.4 of the interface, and it resets to zero.
+A seed change leaves existing entries in their old buckets, and the software
+rule of that section for mask changes applies to seed changes too.
+
+14. Cell Counts
+===============
+
+The counts of the first synthesis are entered in the table below against the
+estimates, and the placed counts once placement has run.
+
+=========================  ==========  =================  ============  ==========
+level                      estimate    first synthesis    placed        SLVT
+=========================  ==========  =================  ============  ==========
+``tuple_engine``, each     19,000      not yet run        not yet run   not yet run
+``megaflow_cache`` logic   17,000      not yet run        not yet run   not yet run
+all levels                 169,000     not yet run        not yet run   not yet run
+=========================  ==========  =================  ============  ==========
