@@ -16,7 +16,7 @@ id    failing case                                     severity  fix            
 ====  ===============================================  ========  ===============================================  ====================================
 R1    a reset of one domain alone desynchronizes a     serious   both halves of every crossing are reset by the   ``reset_crossing``, ``resets``
       toggle crossing, and a stale write is applied              AND of both resets, synchronized into each
-      after release                                              domain, for at least three ``ring_clk`` cycles
+      after release                                              domain, for at least four ``ring_clk`` cycles
 R2    a write to a node whose register is in reset     serious   the node marks a transfer that it takes (read    ``resets``
       comes back as if complete                                  done, write done) and forwards one that it
                                                                  cannot take unchanged, and the master resends

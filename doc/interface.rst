@@ -409,7 +409,9 @@ ring pipeline.
 ==============  ==============================  =============================================
 reset           minimum length                  reason
 ==============  ==============================  =============================================
-``rst_n``       3 ``ring_clk`` cycles (12 ns)   both halves of every crossing see it
+``rst_n``       4 ``ring_clk`` cycles (16 ns)   both halves of every crossing see it, and
+                                                the ``ring_clk`` half clears its request
+                                                before the ``clk`` half leaves reset
 ``ring_rst_n``  12 ``ring_clk`` cycles (48 ns)  crossings, and at power-up the ring pipeline,
                                                 which is flushed by ``ring_in_valid`` low
 ==============  ==============================  =============================================

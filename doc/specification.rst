@@ -287,12 +287,16 @@ take the AND of both raw resets synchronized into each domain.
 
 The minimum lengths follow from these synchronizers.
 
-- ``rst_n`` must reach the ``ring_clk`` half of each crossing. A pulse of
-  three ``ring_clk`` cycles holds at least two ``ring_clk`` edges that are
-  half a cycle or more from its ends, whatever its phase, and the synchronizer
-  samples it cleanly at least twice. The same pulse is about 12.7 ``clk``
-  cycles, more than the 11 edges of the ``clk`` pipeline, which leaves no
-  slot or result from before the reset.
+- ``rst_n`` must reach the ``ring_clk`` half of each crossing, and that half
+  must clear its request toggle before the ``clk`` half leaves reset, or the
+  ``clk`` half sees a stale request and applies the held write again. The
+  ``ring_clk`` half acts two to three ``ring_clk`` cycles after the raw reset
+  falls, and the ``clk`` half leaves reset about two ``clk`` cycles after it
+  rises. Three ``ring_clk`` cycles (12 ns) leave about 2 ns between the two in
+  the worst phase, and a pulse of 10 ns can replay a write. The
+  minimum is therefore four ``ring_clk`` cycles (16 ns). The same pulse is
+  about 17 ``clk`` cycles, more than the 11 edges of the ``clk`` pipeline,
+  which leaves no slot or result from before the reset.
 - ``ring_rst_n`` must also flush the ring, whose 11 pipeline registers have
   no reset and hold random beats at power-up. A random beat could be taken as
   a write once the crossings leave reset. With ``ring_in_valid`` held low,
