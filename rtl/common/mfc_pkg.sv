@@ -3,6 +3,9 @@
 // ----------------------------------------------------------------------------
 package mfc_pkg;
 
+  // Every encoding is listed, whether or not a given level uses it
+  /* verilator lint_off UNUSEDPARAM */
+
   // Widths
   localparam int KEY_BITS      = 256;
   localparam int TAG_BITS      = 16;
@@ -55,5 +58,7 @@ package mfc_pkg;
   localparam logic [7:0] REG_STATUS  = 8'h00;
   localparam logic [7:0] REG_CONTROL = 8'h01;
   localparam logic [7:0] REG_DEST0   = 8'h40;
+
+  /* verilator lint_on UNUSEDPARAM */
 
 endpackage : mfc_pkg
