@@ -347,11 +347,13 @@ it, so a ring access takes 22 ``ring_clk`` cycles.
 ---------------------------
 
 A write to MASK or ENABLE of tuple *t* is applied in a ``clk`` cycle in which
-tuple *t* has no command check in its read, read-data or decision stage, and
-waits at most three cycles for one. The masked key and bucket index of a
-check are registered before those stages and are kept until its write, so a
-change of the mask never alters a command in flight, and a check and its
-write always act on the same bucket and key.
+no command check of tuple *t* sits in the registers of edges 3, 4 or 5 (masked
+key and bucket, macro read, read data), and waits at most three cycles for
+one. The update takes effect at the edge that ends that cycle. The masked key,
+bucket index and entry of a check are registered at edge 3 and kept until its
+write, so a change of the mask never alters a command in flight, and a check
+and its write always act on the same bucket and key. The hold is a margin on
+top of that, not what makes it safe.
 
 Existing entries are not rehashed when a mask changes. Software must delete
 every entry of a tuple (or run a clear walk) before it changes that tuple's

@@ -592,3 +592,41 @@ level                      estimate    first synthesis    placed        SLVT
 ``megaflow_cache`` logic   17,000      not yet run        not yet run   not yet run
 all levels                 169,000     not yet run        not yet run   not yet run
 =========================  ==========  =================  ============  ==========
+
+15. Protocol Models
+===================
+
+``make model`` checks two Murphi models with rumur on four threads, outside
+CI, and fails on any error or on a run over five minutes. The pipeline model
+checks ownership (one valid entry per masked key in a bucket), data (a lookup
+sees the table as of its read), status order and deadlock. Both models are
+listed below, with the figures of their last run.
+
+=================  ======================================  ===========================  ===================
+model              covers                                  leaves out                   states, run time
+=================  ======================================  ===========================  ===================
+``slot_messages``  arbiter and two tuples, slot by slot,   data, resets after power-up  43,845, 6 s
+                   with skid, status queue and walk        and their skew, ring timing
+``slot_pipeline``  one tuple, cycle by cycle, 2 buckets    priority, seed, idle slots,  4,020,797, 58 s
+                   of 2 ways, keys of 2 bits, 1-bit mask   stale keys, the real hash,
+                                                           liveness
+=================  ======================================  ===========================  ===================
+
+The pipeline model first ran past 37 million states in 30 minutes. It was cut
+to two command keys, a 1-bit mask, a two-valued action and no idle slots, and
+its liveness property was replaced by invariants and the checker's deadlock
+search.
+
+The models settled four rules. A write that hashes its own slot key lands in
+another bucket when a mask write is granted while its check sits in stage A,
+and no hold of three stages prevents that. Keeping the bucket, masked key and
+entry from the check does, and the pipeline model passes even with no hold at
+all, so the hold of section 6.4 of the interface is a margin. A direct answer
+pushed when the arbiter takes the command overtakes a status still in the
+pipeline, so direct answers travel in the same delay line as checks. A clear
+slot between a check and its write is undone by the write, so a walk waits for
+the last write slot. A mask or enable write takes effect at the edge that ends
+its granted cycle. Each rule has a variant of the model that breaks it, and
+``make model`` runs two of them and requires them to fail (a write that
+recomputes its bucket, and a direct answer that skips the delay line).
+
