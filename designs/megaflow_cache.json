@@ -23,8 +23,8 @@
   ],
   "bench": {
     "top": "megaflow_cache_tb",
-    "files": ["tb/mfc_reference_pkg.sv", "tb/megaflow_cache_tb.sv"],
-    "inc": [],
+    "files": ["tb/mfc_reference_pkg.sv", "tb/mfc_bench_pkg.sv", "tb/megaflow_cache_tb.sv"],
+    "inc": ["tb"],
     "data": ["tests/cases"],
     "plusargs": [
       "+test=workload",

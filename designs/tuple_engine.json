@@ -22,8 +22,8 @@
   ],
   "bench": {
     "top": "megaflow_cache_tb",
-    "files": ["rtl/megaflow_cache/*.sv", "tb/mfc_reference_pkg.sv", "tb/megaflow_cache_tb.sv"],
-    "inc": [],
+    "files": ["rtl/megaflow_cache/*.sv", "tb/mfc_reference_pkg.sv", "tb/mfc_bench_pkg.sv", "tb/megaflow_cache_tb.sv"],
+    "inc": ["tb"],
     "instance": "dut.u_tuple0",
     "data": ["tests/cases"],
     "plusargs": [

@@ -299,8 +299,9 @@ other                        R/W     0        reads 0, writes are ignored
 -------------
 
 Every transfer entering ``ring_in`` comes out of ``ring_out`` exactly 11
-``ring_clk`` cycles later: entered at edge *k*, it is on ``ring_out`` after
-edge *k+11*. It passes the top node and then tuples 0 to 7 in that order.
+``ring_clk`` cycles later, through 11 registers. A transfer sampled at edge
+*k* is on ``ring_out`` after edge *k+10*, so the master that drove it in the
+cycle before edge *k* samples it at edge *k+11*. It passes the top node and then tuples 0 to 7 in that order.
 A node changes only a transfer that it takes. Read done and write done pass
 every node unchanged.
 
@@ -314,7 +315,8 @@ live in the ``clk`` domain.
    node's read register, and acknowledges.
 3. On a later pass of the same transfer (same op, address and, for a write,
    data), once the acknowledge has returned, the node changes a read to read
-   done with the register value, or a write to write done, and is free again.
+   done with the register value, or a write to write done with its address
+   and data unchanged, and is free again.
 
 While a node is busy, it forwards every other transfer addressed to it
 unchanged. A node whose crossing is in reset forwards every transfer

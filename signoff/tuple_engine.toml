@@ -143,3 +143,13 @@ load_ff   = 5.0
 [[timing.port]]
 name   = ["clk", "ring_clk", "rst_n", "ring_rst_n", "tuple_id"]
 driver = "BUFx4_ASAP7_75t_L"
+
+# ============================================================================
+# Power
+# ============================================================================
+
+# Activity of the sustained workload, over its measured window
+[power]
+workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"

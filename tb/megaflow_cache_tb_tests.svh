@@ -1,0 +1,1113 @@
+// ----------------------------------------------------------------------------
+// megaflow_cache_tb_tests.svh : test sequences of the megaflow cache testbench
+// ----------------------------------------------------------------------------
+
+  // ==========================================================================
+  // Traffic over a small set of flows
+  // ==========================================================================
+
+  localparam logic [255:0] ALL_ONES = '1;
+
+  logic [255:0] flows [64];
+  logic [255:0] tuple_masks [TUPLES];
+  logic [TUPLES-1:0] tuple_enables;
+  logic [31:0]  dest_lists [DEST_LISTS];
+  int           offsets_seen [6];
+
+  // Masks that all keep bits 15:0, so that flows built for a bucket under the
+  // full mask still crowd a few buckets in every tuple
+  function automatic void choose_settings();
+    tuple_masks[0] = ALL_ONES;
+    tuple_masks[1] = {128'd0, {128{1'b1}}};
+    tuple_masks[2] = {16'hFFFF, 224'd0, 16'hFFFF};
+    tuple_masks[3] = random_key() | random_key() | 256'hFFFF;
+    tuple_masks[4] = (random_key() & random_key()) | 256'hFFFF;
+    tuple_masks[5] = 256'hFFFF;
+    tuple_masks[6] = ALL_ONES ^ (256'd1 << 200);
+    tuple_masks[7] = random_key() | 256'hFFFF;
+    tuple_enables  = 8'b1101_1111;
+    foreach (dest_lists[n])
+      dest_lists[n] = $urandom;
+  endfunction
+
+  function automatic void choose_flows();
+    logic [7:0] hot [16];
+    foreach (hot[i])
+      hot[i] = 8'($urandom);
+    foreach (flows[i])
+      flows[i] = key_in_bucket(hot[i % 16], random_key(), ALL_ONES);
+  endfunction
+
+  task automatic apply_settings();
+    configure_all(tuple_masks, tuple_enables);
+    write_destinations(dest_lists);
+  endtask
+
+  function automatic logic [255:0] lookup_key();
+    int flow;
+    int t;
+    flow = $urandom_range(63);
+    t    = $urandom_range(TUPLES - 1);
+    if ($urandom_range(99) < 15)
+      return random_key();
+    return flows[flow] ^ (random_key() & ~tuple_masks[t]);
+  endfunction
+
+  function automatic logic [22:0] random_action();
+    if ($urandom_range(1))
+      return {1'b1, 11'($urandom), 5'($urandom), 6'($urandom_range(63))};
+    return {1'b0, 22'($urandom)};
+  endfunction
+
+  function automatic logic [7:0] random_priority();
+    logic [7:0] levels [6] = '{8'd0, 8'd7, 8'd7, 8'd100, 8'd200, 8'd255};
+    return levels[$urandom_range(5)];
+  endfunction
+
+  // Reserved operations take no slot, so a run that needs a fixed slot
+  // pattern leaves them out
+  task automatic random_command(input logic reserved = 1'b1);
+    int dice;
+    int flow;
+    int t;
+    dice = $urandom_range(reserved ? 99 : 94);
+    flow = $urandom_range(63);
+    t    = $urandom_range(TUPLES - 1);
+    if (dice < 58)
+      send_command(OP_INSERT, t, flows[flow] ^ (random_key() & ~tuple_masks[t]), random_priority(), random_action());
+    else if (dice < 95)
+      send_command(OP_DELETE, t, flows[flow] ^ (random_key() & ~tuple_masks[t]));
+    else
+      send_command(2'($urandom_range(3, 2)), t, flows[flow], random_priority(), random_action());
+  endtask
+
+  task automatic prefill(input int count);
+    repeat (count) begin
+      int flow;
+      int t;
+      flow = $urandom_range(63);
+      t    = $urandom_range(TUPLES - 1);
+      send_command(OP_INSERT, t, flows[flow], random_priority(), random_action());
+    end
+  endtask
+
+  task automatic setup_traffic();
+    choose_settings();
+    choose_flows();
+    apply_settings();
+    prefill(96);
+    wait_until_idle();
+  endtask
+
+  // Offers keys and commands at fixed rates, in items per period of cycles
+  task automatic offer(input int cycles, input int key_rate, input int key_period, input int command_rate,
+                       input int command_period, input logic reserved = 1'b1);
+    int key_credit;
+    int command_credit;
+    key_credit     = 0;
+    command_credit = 0;
+    repeat (cycles) begin
+      @(negedge clk);
+      key_credit     += key_rate;
+      command_credit += command_rate;
+      if (key_credit >= key_period) begin
+        key_credit -= key_period;
+        send_key(lookup_key());
+      end
+      if (command_credit >= command_period) begin
+        command_credit -= command_period;
+        random_command(reserved);
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // workload: sustained lookups and commands at the required rates
+  // ==========================================================================
+
+  task automatic test_workload();
+    longint keys_start;
+    longint commands_start;
+    longint window;
+    real    microseconds;
+    real    lookup_rate;
+    real    command_rate;
+
+    watchdog_cycles = 60000;
+    power_up();
+    setup_traffic();
+
+    // One period of warm-up, then the measured window. Every command takes
+    // its two slots, so the slot pattern repeats every 425 cycles and the
+    // window holds whole periods of it.
+    window = 425 * 24;
+    fork
+      offer(425 + int'(window) + 425, 14, 25, 16, 85, 1'b0);
+      begin
+        wait_clk(425);
+        keys_start     = keys_accepted;
+        commands_start = commands_accepted;
+        $display("FIGURE workload_start_ns %0.1f", $realtime);
+        wait_clk(int'(window));
+        $display("FIGURE workload_end_ns %0.1f", $realtime);
+        microseconds = real'(window) * period_ns / 1000.0;
+        lookup_rate  = real'(keys_accepted - keys_start) / microseconds;
+        command_rate = real'(commands_accepted - commands_start) / microseconds;
+        $display("FIGURE lookup_mps %0.1f", lookup_rate);
+        $display("FIGURE command_mps %0.1f", command_rate);
+        $display("window %0d cycles: %0d lookups, %0d commands accepted, backlog %0d keys %0d commands",
+                 window, keys_accepted - keys_start, commands_accepted - commands_start, source.keys.size(),
+                 source.commands.size());
+      end
+    join
+    wait_until_idle();
+    report_statuses();
+  endtask
+
+  function automatic void report_statuses();
+    $display("statuses: inserted %0d updated %0d deleted %0d not found %0d full %0d disabled %0d bad %0d",
+             status_histogram[0], status_histogram[1], status_histogram[2], status_histogram[3],
+             status_histogram[4], status_histogram[5], status_histogram[6]);
+  endfunction
+
+  // ==========================================================================
+  // latency: uncontended key to result, and one key per cycle
+  // ==========================================================================
+
+  task automatic test_latency();
+    longint worst;
+    longint previous;
+    logic [255:0] key;
+
+    watchdog_cycles = 20000;
+    power_up();
+    configure_tuple(0, ALL_ONES, 1'b1);
+    key = random_key();
+    send_command(OP_INSERT, 0, key, 8'd9, 23'h00_0005);
+    wait_until_idle();
+
+    trace_results = 1'b1;
+    worst         = 0;
+    for (int i = 0; i < 24; i++) begin
+      send_key(i % 2 ? key : random_key());
+      wait_until_idle();
+      wait_clk($urandom_range(7));
+    end
+    foreach (result_trace[i]) begin
+      longint latency;
+      latency = result_trace[i].first_edge - result_trace[i].lookup.accept_edge;
+      if (latency > worst)
+        worst = latency;
+      if (latency != result_trace[0].first_edge - result_trace[0].lookup.accept_edge)
+        fail($sformatf("uncontended latency varies: %0d and %0d", latency,
+                       result_trace[0].first_edge - result_trace[0].lookup.accept_edge));
+    end
+    $display("FIGURE latency_cycles %0d", worst);
+    if (worst > 15)
+      fail($sformatf("latency %0d cycles, above the specification's limit of 15", worst));
+    if (worst != 11)
+      $display("note: latency %0d cycles, the specification gives 11", worst);
+
+    // One key per cycle while result_ready is high and no command is offered
+    result_trace.delete();
+    for (int i = 0; i < 300; i++)
+      send_key(i % 3 ? key : random_key());
+    wait_until_idle();
+    previous = -1;
+    foreach (result_trace[i]) begin
+      if (previous >= 0 && result_trace[i].lookup.accept_edge != previous + 1)
+        fail($sformatf("key accepted %0d edges after the one before it, expected one key per cycle",
+                       result_trace[i].lookup.accept_edge - previous));
+      previous = result_trace[i].lookup.accept_edge;
+      if (result_trace[i].first_edge - result_trace[i].lookup.accept_edge != worst)
+        fail("latency of back-to-back keys differs from the uncontended latency");
+    end
+    trace_results = 1'b0;
+  endtask
+
+  // ==========================================================================
+  // commands: decision table, every tuple, slot offsets of section 5.3
+  // ==========================================================================
+
+  task automatic expect_status(input logic [2:0] code);
+    expected_statuses.push_back(code);
+  endtask
+
+  task automatic expect_command(input logic [1:0] op, input int tuple_index, input logic [255:0] key,
+                                input logic [7:0] priority_value, input logic [22:0] action,
+                                input logic [2:0] code);
+    send_command(op, tuple_index, key, priority_value, action);
+    expected_statuses.push_back(code);
+  endtask
+
+  task automatic test_commands();
+    logic [255:0] keys [4];
+    logic [255:0] mask;
+    logic [7:0]   bucket;
+
+    watchdog_cycles = 200000;
+    power_up();
+
+    // Decision table on one bucket
+    mask = {16'hFFFF, 224'd0, 16'hFFFF};
+    configure_tuple(2, mask, 1'b1);
+    bucket = 8'h5A;
+    for (int v = 0; v < 4; v++)
+      keys[v] = key_in_bucket(bucket, random_key(), mask);
+    expect_command(OP_DELETE, 2, keys[0], 8'd0, 23'd0, STATUS_NOT_FOUND);
+    expect_command(OP_INSERT, 2, keys[0], 8'd10, 23'h11, STATUS_INSERTED);
+    expect_command(OP_INSERT, 2, keys[1], 8'd20, 23'h12, STATUS_INSERTED);
+    expect_command(OP_INSERT, 2, keys[2], 8'd30, 23'h13, STATUS_BUCKET_FULL);
+    expect_command(OP_INSERT, 2, keys[0] ^ (random_key() & ~mask), 8'd40, 23'h21, STATUS_UPDATED);
+    expect_command(OP_INSERT, 2, keys[1], 8'd50, 23'h22, STATUS_UPDATED);
+    expect_command(OP_DELETE, 2, keys[0], 8'd0, 23'd0, STATUS_DELETED);
+    expect_command(OP_INSERT, 2, keys[1], 8'd51, 23'h23, STATUS_UPDATED);
+    expect_command(OP_INSERT, 2, keys[2], 8'd60, 23'h24, STATUS_INSERTED);
+    expect_command(OP_DELETE, 2, keys[1], 8'd0, 23'd0, STATUS_DELETED);
+    expect_command(OP_DELETE, 2, keys[1], 8'd0, 23'd0, STATUS_NOT_FOUND);
+    expect_command(OP_INSERT, 2, keys[3], 8'd70, 23'h25, STATUS_INSERTED);
+    expect_command(OP_INSERT, 2, keys[0], 8'd80, 23'h26, STATUS_BUCKET_FULL);
+    expect_command(OP_INSERT, 3, keys[0], 8'd80, 23'h26, STATUS_TUPLE_DISABLED);
+    expect_command(OP_DELETE, 3, keys[0], 8'd0, 23'd0, STATUS_TUPLE_DISABLED);
+    expect_command(2'd2, 2, keys[2], 8'd1, 23'h1, STATUS_BAD_OP);
+    expect_command(2'd3, 3, keys[2], 8'd1, 23'h1, STATUS_BAD_OP);
+    expect_command(2'd3, 2, keys[2], 8'd1, 23'h1, STATUS_BAD_OP);
+    expect_command(OP_DELETE, 2, keys[2], 8'd0, 23'd0, STATUS_DELETED);
+    wait_until_idle();
+    for (int v = 0; v < 4; v++) begin
+      send_key(keys[v]);
+      send_key(keys[v] ^ (random_key() & ~mask));
+      send_key(keys[v] ^ 256'h100);
+    end
+    wait_until_idle();
+
+    // Reserved operations among slot-taking commands keep their order
+    for (int i = 0; i < 24; i++) begin
+      int t;
+      t = $urandom_range(TUPLES - 1);
+      if (i % 3 == 0)
+        send_command(2'($urandom_range(3, 2)), t, keys[i % 4]);
+      else
+        send_command(OP_INSERT, 2, keys[$urandom_range(3)], 8'(i), 23'(i));
+    end
+    wait_until_idle();
+
+    // Every cmd_tuple value
+    for (int t = 0; t < TUPLES; t++)
+      configure_tuple(t, (t == 2) ? mask : random_key() | 256'hFF, t != 5);
+    for (int t = 0; t < TUPLES; t++) begin
+      send_command(OP_INSERT, t, keys[0], 8'(100 + t), 23'h40_0000 | 23'(t));
+      send_command(OP_INSERT, t, keys[0], 8'(100 - t), 23'h40_0010 | 23'(t));
+    end
+    wait_until_idle();
+    send_key(keys[0]);
+    wait_until_idle();
+    for (int t = 0; t < TUPLES; t++) begin
+      send_command(OP_DELETE, t, keys[0]);
+      wait_until_idle();
+      send_key(keys[0]);
+      wait_until_idle();
+    end
+
+    // Lookups in every slot around a check and its write
+    configure_tuple(0, ALL_ONES, 1'b1);
+    for (int scenario = 0; scenario < 5; scenario++)
+      for (int offset = 0; offset < 14; offset++)
+        slot_experiment(scenario, offset);
+    $display("lookups one slot before a check and 1, 2 and 4 slots after: %0d %0d %0d %0d",
+             offsets_seen[0], offsets_seen[2], offsets_seen[3], offsets_seen[5]);
+    if (offsets_seen[0] == 0 || offsets_seen[2] == 0 || offsets_seen[3] == 0 || offsets_seen[5] == 0)
+      fail("the slot experiments missed an offset");
+    if (offsets_seen[1] != 0 || offsets_seen[4] != 0)
+      fail("a lookup shared a slot with a check or a write");
+
+    // Random commands between lookups
+    choose_settings();
+    choose_flows();
+    apply_settings();
+    repeat (600) begin
+      random_command();
+      if ($urandom_range(1))
+        send_key(lookup_key());
+    end
+    wait_until_idle();
+    report_statuses();
+    for (int code = 0; code < 7; code++)
+      if (status_histogram[code] == 0)
+        fail($sformatf("status %0d never returned", code));
+  endtask
+
+  // A stream of lookups of one key, one per cycle, with one or two commands
+  // on its bucket offered part way. The missing slots in the stream are the
+  // commands' checks and writes, which places every lookup exactly.
+  task automatic slot_experiment(input int scenario, input int offset);
+    logic [255:0] key;
+    logic [255:0] other;
+    logic [7:0]   bucket;
+    result_t      first_result;
+    result_t      middle_result;
+    result_t      last_result;
+    longint       slots [$];
+    longint       gaps [$];
+    int           commands;
+
+    bucket = 8'($urandom);
+    key    = key_in_bucket(bucket, random_key(), ALL_ONES);
+    other  = key_in_bucket(bucket, random_key(), ALL_ONES);
+
+    // Start state
+    case (scenario)
+      1, 2: send_command(OP_INSERT, 0, key, 8'd3, 23'h000011);
+      3:    send_command(OP_INSERT, 0, other, 8'd3, 23'h000012);
+      default: ;
+    endcase
+    wait_until_idle();
+
+    hold_keys     = 1'b1;
+    hold_commands = 1'b1;
+    trace_results = 1'b1;
+    result_trace.delete();
+    repeat (40)
+      send_key(key);
+    first_result = '{hit: 1'b0, action: 23'd0, dest: 32'd0};
+    commands     = 1;
+    case (scenario)
+      0: begin
+        send_command(OP_INSERT, 0, key, 8'd4, 23'h000021);
+        last_result = '{hit: 1'b1, action: 23'h000021, dest: 32'h2};
+      end
+      1: begin
+        send_command(OP_INSERT, 0, key, 8'd4, 23'h000022);
+        first_result = '{hit: 1'b1, action: 23'h000011, dest: 32'h2_0000};
+        last_result  = '{hit: 1'b1, action: 23'h000022, dest: 32'h4};
+      end
+      2: begin
+        send_command(OP_DELETE, 0, key);
+        first_result = '{hit: 1'b1, action: 23'h000011, dest: 32'h2_0000};
+        last_result  = '{hit: 1'b0, action: 23'd0, dest: 32'd0};
+      end
+      3: begin
+        send_command(OP_INSERT, 0, key, 8'd4, 23'h000023);
+        last_result = '{hit: 1'b1, action: 23'h000023, dest: 32'h8};
+      end
+      default: begin
+        send_command(OP_INSERT, 0, key, 8'd4, 23'h000024);
+        send_command(OP_DELETE, 0, key);
+        middle_result = '{hit: 1'b1, action: 23'h000024, dest: 32'h10};
+        last_result   = '{hit: 1'b0, action: 23'd0, dest: 32'd0};
+        commands      = 2;
+      end
+    endcase
+
+    @(negedge clk);
+    hold_keys = 1'b0;
+    wait_clk(offset);
+    hold_commands = 1'b0;
+    wait_until_idle();
+    trace_results = 1'b0;
+
+    // A slot that passes while a key waits carries a check or a write
+    foreach (result_trace[i])
+      slots.push_back(result_trace[i].first_edge - 10);
+    foreach (result_trace[i]) begin
+      longint waiting_from;
+      waiting_from = result_trace[i].lookup.accept_edge + 1;
+      if (i > 0 && slots[i - 1] + 1 > waiting_from)
+        waiting_from = slots[i - 1] + 1;
+      for (longint s = waiting_from; s < slots[i]; s++)
+        gaps.push_back(s);
+    end
+    if (gaps.size() != 2 * commands) begin
+      fail($sformatf("slot experiment %0d offset %0d: %0d missing slots in the lookup stream, expected %0d",
+                     scenario, offset, gaps.size(), 2 * commands));
+      return;
+    end
+    for (int c = 0; c < commands; c++)
+      if (gaps[2 * c + 1] != gaps[2 * c] + 3)
+        fail($sformatf("slot experiment %0d offset %0d: write slot %0d after its check, expected 3",
+                       scenario, offset, gaps[2 * c + 1] - gaps[2 * c]));
+    if (commands == 2 && gaps[2] < gaps[0] + 4)
+      fail("second check less than four slots after the first");
+
+    foreach (result_trace[i]) begin
+      result_t expected;
+      longint  slot;
+      slot     = slots[i];
+      expected = first_result;
+      if (slot >= gaps[0] + 4)
+        expected = (commands == 2) ? middle_result : last_result;
+      if (commands == 2 && slot >= gaps[2] + 4)
+        expected = last_result;
+      if (slot - gaps[0] >= -1 && slot - gaps[0] <= 4)
+        offsets_seen[slot - gaps[0] + 1]++;
+      if (result_trace[i].seen != expected)
+        fail($sformatf("slot experiment %0d offset %0d: lookup %0d slots after the check: %s, expected %s",
+                       scenario, offset, slot - gaps[0], result_text(result_trace[i].seen),
+                       result_text(expected)));
+    end
+
+    // Leave the bucket empty
+    send_command(OP_DELETE, 0, key);
+    send_command(OP_DELETE, 0, other);
+    wait_until_idle();
+  endtask
+
+  // ==========================================================================
+  // priorities: merge order, ties, destination lists
+  // ==========================================================================
+
+  task automatic test_priorities();
+    logic [255:0] key;
+    logic [255:0] masks [TUPLES];
+    int           id;
+
+    watchdog_cycles = 200000;
+    power_up();
+    foreach (dest_lists[n])
+      dest_lists[n] = $urandom | (32'd1 << (n % 32));
+    write_destinations(dest_lists);
+
+    // Every list index and the indexes without a list
+    configure_tuple(6, ALL_ONES, 1'b1);
+    for (int index = 0; index < 64; index++) begin
+      key = random_key();
+      send_command(OP_INSERT, 6, key, 8'(index), {1'b1, 16'($urandom), 6'(index)});
+      wait_until_idle();
+      send_key(key);
+    end
+    wait_until_idle();
+
+    // One-hot actions, with the bits above 4 set at random
+    for (int port = 0; port < 32; port++) begin
+      key = random_key();
+      send_command(OP_INSERT, 6, key, 8'(255 - port), {1'b0, 17'($urandom), 5'(port)});
+      wait_until_idle();
+      send_key(key);
+    end
+    wait_until_idle();
+
+    // Priority order and ties across tuples
+    for (int t = 0; t < TUPLES; t++)
+      masks[t] = ALL_ONES >> (8 * t) << (8 * t);
+    configure_all(masks, '1);
+    for (int trial = 0; trial < 60; trial++) begin
+      int chosen [$];
+      key = random_key();
+      for (int t = 0; t < TUPLES; t++)
+        if ($urandom_range(1))
+          chosen.push_back(t);
+      foreach (chosen[i]) begin
+        logic [7:0] level;
+        level = (trial % 2) ? 8'd77 : random_priority();
+        send_command(OP_INSERT, chosen[i], key, level, random_action());
+      end
+      wait_until_idle();
+      send_key(key);
+      send_key(key ^ (random_key() & 256'hFF));
+      wait_until_idle();
+      foreach (chosen[i]) begin
+        send_command(OP_DELETE, chosen[i], key);
+        wait_until_idle();
+        send_key(key);
+      end
+      wait_until_idle();
+    end
+
+    // Equal priority in every tuple, removed from the lowest index up
+    key = random_key();
+    for (int t = 0; t < TUPLES; t++)
+      send_command(OP_INSERT, t, key, 8'd200, 23'h100 | 23'(t));
+    wait_until_idle();
+    for (int t = 0; t < TUPLES; t++) begin
+      send_key(key);
+      wait_until_idle();
+      send_command(OP_DELETE, t, key);
+      wait_until_idle();
+    end
+
+    // A destination list written while lookups resolve through it
+    key = random_key();
+    send_command(OP_INSERT, 0, key, 8'd1, 23'h40_0000 | 23'd17);
+    wait_until_idle();
+    for (int round = 0; round < 6; round++) begin
+      id = ring_post(RING_WRITE, {8'h00, REG_DEST0 + 8'd17}, $urandom);
+      repeat (160) begin
+        send_key(key);
+        @(negedge clk);
+      end
+      ring_wait(id);
+      wait_until_idle();
+    end
+  endtask
+
+  // ==========================================================================
+  // backpressure: long random ready patterns
+  // ==========================================================================
+
+  task automatic test_backpressure();
+    watchdog_cycles = 120000;
+    power_up();
+    setup_traffic();
+
+    // With result_ready and status_ready held low the queues fill to their
+    // sizes, 16 results and 4 statuses, and no further, whether the keys and
+    // commands come back to back or with gaps
+    for (int round = 0; round < 4; round++) begin
+      result_pattern        = '{mode: 1, high_percent: 0, longest_run: 1, run_left: 0, level: 1'b0};
+      status_pattern        = '{mode: 1, high_percent: 0, longest_run: 1, run_left: 0, level: 1'b0};
+      key_offer_percent     = (round == 0) ? 100 : 20 * round;
+      command_offer_percent = (round == 0) ? 100 : 20 * round;
+      repeat (24 + round)
+        send_key(lookup_key());
+      repeat (6 + round)
+        random_command(1'b0);
+      wait_clk(300);
+      if (keys_in_flight.size() != RESULT_QUEUE || commands_in_flight.size() != STATUS_QUEUE)
+        fail($sformatf("%0d keys and %0d commands accepted with result_ready and status_ready low, expected %0d and %0d",
+                       keys_in_flight.size(), commands_in_flight.size(), RESULT_QUEUE, STATUS_QUEUE));
+      result_pattern = '{mode: 0, high_percent: 100, longest_run: 1, run_left: 0, level: 1'b1};
+      status_pattern = '{mode: 0, high_percent: 100, longest_run: 1, run_left: 0, level: 1'b1};
+      wait_until_idle();
+    end
+
+    key_offer_percent     = 70;
+    command_offer_percent = 60;
+    for (int phase = 0; phase < 8; phase++) begin
+      result_pattern = '{mode: 1 + phase / 6, high_percent: 20 + 12 * phase, longest_run: (phase % 2) ? 200 : 12,
+                         run_left: 0, level: 1'b0};
+      status_pattern = '{mode: 1 + phase / 6, high_percent: 30 + 10 * phase, longest_run: (phase % 2) ? 12 : 300,
+                         run_left: 0, level: 1'b0};
+      offer(3000, 7, 10, 1, 4);
+    end
+    result_pattern = '{mode: 0, high_percent: 100, longest_run: 1, run_left: 0, level: 1'b1};
+    status_pattern = '{mode: 0, high_percent: 100, longest_run: 1, run_left: 0, level: 1'b1};
+    wait_until_idle();
+    report_statuses();
+  endtask
+
+  // ==========================================================================
+  // ring: register map, busy nodes, reads, addresses without a node
+  // ==========================================================================
+
+  task automatic test_ring();
+    int           ids [$];
+    logic [31:0]  value;
+    logic [15:0]  address;
+
+    watchdog_cycles = 400000;
+    power_up();
+
+    // Every offset of every node, nodes in parallel. The registers get values
+    // with a zero bit first and every other offset all ones after, so a
+    // write that lands on a wrong register shows in the read back.
+    for (int phase = 0; phase < 2; phase++) begin
+      ids.delete();
+      for (int offset = 0; offset < 256; offset++) begin
+        logic used_top;
+        logic used_tuple;
+        used_top   = offset <= REG_CONTROL || (offset >= REG_DEST0 && offset < REG_DEST0 + DEST_LISTS);
+        used_tuple = offset <= REG_ENABLE;
+        if (used_top == (phase == 0))
+          ids.push_back(ring_post(RING_WRITE, {8'h00, 8'(offset)},
+                                  used_top ? $urandom & 32'h7FFF_FFFE : 32'hFFFF_FFFF));
+        for (int t = 0; t < TUPLES; t++)
+          if (used_tuple == (phase == 0))
+            ids.push_back(ring_post(RING_WRITE, {4'h1, 4'(t), 8'(offset)},
+                                    !used_tuple ? 32'hFFFF_FFFF :
+                                    (offset == REG_ENABLE) ? 32'hFFFF_FFFE : $urandom & 32'hFFFF_FFFD));
+      end
+      foreach (ids[i])
+        ring_wait(ids[i]);
+    end
+    ids.delete();
+    for (int offset = 0; offset < 256; offset++) begin
+      ids.push_back(ring_post(RING_READ, {8'h00, 8'(offset)}, 32'd0));
+      for (int t = 0; t < TUPLES; t++)
+        ids.push_back(ring_post(RING_READ, {4'h1, 4'(t), 8'(offset)}, 32'd0));
+    end
+    foreach (ids[i])
+      ring_wait(ids[i]);
+
+    // A write is applied before it comes back done: lookups offered in every
+    // cycle across the answer see the old value before and the new one after
+    for (int t = 0; t < TUPLES; t++) begin
+      logic [255:0] key;
+      configure_tuple(t, ALL_ONES, 1'b1);
+      key = random_key();
+      key[200] = 1'b1;
+      send_command(OP_INSERT, t, key, 8'(t), 23'(t));
+      wait_until_idle();
+      for (int step = 0; step < 4; step++) begin
+        int id;
+        case (step)
+          0: id = ring_post(RING_WRITE, {4'h1, 4'(t), REG_ENABLE}, 32'd0);
+          1: id = ring_post(RING_WRITE, {4'h1, 4'(t), REG_ENABLE}, 32'd1);
+          2: id = ring_post(RING_WRITE, {4'h1, 4'(t), 8'd6}, 32'hFFFF_FEFF);
+          default: id = ring_post(RING_WRITE, {4'h1, 4'(t), 8'd6}, 32'hFFFF_FFFF);
+        endcase
+        while (!master.requests[id].done) begin
+          send_key(key);
+          @(negedge clk);
+        end
+        repeat (12) begin
+          send_key(key);
+          @(negedge clk);
+        end
+        wait_until_idle();
+      end
+      configure_tuple(t, '0, 1'b0);
+    end
+
+    // Addresses without a node and answers already done come back unchanged
+    ids.delete();
+    for (int i = 0; i < 40; i++) begin
+      case (i % 5)
+        0: address = {4'h0, 4'($urandom_range(15, 1)), 8'($urandom)};
+        1: address = {4'h1, 4'($urandom_range(15, TUPLES)), 8'($urandom)};
+        2: address = {4'($urandom_range(15, 2)), 12'($urandom)};
+        3: address = {4'h1, 4'($urandom_range(TUPLES - 1)), 8'($urandom_range(8))};
+        default: address = {8'h00, REG_DEST0 + 8'($urandom_range(DEST_LISTS - 1))};
+      endcase
+      if (i % 5 >= 3)
+        ids.push_back(ring_post(2'($urandom_range(3, 2)), address, $urandom, 1'b0, 1'b1));
+      else
+        ids.push_back(ring_post(2'($urandom_range(1)), address, $urandom));
+    end
+    foreach (ids[i])
+      ring_wait(ids[i]);
+
+    // Back-to-back transfers to one node at the full ring rate, the master
+    // rules set aside: the node takes one and returns the others unchanged
+    for (int round = 0; round < 8; round++) begin
+      int node_tuple;
+      node_tuple = round;
+      ids.delete();
+      for (int word = 0; word < 8; word++)
+        ids.push_back(ring_post(RING_WRITE, {4'h1, 4'(node_tuple), 8'(word)}, $urandom, 1'b0, 1'b1));
+      // The same register twice with different data, then a read of it
+      ids.push_back(ring_post(RING_WRITE, {4'h1, 4'(node_tuple), 8'd3}, $urandom, 1'b0, 1'b1));
+      ids.push_back(ring_post(RING_READ, {4'h1, 4'(node_tuple), 8'd3}, 32'd0, 1'b0, 1'b1));
+      ids.push_back(ring_post(RING_WRITE, {4'h1, 4'(node_tuple), REG_ENABLE}, $urandom, 1'b0, 1'b1));
+      // The top node as well
+      for (int i = 0; i < 4; i++)
+        ids.push_back(ring_post(RING_WRITE, {8'h00, REG_DEST0 + 8'(round * 4 + i)}, $urandom, 1'b0, 1'b1));
+      ids.push_back(ring_post(RING_READ, {8'h00, REG_STATUS}, 32'd0, 1'b0, 1'b1));
+      foreach (ids[i])
+        ring_wait(ids[i]);
+      for (int word = 0; word < 9; word++)
+        ids.push_back(ring_post(RING_READ, {4'h1, 4'(node_tuple), 8'(word)}, 32'd0));
+      foreach (ids[i])
+        ring_wait(ids[i]);
+    end
+
+    // Reads of every node while lookups run, one outstanding per node
+    configure_tuple(1, ALL_ONES, 1'b1);
+    repeat (200)
+      send_key(random_key());
+    ids.delete();
+    for (int i = 0; i < 90; i++)
+      ids.push_back(ring_post(RING_READ, (i % 9 == 0) ? {8'h00, REG_DEST0 + 8'(i % 48)} :
+                                         {4'h1, 4'(i % 9 - 1), 8'($urandom_range(8))}, 32'd0));
+    foreach (ids[i])
+      ring_wait(ids[i]);
+    ring_read({8'h00, REG_STATUS}, value);
+    if (value != status_register(1'b1))
+      fail($sformatf("STATUS reads %08h, expected %08h", value, status_register(1'b1)));
+  endtask
+
+  // ==========================================================================
+  // ring_live: mask and enable writes landing between a check and its write
+  // ==========================================================================
+
+  task automatic test_ring_live();
+    logic [255:0] key;
+    logic [255:0] fillers [2];
+    logic [255:0] narrow;
+    logic [7:0]   bucket;
+    int           id;
+
+    watchdog_cycles = 400000;
+    power_up();
+    narrow = ALL_ONES ^ (256'd1 << 200);
+
+    for (int trial = 0; trial < 96; trial++) begin
+      int kind;
+      int t;
+      kind = trial % 4;
+      t    = (trial / 4) % TUPLES;
+
+      // The key's bucket is full under the full mask and empty under the
+      // narrow one
+      configure_tuple(t, ALL_ONES, kind != 3);
+      bucket = 8'($urandom);
+      key    = key_in_bucket(bucket, random_key() | (256'd1 << 200), ALL_ONES);
+      for (int v = 0; v < 2; v++) begin
+        fillers[v] = key_in_bucket(bucket, random_key(), ALL_ONES);
+        if (kind != 3)
+          send_command(OP_INSERT, t, fillers[v], 8'd5, 23'h50 + 23'(v));
+      end
+      wait_until_idle();
+
+      // The ring write and the command, apart by a varying number of cycles
+      @(negedge ring_clk);
+      case (kind)
+        0, 1: id = ring_post(RING_WRITE, {4'h1, 4'(t), 8'd6}, narrow[192 +: 32]);
+        2:    id = ring_post(RING_WRITE, {4'h1, 4'(t), REG_ENABLE}, 32'd0);
+        default: id = ring_post(RING_WRITE, {4'h1, 4'(t), REG_ENABLE}, 32'd1);
+      endcase
+      wait_clk(12 + trial / 4 + $urandom_range(3));
+      send_command(OP_INSERT, t, key, 8'd9, 23'h99);
+      repeat (20) begin
+        send_key(key);
+        send_key(fillers[0]);
+      end
+      if (kind == 1)
+        send_command(OP_DELETE, t, fillers[1]);
+      ring_wait(id);
+      wait_until_idle();
+
+      // Where the entry went shows which mask its check saw
+      send_key(key);
+      send_key(key ^ (256'd1 << 200));
+      send_key(fillers[0]);
+      send_key(fillers[1]);
+      wait_until_idle();
+      ring_write({8'h00, REG_CONTROL}, 32'd1);
+      wait_ready();
+    end
+    $display("%0d checks met a configuration write in flight, %0d of them saw the older configuration",
+             model.open_checks, model.older_checks);
+    if (model.open_checks < 40 || model.older_checks == 0 || model.older_checks == model.open_checks)
+      fail("the configuration writes did not land on both sides of the checks");
+  endtask
+
+  // ==========================================================================
+  // resets: each alone in mid-traffic, both together, minimum lengths
+  // ==========================================================================
+
+  task automatic background_ring(input int count);
+    repeat (count) begin
+      case ($urandom_range(3))
+        0: void'(ring_post(RING_READ, {8'h00, REG_DEST0 + 8'($urandom_range(DEST_LISTS - 1))}, 32'd0));
+        1: void'(ring_post(RING_READ, {4'h1, 4'($urandom_range(TUPLES - 1)), 8'($urandom_range(9))}, 32'd0));
+        2: void'(ring_post(RING_WRITE, {4'h1, 4'($urandom_range(TUPLES - 1)), REG_SEED}, $urandom));
+        default: void'(ring_post(RING_WRITE, {8'h00, 8'($urandom_range(255, 112))}, $urandom));
+      endcase
+    end
+  endtask
+
+  task automatic test_resets();
+    watchdog_cycles = 200000;
+    power_up(1'b1);
+    setup_traffic();
+
+    for (int round = 0; round < 9; round++) begin
+      int kind;
+      kind = round % 3;
+      key_offer_percent     = 90;
+      command_offer_percent = 80;
+      background_ring(12);
+      fork
+        offer(600, 3, 4, 1, 6);
+        begin
+          wait_clk(200 + $urandom_range(200));
+          background_ring(8);
+          wait_clk($urandom_range(40));
+          #($urandom_range(999) / 1000.0);
+          case (kind)
+            0: begin
+              // rst_n alone, 3 ring_clk cycles. A key, a command and a ring
+              // transfer are offered in the first cycle after it ends.
+              send_key(lookup_key());
+              random_command();
+              pulse_resets(1'b1, 1'b0, 12.0);
+              void'(ring_post(RING_READ, {4'h1, 4'd3, 8'd0}, 32'd0));
+            end
+            1: begin
+              pulse_resets(1'b0, 1'b1, 48.0);
+              void'(ring_post(RING_READ, {8'h00, REG_DEST0 + 8'd1}, 32'd0));
+            end
+            default: begin
+              fork
+                pulse_resets(1'b1, 1'b0, 12.0);
+                pulse_resets(1'b0, 1'b1, 48.0);
+              join
+              void'(ring_post(RING_READ, {8'h00, REG_STATUS}, 32'd0));
+            end
+          endcase
+        end
+      join
+      wait_until_idle();
+      if (kind != 1) begin
+        wait_ready();
+        apply_settings();
+        prefill(48);
+        wait_until_idle();
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // reset_crossing: each reset in each cycle of a write and a read crossing
+  // ==========================================================================
+
+  task automatic test_reset_crossing();
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] value;
+    logic [15:0] address;
+    int          id;
+
+    watchdog_cycles = 1500000;
+    power_up();
+
+    for (int scenario = 0; scenario < 216; scenario++) begin
+      logic clk_side;
+      logic write;
+      int   earlier;
+      int   delay;
+      clk_side = scenario % 2;
+      write    = (scenario / 2) % 2;
+      earlier  = 1 + (scenario / 4) % 2;
+      delay    = scenario / 8;
+      address  = (scenario % 3 == 0) ? {8'h00, REG_DEST0 + 8'(scenario % 48)} :
+                                       {4'h1, 4'(scenario % TUPLES), 8'(scenario % 8)};
+      old_value = $urandom | 32'h1;
+      new_value = $urandom | 32'h2;
+      if (new_value == old_value)
+        new_value = ~old_value;
+
+      // Earlier writes set the crossing's toggles to an odd or even count
+      for (int i = 0; i < earlier; i++)
+        ring_write(address, old_value);
+
+      // The transfer is resent until done, as the master rules require
+      @(negedge ring_clk);
+      id = ring_post(write ? RING_WRITE : RING_READ, address, write ? new_value : 32'd0);
+      wait_ring(delay);
+      #($urandom_range(3999) / 1000.0);
+      pulse_resets(clk_side, !clk_side, clk_side ? 12.0 : 48.0);
+      ring_wait(id);
+      if (clk_side)
+        wait_ready();
+
+      // The value that the answer implies, never anything else, and later
+      // writes stick
+      ring_read(address, value);
+      ring_write(address, ~new_value);
+      ring_read(address, value);
+      if (value != ~new_value)
+        fail($sformatf("register %04h reads %08h after a write of %08h", address, value, ~new_value));
+    end
+  endtask
+
+  // ==========================================================================
+  // buckets: two inserts into every bucket of every tuple
+  // ==========================================================================
+
+  task automatic test_buckets();
+    logic [255:0] keys [TUPLES][256][2];
+    logic [255:0] masks [TUPLES];
+
+    watchdog_cycles = 200000;
+    power_up();
+    for (int t = 0; t < TUPLES; t++)
+      masks[t] = ALL_ONES;
+    configure_all(masks, '1);
+
+    for (int t = 0; t < TUPLES; t++)
+      for (int b = 0; b < 256; b++)
+        for (int v = 0; v < 2; v++) begin
+          logic [255:0] upper;
+          upper = random_key();
+          upper[255:240] = {8'(t), 8'(v)};
+          keys[t][b][v] = key_in_bucket(8'(b), upper, ALL_ONES);
+          send_command(OP_INSERT, t, keys[t][b][v], 8'(t * 16 + v), {1'b0, 14'(b), 3'(t), 1'b0, 4'(v)});
+          expect_status(STATUS_INSERTED);
+        end
+    wait_until_idle(400000);
+
+    // A third key finds every bucket full
+    for (int b = 0; b < 256; b++) begin
+      send_command(OP_INSERT, b % TUPLES, key_in_bucket(8'(b), random_key(), ALL_ONES), 8'd1, 23'd1);
+      expect_status(STATUS_BUCKET_FULL);
+    end
+    wait_until_idle(400000);
+    for (int t = 0; t < TUPLES; t++)
+      for (int b = 0; b < 256; b++)
+        for (int v = 0; v < 2; v++)
+          send_key(keys[t][b][v]);
+    wait_until_idle(400000);
+  endtask
+
+  // ==========================================================================
+  // cases: replay of the directed cases
+  // ==========================================================================
+
+  localparam int CASE_WORDS = 8 * 4096;
+
+  logic [255:0] case_words [CASE_WORDS];
+
+  task automatic replay(input string file);
+    int          index;
+    int          current;
+    int          previous;
+    logic [31:0] value;
+
+    foreach (case_words[i])
+      case_words[i] = {256{1'b1}};
+    $readmemh(file, case_words);
+    $display("replaying %s", file);
+    index    = 0;
+    previous = 0;
+    forever begin
+      logic [255:0] kind;
+      logic [255:0] a;
+      logic [255:0] b;
+      logic [255:0] c;
+      logic [255:0] d;
+      logic [255:0] e;
+      logic [255:0] key;
+      if (index + 8 > CASE_WORDS) begin
+        fail($sformatf("%s: no end record", file));
+        return;
+      end
+      kind = case_words[index];
+      a    = case_words[index + 1];
+      b    = case_words[index + 2];
+      c    = case_words[index + 3];
+      d    = case_words[index + 4];
+      e    = case_words[index + 5];
+      key  = case_words[index + 7];
+      index += 8;
+      if (kind == 256'hF)
+        return;
+      if (kind == 0 || kind > 8) begin
+        fail($sformatf("%s: unreadable record %0d", file, index / 8));
+        return;
+      end
+
+      // Steps of different kinds never overlap
+      current = int'(kind);
+      if (current inside {1, 2, 6, 7} || (previous inside {3, 4} && current inside {3, 4} && current != previous))
+        wait_until_idle();
+
+      case (current)
+        1: begin
+          if ((node_of(a[15:0]) != NO_NODE) != c[0])
+            fail($sformatf("%s: the model and the testbench decode %04h differently", file, a[15:0]));
+          ring_write(a[15:0], b[31:0]);
+        end
+        2: begin
+          if ((node_of(a[15:0]) != NO_NODE) != c[0])
+            fail($sformatf("%s: the model and the testbench decode %04h differently", file, a[15:0]));
+          ring_read(a[15:0], value);
+          if (c[0] && value != b[31:0])
+            fail($sformatf("%s: read of %04h gave %08h, the model gives %08h", file, a[15:0], value, b[31:0]));
+        end
+        3: begin
+          send_command(a[1:0], int'(b[2:0]), key, c[7:0], d[22:0]);
+          expected_statuses.push_back(e[2:0]);
+        end
+        4: begin
+          result_t expected;
+          source.send_tagged_key(key, a[15:0]);
+          expected.hit    = b[0];
+          expected.action = c[22:0];
+          expected.dest   = d[31:0];
+          expected_results.push_back(expected);
+        end
+        5: wait_until_idle();
+        6: wait_ready();
+        7: begin
+          pulse_resets(1'b1, 1'b0, 12.0);
+          wait_ready();
+        end
+        8: $display("%s case %0d", file, a);
+        default: ;
+      endcase
+      previous = current;
+    end
+  endtask
+
+  task automatic test_cases();
+    watchdog_cycles = 400000;
+    power_up();
+    replay("tests/cases/commands.hex");
+    replay("tests/cases/priorities.hex");
+    replay("tests/cases/ring.hex");
+    replay("tests/cases/clear.hex");
+    replay("tests/cases/masks.hex");
+    wait_until_idle();
+    if (expected_statuses.size() != 0 || expected_results.size() != 0)
+      fail("expected outcomes of the cases left over");
+  endtask
+
+  // ==========================================================================
+  // clear: CONTROL.CLEAR in mid-traffic
+  // ==========================================================================
+
+  task automatic test_clear();
+    logic [31:0] value;
+    int          id;
+
+    watchdog_cycles = 200000;
+    power_up();
+    setup_traffic();
+
+    for (int round = 0; round < 4; round++) begin
+      offer(1500, 1, 2, 1, 5);
+      wait_until_idle();
+
+      // Lookups keep coming while the walk is requested and runs
+      fork
+        offer(900, 3, 4, 0, 1);
+        begin
+          wait_clk($urandom_range(100));
+          id = ring_post(RING_WRITE, {8'h00, REG_CONTROL}, 32'd1 | ($urandom & 32'hFFFF_FFF0));
+          ring_wait(id);
+          // STATUS.READY reads 0 until the walk ends
+          for (int i = 0; i < 2; i++)
+            ring_read({8'h00, REG_STATUS}, value);
+        end
+      join
+      wait_until_idle();
+      wait_ready();
+
+      // The configuration stays, the tables are empty
+      for (int t = 0; t < TUPLES; t++)
+        ring_read({4'h1, 4'(t), 8'd0}, value);
+      repeat (64)
+        send_key(flows[$urandom_range(63)]);
+      wait_until_idle();
+      prefill(48);
+      wait_until_idle();
+    end
+    if (ready_low_reads == 0)
+      fail("no read of STATUS was answered during a clear walk");
+  endtask
+
+  // ==========================================================================
+  // Dispatch
+  // ==========================================================================
+
+  task automatic run_test();
+    case (test_name)
+      "workload":       test_workload();
+      "latency":        test_latency();
+      "commands":       test_commands();
+      "priorities":     test_priorities();
+      "backpressure":   test_backpressure();
+      "ring":           test_ring();
+      "ring_live":      test_ring_live();
+      "resets":         test_resets();
+      "reset_crossing": test_reset_crossing();
+      "buckets":        test_buckets();
+      "cases":          test_cases();
+      "clear":          test_clear();
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+        power_up();
+      end
+    endcase
+  endtask
