@@ -102,10 +102,10 @@ set_false_path -to   [get_ports scan_out*]
 # Resets
 # ============================================================================
 
-# Both resets are asynchronous and are synchronized in the top and in every partition. The bound gives the
-# top 550 ps of one clk period to reach its own synchronizers and the partitions' reset pins. A hold check
-# has no meaning here.
-set_max_delay 550 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+# Both resets are asynchronous and are synchronized in the top and in every partition. They cross the die
+# to the far column, so the bound allows 1.5 ns. The clear walk starts seven cycles after the top's own
+# release, which covers that skew and a cycle of synchronizer resolution. A hold check has no meaning here.
+set_max_delay 1500 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # ============================================================================

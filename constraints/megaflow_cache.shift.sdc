@@ -92,10 +92,9 @@ set_output_delay {*}$ring_outside -min 0    [get_ports ring_out_*]
 # Resets
 # ============================================================================
 
-# Both resets are asynchronous and are synchronized in the top and in every partition. The bound gives the
-# top 550 ps of one clk period to reach its own synchronizers and the partitions' reset pins. A hold check
-# has no meaning here.
-set_max_delay 550 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+# Both resets are asynchronous and are synchronized in the top and in every partition. They cross the die
+# to the far column, so the bound allows 1.5 ns, as in functional mode. A hold check has no meaning here.
+set_max_delay 1500 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # ============================================================================

@@ -87,6 +87,8 @@ module slot_arbiter
 
   logic                         clear_pending;
   logic                         clear_pending_next;
+  logic [2:0]                   settle_count;
+  logic                         settled;
   logic                         walk_active;
   logic                         walk_active_next;
   logic                         walk_start;
@@ -283,7 +285,20 @@ module slot_arbiter
   // Clear walk
   // --------------------------------------------------------------------------
 
+  // The partitions synchronize the raw reset themselves, up to two cycles after this level
+  // across the die, so the walk waits until every partition has left reset.
+  assign settled = &settle_count;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      settle_count <= '0;
+    end else if (!settled) begin
+      settle_count <= settle_count + 1'b1;
+    end
+  end
+
   assign walk_start = clear_pending
+                    & settled
                     & ~walk_active
                     & ~|key_full
                     & ~|command_full
