@@ -1,0 +1,61 @@
+################################################################################
+# setup.tcl : libraries, layers and targets of the top level
+################################################################################
+
+set top_module      megaflow_cache
+set partition       tuple_engine
+set partition_views $::env(FLOW_BUILD_ROOT)/$partition/abstract
+
+# ------------------------------------------------------------------------------
+# Libraries (slow corner for placement)
+# ------------------------------------------------------------------------------
+# The partition comes as the abstract and timing view of its placed layout.
+set lef_files [list \
+  $platform/lef/asap7_tech_1x_201209.lef \
+  $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $partition_views/$partition.lef]
+
+set lib_files [concat [cell_libraries SS] [list $partition_views/${partition}_ss.lib]]
+
+set rc_file         $platform/setRC.tcl
+set rcx_rules       $platform/rcx_patterns.rules
+set tracks_file     $platform/openRoad/make_tracks.tcl
+set site            asap7sc7p5t
+set tap_cell        TAPCELL_ASAP7_75t_L
+set dont_use_cells  {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFL* DFFASR* DHL* DLL*}
+
+# ------------------------------------------------------------------------------
+# Layers
+# ------------------------------------------------------------------------------
+# Signals on M1 to M7; M8 and M9 carry the power mesh only.
+set signal_layers   M2-M7
+set clock_layers    M4-M7
+set top_layer       M7
+set pin_layer_ns    M5
+set pin_layer_side  M4
+
+# ------------------------------------------------------------------------------
+# Floorplan targets
+# ------------------------------------------------------------------------------
+set core_margin        1.08
+set column_channel     5.4
+set west_channel       10.0
+set row_channel        10.0
+set south_strip        20.0
+set north_strip        20.0
+set west_utilization   0.25
+set min_west_column    30.0
+set tap_distance       25.0
+set macro_halo         1.0
+
+# ------------------------------------------------------------------------------
+# Placement and scan
+# ------------------------------------------------------------------------------
+# The top's own chains follow the partitions' 2 * TUPLES chains.
+set place_density      0.60
+set place_routability  0
+set max_fanout         24
+set area_per_period    10
+set scan_chains        {16 clk 17 ring_clk}
+set scan_excluded      {*first_stage*}
