@@ -97,7 +97,7 @@ var
   reference   : array [Key] of Entry;
 
 -- ----------------------------------------------------------------------------
--- Helpers
+-- Functions
 -- ----------------------------------------------------------------------------
 
 -- Mask bit 1 covers key bit 1 and key bit 0 is always kept.
