@@ -180,6 +180,9 @@ module megaflow_cache_tb;
   int            command_offer_percent;
   logic          hold_keys;
   logic          hold_commands;
+  int            command_spacing;
+  longint        last_command_edge;
+  logic          clear_meets_commands;
 
   // Ready patterns: mode 0 always high, mode 1 random runs of each level,
   // mode 2 one cycle high at the end of each random period
@@ -253,6 +256,9 @@ module megaflow_cache_tb;
   result_record_t  result_trace [$];
   logic            trace_results;
   logic [2:0]      expected_statuses [$];
+  logic            hold_resolution;
+  logic            trace_commands;
+  longint          command_trace [$];
   result_t         expected_results [$];
   longint          last_check_lo;
   longint          keys_accepted;
@@ -386,10 +392,15 @@ module megaflow_cache_tb;
         record.check_lo = last_check_lo + 4;
       last_check_lo = record.check_lo;
     end
-    if (wipe_pending)
+    // A command accepted before CONTROL.CLEAR takes effect is carried out
+    // ahead of the walk, which the model follows by wiping after it
+    if (wipe_pending && !clear_meets_commands)
       fail("bench: a command was accepted while a clear walk is pending");
     commands_in_flight.push_back(record);
     commands_accepted++;
+    last_command_edge = edge_now;
+    if (trace_commands)
+      command_trace.push_back(edge_now);
   endfunction
 
   // A ring write to a mask, enable or list sent before the given edge and
@@ -407,6 +418,8 @@ module megaflow_cache_tb;
 
   // Answered commands are decided in order once their configuration is known
   function automatic void resolve_commands();
+    if (hold_resolution)
+      return;
     while (commands_answered.size() > 0 && !settings_write_open(commands_answered[0].check_hi + 4)) begin
       command_record_t record;
       record = commands_answered.pop_front();
@@ -653,7 +666,7 @@ module megaflow_cache_tb;
     wipe_done_seen = 1'b0;
     wipe_end_seen  = 1'b0;
     ready_state    = 2;
-    if (commands_in_flight.size() != 0 || cmd_valid)
+    if ((commands_in_flight.size() != 0 || cmd_valid) && !clear_meets_commands)
       fail("bench: CONTROL.CLEAR sent with commands in flight");
   endfunction
 
@@ -665,7 +678,8 @@ module megaflow_cache_tb;
       key_data  = item.key;
       key_tag   = item.tag;
     end
-    if (cmd_valid == 1'b0 && !hold_commands && !wipe_pending && source.commands.size() > 0 &&
+    if (cmd_valid == 1'b0 && !hold_commands && (!wipe_pending || clear_meets_commands) &&
+        source.commands.size() > 0 && clk_edge + 1 >= last_command_edge + command_spacing &&
         $urandom_range(99) < command_offer_percent) begin
       command_item_t item;
       item         = source.commands.pop_front();
@@ -1166,6 +1180,11 @@ module megaflow_cache_tb;
     command_offer_percent  = 100;
     hold_keys              = 1'b0;
     hold_commands          = 1'b0;
+    command_spacing        = 0;
+    last_command_edge      = 0;
+    clear_meets_commands   = 1'b0;
+    hold_resolution        = 1'b0;
+    trace_commands         = 1'b0;
     result_pattern         = '{mode: 0, high_percent: 100, longest_run: 1, run_left: 0, level: 1'b1};
     status_pattern         = '{mode: 0, high_percent: 100, longest_run: 1, run_left: 0, level: 1'b1};
     trace_results          = 1'b0;

@@ -247,6 +247,7 @@
 
     watchdog_cycles = 200000;
     power_up();
+    status_order_case();
 
     // Decision table on one bucket
     mask = {16'hFFFF, 224'd0, 16'hFFFF};
@@ -335,6 +336,106 @@
     for (int code = 0; code < 7; code++)
       if (status_histogram[code] == 0)
         fail($sformatf("status %0d never returned", code));
+  endtask
+
+  // ==========================================================================
+  // Status order with reserved commands answered by the arbiter
+  // ==========================================================================
+
+  // Offers the commands queued in the source with the given spacing between
+  // acceptances and checks that the spacing was met
+  task automatic offer_spaced(input int spacing, input int count, input string name);
+    command_trace.delete();
+    trace_commands  = 1'b1;
+    command_spacing = spacing;
+    hold_commands   = 1'b0;
+    wait_until_idle();
+    trace_commands  = 1'b0;
+    command_spacing = 0;
+    if (command_trace.size() != count) begin
+      fail($sformatf("%s: %0d commands accepted, expected %0d", name, command_trace.size(), count));
+      return;
+    end
+    for (int i = 1; i < count; i++)
+      if (command_trace[i] - command_trace[i - 1] != spacing)
+        fail($sformatf("%s: command %0d accepted %0d edges after the one before, offered after %0d", name, i,
+                       command_trace[i] - command_trace[i - 1], spacing));
+  endtask
+
+  task automatic status_order_case();
+    logic [255:0] keys [3];
+    int           errors_before;
+    int           bucket;
+    int           sequences;
+
+    errors_before = errors;
+    sequences     = 0;
+    bucket        = 0;
+    configure_tuple(0, ALL_ONES, 1'b1);
+
+    // Insert, then a reserved command 1 to 7 cycles later
+    for (int op = 2; op < 4; op++)
+      for (int gap = 1; gap <= 7; gap++) begin
+        keys[0] = key_in_bucket(8'(bucket), random_key(), ALL_ONES);
+        bucket++;
+        hold_commands = 1'b1;
+        expect_command(OP_INSERT, 0, keys[0], 8'(gap), 23'(gap), STATUS_INSERTED);
+        expect_command(2'(op), 0, keys[0], 8'd1, 23'h1, STATUS_BAD_OP);
+        offer_spaced(gap, 2, $sformatf("insert then cmd_op %0d after %0d", op, gap));
+        sequences++;
+      end
+
+    // A reserved command between two inserts, of one key and of two keys
+    for (int op = 2; op < 4; op++)
+      for (int gap = 1; gap <= 4; gap++) begin
+        keys[0] = key_in_bucket(8'(bucket), random_key(), ALL_ONES);
+        keys[1] = key_in_bucket(8'(bucket + 1), random_key(), ALL_ONES);
+        bucket += 2;
+        keys[2] = key_in_bucket(8'(bucket + 2), random_key(), ALL_ONES);
+        bucket += 1;
+        hold_commands = 1'b1;
+        expect_command(OP_INSERT, 0, keys[0], 8'd2, 23'h2, STATUS_INSERTED);
+        expect_command(2'(op), 0, keys[0], 8'd1, 23'h1, STATUS_BAD_OP);
+        expect_command(OP_INSERT, 0, keys[0], 8'd3, 23'h3, STATUS_UPDATED);
+        offer_spaced(gap, 3, $sformatf("cmd_op %0d between inserts of one key, spacing %0d", op, gap));
+        hold_commands = 1'b1;
+        expect_command(OP_INSERT, 0, keys[1], 8'd4, 23'h4, STATUS_INSERTED);
+        expect_command(2'(op), 0, keys[1], 8'd1, 23'h1, STATUS_BAD_OP);
+        expect_command(OP_INSERT, 0, keys[2], 8'd5, 23'h5, STATUS_INSERTED);
+        offer_spaced(gap, 3, $sformatf("cmd_op %0d between inserts of two keys, spacing %0d", op, gap));
+        sequences += 2;
+      end
+
+    // status_ready low until the queue holds four statuses, with a fifth
+    // command waiting that must not be accepted
+    for (int i = 0; i < 3; i++)
+      keys[i] = key_in_bucket(8'(bucket + i), random_key(), ALL_ONES);
+    bucket += 3;
+    status_pattern = '{mode: 1, high_percent: 0, longest_run: 1, run_left: 0, level: 1'b0};
+    expect_command(OP_INSERT, 0, keys[0], 8'd5, 23'h5, STATUS_INSERTED);
+    expect_command(2'd2, 0, keys[0], 8'd1, 23'h1, STATUS_BAD_OP);
+    expect_command(OP_INSERT, 0, keys[1], 8'd6, 23'h6, STATUS_INSERTED);
+    expect_command(2'd3, 0, keys[1], 8'd1, 23'h1, STATUS_BAD_OP);
+    expect_command(OP_INSERT, 0, keys[2], 8'd7, 23'h7, STATUS_INSERTED);
+    wait_clk(60);
+    if (commands_in_flight.size() != STATUS_QUEUE || cmd_ready || !cmd_valid || !status_valid)
+      fail($sformatf("%0d commands held with status_ready low, cmd_ready %0d, fifth offered %0d, status_valid %0d",
+                     commands_in_flight.size(), cmd_ready, cmd_valid, status_valid));
+    status_pattern = '{mode: 0, high_percent: 100, longest_run: 1, run_left: 0, level: 1'b1};
+    wait_until_idle();
+    sequences++;
+
+    // The entries are where the inserts put them
+    for (int i = 0; i < 3; i++)
+      send_key(keys[i]);
+    wait_until_idle();
+    if (expected_statuses.size() != 0)
+      fail("status order: expected statuses left over");
+    ring_write({8'h00, REG_CONTROL}, 32'd1);
+    wait_ready();
+    if (errors == errors_before)
+      $display("BT2 status order with reserved commands: pass, %0d sequences, cmd_op 2 and 3 1 to 7 cycles after an insert and between inserts, status queue full with status_ready low",
+               sequences);
   endtask
 
   // A stream of lookups of one key, one per cycle, with one or two commands
@@ -779,6 +880,301 @@
              model.open_checks, model.older_checks);
     if (model.open_checks < 40 || model.older_checks == 0 || model.older_checks == model.open_checks)
       fail("the configuration writes did not land on both sides of the checks");
+
+    mask_meets_check_case();
+    mask_change_case();
+  endtask
+
+  // ==========================================================================
+  // A mask write applied around an insert's check
+  // ==========================================================================
+
+  localparam int MASK_TUPLE  = 1;
+  localparam int MASK_DELAYS = 12;
+  localparam int MASK_PHASES = 2;
+  localparam int MASK_BIT    = 200;
+
+  // Waits for the keys and commands given so far, without judging them
+  task automatic wait_delivered(input int limit = 4000);
+    int count;
+    count = 0;
+    while (source.keys.size() != 0 || source.commands.size() != 0 || key_valid || cmd_valid ||
+           keys_in_flight.size() != 0 || commands_in_flight.size() != 0) begin
+      @(negedge clk);
+      count++;
+      if (count == limit) begin
+        fail("keys or commands not delivered");
+        break;
+      end
+    end
+  endtask
+
+  // M0 lacks one bit of M1. A and B share bucket b0 under M0, and B, which
+  // holds the bit, moves to b1 under M1. The probe P, which also holds the
+  // bit, hits under M0 only, so a stream of its lookups shows the slot from
+  // which the mask reads M1. B's status is 0 under either mask, so where B
+  // went tells which mask its check saw.
+  task automatic mask_meets_check_case();
+    logic [255:0] mask_old;
+    logic [255:0] mask_new;
+    logic [255:0] key_a;
+    logic [255:0] key_b;
+    logic [255:0] probe;
+    logic [255:0] others [2];
+    logic [7:0]   bucket_old;
+    logic [7:0]   bucket_new;
+    logic [31:0]  word_old;
+    logic [15:0]  word_address;
+    int           errors_before;
+    int           id;
+    int           view;
+    int           offsets [int];
+    int           views [2];
+    int           window_views [2];
+    longint       launch;
+    longint       accepted;
+    longint       check_slot;
+    longint       first_new;
+    string        text;
+
+    errors_before = errors;
+    mask_new      = ALL_ONES;
+    mask_old      = ALL_ONES ^ (256'd1 << MASK_BIT);
+    word_old      = mask_old[32 * (MASK_BIT / 32) +: 32];
+    word_address  = {4'h1, 4'(MASK_TUPLE), 8'(MASK_BIT / 32)};
+    views         = '{0, 0};
+    window_views  = '{0, 0};
+    configure_tuple(MASK_TUPLE, mask_old, 1'b1);
+
+    for (int pass = 0; pass < MASK_DELAYS * MASK_PHASES; pass++) begin
+      result_t seen_b;
+      int      delay;
+      logic    older;
+      logic    newer;
+
+      bucket_old = 8'($urandom);
+      key_a      = key_in_bucket(bucket_old, random_key() & ~(256'd1 << MASK_BIT), mask_old);
+      key_b      = key_in_bucket(bucket_old, random_key() | (256'd1 << MASK_BIT), mask_old);
+      bucket_new = bucket_of(key_b & mask_new);
+      if (bucket_new == bucket_old)
+        fail("hash column of the mask bit is zero");
+      do
+        probe = key_in_bucket(8'($urandom), random_key() | (256'd1 << MASK_BIT), mask_old);
+      while (bucket_of(probe & mask_old) == bucket_old || bucket_of(probe & mask_old) == bucket_new ||
+             bucket_of(probe & mask_new) == bucket_old || bucket_of(probe & mask_new) == bucket_new);
+      foreach (others[i])
+        others[i] = key_in_bucket(bucket_new, random_key(), mask_new);
+      expect_command(OP_INSERT, MASK_TUPLE, key_a, 8'd10, 23'h0A, STATUS_INSERTED);
+      expect_command(OP_INSERT, MASK_TUPLE, probe, 8'd11, 23'h0C, STATUS_INSERTED);
+      wait_until_idle();
+
+      // Probe stream, the mask write and B, a swept number of cycles apart
+      hold_resolution = 1'b1;
+      trace_results   = 1'b1;
+      trace_commands  = 1'b1;
+      result_trace.delete();
+      command_trace.delete();
+      repeat (70)
+        send_key(probe);
+      delay = 8 + pass / MASK_PHASES;
+      wait_ring(pass % 4);
+      @(negedge ring_clk);
+      id = ring_post(RING_WRITE, word_address, mask_new[32 * (MASK_BIT / 32) +: 32]);
+      while (master.requests[id].first_clk < 0)
+        @(negedge clk);
+      launch = master.requests[id].first_clk;
+      while (clk_edge < launch + delay)
+        @(negedge clk);
+      expect_command(OP_INSERT, MASK_TUPLE, key_b, 8'd12, 23'h0B, STATUS_INSERTED);
+      ring_wait(id);
+      wait_delivered();
+      trace_commands = 1'b0;
+      if (command_trace.size() != 1) begin
+        fail($sformatf("mask pass %0d: %0d commands accepted, expected 1", pass, command_trace.size()));
+        return;
+      end
+      accepted = command_trace[0];
+
+      // The check slot is the first slot missing from the probe stream after
+      // B's acceptance. Probe lookups never return to M0 once they read M1.
+      check_slot = -1;
+      first_new  = -1;
+      foreach (result_trace[i]) begin
+        longint slot;
+        longint next_slot;
+        slot = result_trace[i].first_edge - 10;
+        if (i > 0) begin
+          next_slot = result_trace[i - 1].first_edge - 9;
+          if (check_slot < 0 && next_slot > accepted && slot != next_slot)
+            check_slot = next_slot;
+        end
+        if (!result_trace[i].seen.hit && first_new < 0)
+          first_new = slot;
+        if (result_trace[i].seen.hit && first_new >= 0)
+          fail($sformatf("mask pass %0d: probe in slot %0d reads M0 after one in slot %0d read M1", pass, slot,
+                         first_new));
+      end
+
+      // Under M1
+      result_trace.delete();
+      send_key(key_b);
+      send_key(key_a);
+      foreach (others[i])
+        send_key(others[i]);
+      send_key(probe);
+      wait_delivered();
+      seen_b = result_trace[0].seen;
+      if (seen_b == hit_result(23'h0B))
+        view = 1;
+      else if (seen_b == miss_result())
+        view = 0;
+      else
+        fail($sformatf("mask pass %0d: B under M1 gives %s", pass, result_text(seen_b)));
+      if (result_trace[1].seen != hit_result(23'h0A))
+        fail($sformatf("mask pass %0d: A under M1 gives %s", pass, result_text(result_trace[1].seen)));
+      for (int i = 2; i < 5; i++)
+        if (result_trace[i].seen != miss_result())
+          fail($sformatf("mask pass %0d: a key of bucket b1 under M1 gives %s", pass,
+                         result_text(result_trace[i].seen)));
+
+      // A check that saw M1 has every later probe reading M1, one that saw M0
+      // every earlier probe reading M0
+      older = check_slot >= 0 && first_new >= 0 && first_new > check_slot + 1;
+      newer = check_slot >= 0 && first_new >= 0 && first_new < check_slot;
+      if (check_slot < 0 || first_new < 0)
+        fail($sformatf("mask pass %0d: check slot %0d, first probe on M1 in slot %0d", pass, check_slot, first_new));
+      else if ((view == 1 && older) || (view == 0 && newer))
+        fail($sformatf("mask pass %0d: the check in slot %0d saw M%0d, the probes read M1 from slot %0d", pass,
+                       check_slot, view, first_new));
+      else
+        offsets[int'(first_new - accepted)]++;
+      views[view]++;
+      if (first_new - accepted >= 0 && first_new - accepted <= 7)
+        window_views[view]++;
+
+      // The check is in slot 1 and holds its registers of edges 3 to 5 in the
+      // cycles ending at edges 4 to 6. A lookup in slot s masks its key at
+      // edge s + 2, so no probe may first read M1 in slot 3 or 5.
+      if (first_new - accepted == 3 || first_new - accepted == 5)
+        fail($sformatf("mask pass %0d: the mask changed while B's check sat in the registers of edges 3 to 5 (first probe on M1 %0d slots after acceptance at %0d)",
+                       pass, first_new - accepted, accepted));
+
+      // Both outcomes are allowed, and the model follows the one seen
+      model.pinned_version = view;
+      hold_resolution      = 1'b0;
+      wait_until_idle();
+      model.pinned_version = -1;
+      trace_results        = 1'b0;
+
+      // Back under M0, A and B keep their own actions
+      ring_write(word_address, word_old);
+      expect_lookup(key_a, hit_result(23'h0A));
+      expect_lookup(key_b, view == 0 ? hit_result(23'h0B) : miss_result());
+      expect_lookup(probe, hit_result(23'h0C));
+      foreach (others[i])
+        expect_lookup(others[i], miss_result());
+      wait_until_idle();
+      ring_write({8'h00, REG_CONTROL}, 32'd1);
+      wait_ready();
+    end
+
+    text = "";
+    foreach (offsets[offset])
+      text = {text, $sformatf(" %0d:%0d", offset, offsets[offset])};
+    $display("BT1 first probe slot on M1 from B's acceptance (offset:passes):%s", text);
+    $display("BT1 B's check saw M0 in %0d passes and M1 in %0d, with M1 first read 0 to 7 slots after acceptance in %0d and %0d",
+             views[0], views[1], window_views[0], window_views[1]);
+    if (!offsets.exists(0) || !offsets.exists(2) || !offsets.exists(6))
+      fail("mask sweep: the mask write missed the window from B's acceptance to its write slot");
+    if (window_views[0] == 0 || window_views[1] == 0)
+      fail("mask sweep: B's check never saw one of the masks");
+    if (errors == errors_before)
+      $display("BT1 mask write around an insert's check: pass, %0d passes", MASK_DELAYS * MASK_PHASES);
+  endtask
+
+  // ==========================================================================
+  // A mask change with entries in the tuple
+  // ==========================================================================
+
+  // Old entries X and Y share bucket c under M0. Z is X under M0, which M1
+  // leaves as it is, so Z finds X's stored key once M1 is in force.
+  task automatic mask_change_case();
+    logic [255:0] mask_old;
+    logic [255:0] mask_new;
+    logic [255:0] keys [4];
+    logic [255:0] fresh;
+    logic [22:0]  actions [4];
+    logic [7:0]   bucket;
+    logic [7:0]   buckets [4];
+    logic [15:0]  word_address;
+    int           errors_before;
+
+    errors_before = errors;
+    mask_new      = ALL_ONES;
+    mask_old      = ALL_ONES ^ (256'd1 << MASK_BIT);
+    word_address  = {4'h1, 4'(MASK_TUPLE), 8'(MASK_BIT / 32)};
+    configure_tuple(MASK_TUPLE, mask_old, 1'b1);
+
+    // X and Y in bucket c, two more entries in buckets of their own under
+    // either mask
+    bucket     = 8'($urandom);
+    buckets[0] = bucket;
+    buckets[1] = bucket;
+    for (int i = 0; i < 2; i++)
+      keys[i] = key_in_bucket(bucket, random_key() | (256'd1 << MASK_BIT), mask_old);
+    buckets[2] = bucket;
+    for (int i = 2; i < 4; i++) begin
+      buckets[i] = buckets[i - 1];
+      do
+        buckets[i]++;
+      while (buckets[i] == bucket || buckets[i] == bucket_of(keys[0] & mask_new));
+      keys[i] = key_in_bucket(buckets[i], random_key() & ~(256'd1 << MASK_BIT), mask_old);
+    end
+    for (int i = 0; i < 4; i++)
+      actions[i] = 23'h30 + 23'(i);
+
+    // The rule: delete every entry, change the mask, insert again
+    for (int i = 0; i < 4; i++)
+      expect_command(OP_INSERT, MASK_TUPLE, keys[i], 8'd20, actions[i], STATUS_INSERTED);
+    wait_until_idle();
+    for (int i = 0; i < 4; i++)
+      expect_lookup(keys[i], hit_result(actions[i]));
+    for (int i = 0; i < 4; i++)
+      expect_command(OP_DELETE, MASK_TUPLE, keys[i], 8'd0, 23'd0, STATUS_DELETED);
+    wait_until_idle();
+    ring_write(word_address, mask_new[32 * (MASK_BIT / 32) +: 32]);
+    for (int i = 0; i < 4; i++)
+      expect_command(OP_INSERT, MASK_TUPLE, keys[i], 8'd21, actions[i] + 23'h10, STATUS_INSERTED);
+    wait_until_idle();
+    for (int i = 0; i < 4; i++)
+      expect_lookup(keys[i], hit_result(actions[i] + 23'h10));
+    expect_lookup(keys[0] & mask_old, miss_result());
+    expect_lookup(keys[1] & mask_old, miss_result());
+    wait_until_idle();
+
+    // Without the deletes the old entries fill bucket c under M1 and match
+    // the keys equal to them under M1
+    ring_write({8'h00, REG_CONTROL}, 32'd1);
+    wait_ready();
+    ring_write(word_address, mask_old[32 * (MASK_BIT / 32) +: 32]);
+    expect_command(OP_INSERT, MASK_TUPLE, keys[0], 8'd22, actions[0], STATUS_INSERTED);
+    expect_command(OP_INSERT, MASK_TUPLE, keys[1], 8'd22, actions[1], STATUS_INSERTED);
+    wait_until_idle();
+    ring_write(word_address, mask_new[32 * (MASK_BIT / 32) +: 32]);
+    fresh = key_in_bucket(bucket, random_key(), mask_new);
+    expect_command(OP_INSERT, MASK_TUPLE, fresh, 8'd23, 23'h3F, STATUS_BUCKET_FULL);
+    wait_until_idle();
+    expect_lookup(keys[0] & mask_old, hit_result(actions[0]));
+    expect_lookup(keys[1] & mask_old, hit_result(actions[1]));
+    expect_lookup(keys[0], miss_result());
+    expect_lookup(fresh, miss_result());
+    wait_until_idle();
+    ring_write({8'h00, REG_CONTROL}, 32'd1);
+    wait_ready();
+    if (expected_statuses.size() != 0 || expected_results.size() != 0)
+      fail("mask change: expected outcomes left over");
+    if (errors == errors_before)
+      $display("C3 mask change with old entries: pass, rule followed and bucket full (4) and old key hit without it");
   endtask
 
   // ==========================================================================
@@ -1044,6 +1440,139 @@
   endtask
 
   // ==========================================================================
+  // CONTROL.CLEAR taking effect while an insert is in flight
+  // ==========================================================================
+
+  localparam int CLEAR_CALIBRATIONS = 3;
+  localparam int CLEAR_DELAYS       = 11;
+  localparam int CLEAR_PHASES       = 3;
+
+  function automatic result_t hit_result(input logic [22:0] action);
+    return '{hit: 1'b1, action: action, dest: 32'd1 << action[4:0]};
+  endfunction
+
+  function automatic result_t miss_result();
+    return '{hit: 1'b0, action: 23'd0, dest: 32'd0};
+  endfunction
+
+  task automatic expect_lookup(input logic [255:0] key, input result_t expected);
+    send_key(key);
+    expected_results.push_back(expected);
+  endtask
+
+  // K1 is in bucket b, K2 is offered a swept number of cycles after the
+  // write of CONTROL.CLEAR leaves the master. The walk reaches the low
+  // buckets first, so a walk that overtook K2's write would leave K2 there. The edge after which cmd_ready
+  // reads low marks the clear taking effect. The first passes carry no K2
+  // and measure that edge from the launch alone.
+  task automatic clear_meets_command_case();
+    logic [255:0] keys [2];
+    logic [7:0]   bucket;
+    logic [31:0]  value;
+    int           errors_before;
+    int           id;
+    longint       launch;
+    longint       fall;
+    int           latency_lo;
+    int           latency_hi;
+    int           fall_offsets [int];
+    int           launch_offsets [int];
+    int           later;
+    string        text;
+
+    errors_before = errors;
+    latency_lo    = 1 << 20;
+    latency_hi    = -1;
+    later         = 0;
+    configure_tuple(0, ALL_ONES, 1'b1);
+
+    for (int pass = 0; pass < CLEAR_CALIBRATIONS + CLEAR_DELAYS * CLEAR_PHASES; pass++) begin
+      int delay;
+      delay   = (pass < CLEAR_CALIBRATIONS) ? -1 : (pass - CLEAR_CALIBRATIONS) / CLEAR_PHASES;
+      bucket  = 8'(pass % 3);
+      keys[0] = key_in_bucket(bucket, random_key(), ALL_ONES);
+      keys[1] = key_in_bucket(bucket, random_key(), ALL_ONES);
+      expect_command(OP_INSERT, 0, keys[0], 8'd1, 23'h11, STATUS_INSERTED);
+      wait_until_idle();
+
+      // Successive ring_clk edges fall a quarter of a clk period apart
+      clear_meets_commands = 1'b1;
+      command_trace.delete();
+      trace_commands = 1'b1;
+      wait_ring(pass % 4);
+      @(negedge ring_clk);
+      id = ring_post(RING_WRITE, {8'h00, REG_CONTROL}, 32'd1);
+      while (master.requests[id].first_clk < 0)
+        @(negedge clk);
+      launch = master.requests[id].first_clk;
+      fall   = -1;
+      fork
+        while (fall < 0 && !master.requests[id].done) begin
+          @(negedge clk);
+          if (!cmd_ready)
+            fall = clk_edge;
+        end
+        if (delay >= 0) begin
+          while (clk_edge < launch + delay)
+            @(negedge clk);
+          expect_command(OP_INSERT, 0, keys[1], 8'd2, 23'h12, STATUS_INSERTED);
+        end
+      join
+      ring_wait(id);
+
+      // READY reads 0 during the walk and 1 after it
+      ring_read({8'h00, REG_STATUS}, value);
+      if (value[0] !== 1'b0)
+        fail($sformatf("clear pass %0d: STATUS reads %08h after CONTROL.CLEAR was done, expected READY 0", pass, value));
+      wait_ready();
+      wait_until_idle();
+      trace_commands       = 1'b0;
+      clear_meets_commands = 1'b0;
+      if (fall < 0)
+        fail($sformatf("clear pass %0d: cmd_ready never fell after CONTROL.CLEAR", pass));
+
+      // An insert accepted before the clear is wiped by it, one held back
+      // by cmd_ready is carried out after the walk
+      expect_lookup(keys[0], miss_result());
+      if (delay < 0) begin
+        if (fall - launch < latency_lo)
+          latency_lo = int'(fall - launch);
+        if (fall - launch > latency_hi)
+          latency_hi = int'(fall - launch);
+      end else if (command_trace.size() != 1) begin
+        fail($sformatf("clear pass %0d: %0d commands accepted, expected 1", pass, command_trace.size()));
+      end else if (command_trace[0] > fall) begin
+        later++;
+        expect_lookup(keys[1], hit_result(23'h12));
+        expect_command(OP_DELETE, 0, keys[1], 8'd0, 23'd0, STATUS_DELETED);
+      end else begin
+        expect_lookup(keys[1], miss_result());
+        fall_offsets[int'(fall - command_trace[0])]++;
+        launch_offsets[int'(launch + latency_lo - command_trace[0])]++;
+      end
+      wait_until_idle();
+    end
+
+    text = "";
+    foreach (fall_offsets[offset])
+      text = {text, $sformatf(" %0d:%0d", offset, fall_offsets[offset])};
+    $display("BT3 clear edge from K2's acceptance, by cmd_ready (offset:passes):%s", text);
+    text = "";
+    foreach (launch_offsets[offset])
+      text = {text, $sformatf(" %0d:%0d", offset, launch_offsets[offset])};
+    $display("BT3 clear edge from K2's acceptance, by launch plus %0d to %0d edges (offset:passes):%s", latency_lo,
+             latency_hi, text);
+    $display("BT3 %0d passes with K2 held back until after the walk", later);
+    for (int offset = 0; offset <= 4; offset++)
+      if (!fall_offsets.exists(offset))
+        fail($sformatf("clear sweep: no pass with the clear %0d edges after K2's acceptance", offset));
+    if (expected_statuses.size() != 0 || expected_results.size() != 0)
+      fail("clear during a command: expected outcomes left over");
+    if (errors == errors_before)
+      $display("BT3 CONTROL.CLEAR during an insert: pass, offsets 0 to 4 from K2's acceptance to its write slot");
+  endtask
+
+  // ==========================================================================
   // clear: CONTROL.CLEAR in mid-traffic
   // ==========================================================================
 
@@ -1053,6 +1582,7 @@
 
     watchdog_cycles = 200000;
     power_up();
+    clear_meets_command_case();
     setup_traffic();
 
     for (int round = 0; round < 4; round++) begin

@@ -203,6 +203,7 @@ package mfc_reference_pkg;
     change_t   changes   [$];
     int        open_checks;
     int        older_checks;
+    int        pinned_version;
 
     // Resets and the clear walk
 
@@ -223,9 +224,10 @@ package mfc_reference_pkg;
       versions.delete();
       changes.delete();
       add_version('0, edge_count, edge_count);
-      snapshot_next = 0;
-      open_checks   = 0;
-      older_checks  = 0;
+      snapshot_next  = 0;
+      open_checks    = 0;
+      older_checks   = 0;
+      pinned_version = -1;
     endfunction
 
     // A wipe copies the tables aside so that earlier lookups can still be judged
@@ -311,6 +313,15 @@ package mfc_reference_pkg;
       version_range(check_lo, check_hi + 4, first, last);
       if (first != last)
         open_checks++;
+
+      // A check whose configuration the status leaves open, decided from
+      // later lookups: 0 the older of two versions, 1 the newer
+      if (pinned_version >= 0 && last == first + 1) begin
+        if (pinned_version == 0)
+          last = first;
+        else
+          first = last;
+      end
       chosen     = 1'b0;
       matched    = 1'b0;
       keep_write = 1'b0;
