@@ -582,16 +582,26 @@ rule of that section for mask changes applies to seed changes too.
 14. Cell Counts
 ===============
 
-The counts of the first synthesis are entered in the table below against the
-estimates, and the placed counts once placement has run.
+The first synthesis of each level is counted in the table below against the
+estimates, with the placed counts of runs te-place-04 and top-place-15 (cells
+without taps and fill). The partition is synthesized on its own and the top
+with the partitions as hardened blocks.
 
 =========================  ==========  =================  ============  ==========
 level                      estimate    first synthesis    placed        SLVT
 =========================  ==========  =================  ============  ==========
-``tuple_engine``, each     19,000      not yet run        not yet run   not yet run
-``megaflow_cache`` logic   17,000      not yet run        not yet run   not yet run
-all levels                 169,000     not yet run        not yet run   not yet run
+``tuple_engine``, each     19,000      5,428              6,191         7.6%
+``megaflow_cache`` logic   17,000      10,509             19,606        5.0%
+all levels                 169,000     53,933             69,134        6.8%
 =========================  ==========  =================  ============  ==========
+
+The design holds 41% of the estimated cells. The partition's wide functions
+map to few cells (the two 256-bit compares and the hash build on XOR and
+full-adder cells), and the macros hold the table. The top is above its
+estimate after placement, because repair adds repeaters on the wires that
+cross the die. ``TUPLES`` stays 8, as section 12 requires: only 8 gives the 40
+macros and the eight placements. The count is recorded against the estimate,
+and the design is neither padded nor cut to meet it.
 
 15. Protocol Models
 ===================
