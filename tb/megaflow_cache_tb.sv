@@ -953,11 +953,22 @@ module megaflow_cache_tb;
     master.finish(id, edge_now);
   endfunction
 
+  // Idle beats carry a payload that changes every cycle, which must not show
+  // on ring_out. It is drawn without $urandom to leave the traffic unchanged.
+  function automatic ring_beat_t idle_beat();
+    ring_beat_t beat;
+    beat         = '0;
+    beat.id      = -1;
+    beat.op      = 2'(ring_edge);
+    beat.address = 16'(ring_edge * 40503);
+    beat.data    = 32'(ring_edge * 64'd2654435761);
+    return beat;
+  endfunction
+
   function automatic ring_beat_t ring_choose();
     ring_beat_t beat;
     int         id;
-    beat    = '0;
-    beat.id = -1;
+    beat = idle_beat();
     if (ring_quiet)
       return beat;
     if (ring_garbage) begin

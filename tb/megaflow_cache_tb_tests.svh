@@ -322,6 +322,11 @@
     if (offsets_seen[1] != 0 || offsets_seen[4] != 0)
       fail("a lookup shared a slot with a check or a write");
 
+    // Writes seen after checks followed by idle slots or other lookups
+    ring_write({8'h00, REG_CONTROL}, 32'd1);
+    wait_ready();
+    write_after_check_case();
+
     // Random commands between lookups
     choose_settings();
     choose_flows();
@@ -336,6 +341,57 @@
     for (int code = 0; code < 7; code++)
       if (status_histogram[code] == 0)
         fail($sformatf("status %0d never returned", code));
+  endtask
+
+  // ==========================================================================
+  // Writes after checks followed by idle slots or other lookups
+  // ==========================================================================
+
+  // Pattern 0 leaves the slots after the check idle, 1 fills them with
+  // lookups of other keys, 2 and 3 put a few idle cycles before those
+  task automatic command_then(input int pattern, input logic [1:0] op, input int tuple_index,
+                              input logic [255:0] key, input logic [7:0] priority_value, input logic [22:0] action,
+                              input logic [2:0] code);
+    expect_command(op, tuple_index, key, priority_value, action, code);
+    if (pattern >= 2)
+      wait_clk(pattern - 1 + $urandom_range(2));
+    if (pattern >= 1)
+      repeat (6)
+        expect_lookup(random_key(), miss_result());
+    wait_until_idle();
+  endtask
+
+  task automatic write_after_check_case();
+    logic [255:0] keys [2];
+    logic [7:0]   bucket;
+    int           errors_before;
+
+    errors_before = errors;
+    for (int t = 0; t < TUPLES; t++) begin
+      configure_tuple(t, ALL_ONES, 1'b1);
+      for (int pattern = 0; pattern < 4; pattern++) begin
+        bucket = 8'($urandom);
+        foreach (keys[v])
+          keys[v] = key_in_bucket(bucket, random_key(), ALL_ONES);
+        command_then(pattern, OP_INSERT, t, keys[0], 8'd1, 23'h61, STATUS_INSERTED);
+        expect_lookup(keys[0], hit_result(23'h61));
+        command_then(pattern, OP_INSERT, t, keys[0], 8'd2, 23'h62, STATUS_UPDATED);
+        expect_lookup(keys[0], hit_result(23'h62));
+        command_then(pattern, OP_INSERT, t, keys[1], 8'd3, 23'h63, STATUS_INSERTED);
+        expect_lookup(keys[1], hit_result(23'h63));
+        command_then(pattern, OP_DELETE, t, keys[0], 8'd0, 23'd0, STATUS_DELETED);
+        expect_lookup(keys[0], miss_result());
+        expect_lookup(keys[1], hit_result(23'h63));
+        command_then(pattern, OP_DELETE, t, keys[1], 8'd0, 23'd0, STATUS_DELETED);
+        expect_lookup(keys[1], miss_result());
+        wait_until_idle();
+      end
+      configure_tuple(t, '0, 1'b0);
+    end
+    if (expected_statuses.size() != 0 || expected_results.size() != 0)
+      fail("writes after checks: expected outcomes left over");
+    if (errors == errors_before)
+      $display("writes after checks: pass, every tuple, idle slots and other lookups after each check");
   endtask
 
   // ==========================================================================
@@ -626,6 +682,11 @@
       wait_until_idle();
     end
 
+    // Contests decided by one priority bit, on empty tables
+    ring_write({8'h00, REG_CONTROL}, 32'd1);
+    wait_ready();
+    priority_bit_case();
+
     // A destination list written while lookups resolve through it
     key = random_key();
     send_command(OP_INSERT, 0, key, 8'd1, 23'h40_0000 | 23'd17);
@@ -639,6 +700,58 @@
       ring_wait(id);
       wait_until_idle();
     end
+  endtask
+
+  // ==========================================================================
+  // Contests decided by one priority bit
+  // ==========================================================================
+
+  // Each tuple's entry meets another tuple's, and one bit of its priority
+  // decides which wins. A clear bit leaves the rival ahead by at most the
+  // bit's weight, a set bit leaves the tuple ahead by less than that.
+  task automatic priority_bit_case();
+    logic [255:0] key;
+    logic [7:0]   level;
+    logic [7:0]   rival_level;
+    logic [22:0]  action;
+    logic [22:0]  rival_action;
+    int           rival;
+    int           offset;
+    int           weight;
+    int           errors_before;
+
+    errors_before = errors;
+    for (int t = 0; t < TUPLES; t++)
+      for (int position = 0; position < 8; position++)
+        for (int set = 0; set < 2; set++) begin
+          rival  = (t + 1 + (2 * position + set) % (TUPLES - 1)) % TUPLES;
+          weight = 1 << position;
+          level  = 8'($urandom);
+          level[position] = 1'(set);
+          if (set == 0) begin
+            offset      = (rival > t) ? $urandom_range(weight, 1) : $urandom_range(weight - 1, 0);
+            rival_level = level + 8'(offset);
+          end else begin
+            offset      = (rival > t) ? $urandom_range(weight - 1, 0) : $urandom_range(weight, 1);
+            rival_level = level - 8'(offset);
+          end
+          key          = random_key();
+          action       = {2'b00, 13'($urandom), 3'(position), 5'(t)};
+          rival_action = {2'b01, 13'($urandom), 3'(position), 5'(rival)};
+
+          expect_command(OP_INSERT, t, key, level, action, STATUS_INSERTED);
+          expect_command(OP_INSERT, rival, key, rival_level, rival_action, STATUS_INSERTED);
+          wait_until_idle();
+          expect_lookup(key, hit_result(set ? action : rival_action));
+          wait_until_idle();
+          expect_command(OP_DELETE, t, key, 8'd0, 23'd0, STATUS_DELETED);
+          expect_command(OP_DELETE, rival, key, 8'd0, 23'd0, STATUS_DELETED);
+          wait_until_idle();
+        end
+    if (expected_statuses.size() != 0 || expected_results.size() != 0)
+      fail("priority bits: expected outcomes left over");
+    if (errors == errors_before)
+      $display("priority bits: pass, every bit of every tuple decided a contest in both directions");
   endtask
 
   // ==========================================================================
@@ -881,7 +994,8 @@
     if (model.open_checks < 40 || model.older_checks == 0 || model.older_checks == model.open_checks)
       fail("the configuration writes did not land on both sides of the checks");
 
-    mask_meets_check_case();
+    for (int t = 0; t < TUPLES; t++)
+      mask_meets_check_case(t);
     mask_change_case();
   endtask
 
@@ -889,10 +1003,11 @@
   // A mask write applied around an insert's check
   // ==========================================================================
 
-  localparam int MASK_TUPLE  = 1;
-  localparam int MASK_DELAYS = 12;
-  localparam int MASK_PHASES = 2;
-  localparam int MASK_BIT    = 200;
+  localparam int MASK_TUPLE       = 1;
+  localparam int MASK_DELAYS      = 12;
+  localparam int MASK_PHASES      = 2;
+  localparam int MASK_BIT         = 200;
+  localparam int MASK_FIRST_DELAY = 8;
 
   // Waits for the keys and commands given so far, without judging them
   task automatic wait_delivered(input int limit = 4000);
@@ -914,7 +1029,7 @@
   // bit, hits under M0 only, so a stream of its lookups shows the slot from
   // which the mask reads M1. B's status is 0 under either mask, so where B
   // went tells which mask its check saw.
-  task automatic mask_meets_check_case();
+  task automatic mask_meets_check_case(input int tuple_index);
     logic [255:0] mask_old;
     logic [255:0] mask_new;
     logic [255:0] key_a;
@@ -928,6 +1043,7 @@
     int           errors_before;
     int           id;
     int           view;
+    int           base;
     int           offsets [int];
     int           views [2];
     int           window_views [2];
@@ -941,10 +1057,13 @@
     mask_new      = ALL_ONES;
     mask_old      = ALL_ONES ^ (256'd1 << MASK_BIT);
     word_old      = mask_old[32 * (MASK_BIT / 32) +: 32];
-    word_address  = {4'h1, 4'(MASK_TUPLE), 8'(MASK_BIT / 32)};
+    word_address  = {4'h1, 4'(tuple_index), 8'(MASK_BIT / 32)};
     views         = '{0, 0};
     window_views  = '{0, 0};
-    configure_tuple(MASK_TUPLE, mask_old, 1'b1);
+    configure_tuple(tuple_index, mask_old, 1'b1);
+
+    // Each node further along the ring takes the write one ring_clk cycle later
+    base = MASK_FIRST_DELAY + ((tuple_index - 1) * 17) / 4;
 
     for (int pass = 0; pass < MASK_DELAYS * MASK_PHASES; pass++) begin
       result_t seen_b;
@@ -964,8 +1083,8 @@
              bucket_of(probe & mask_new) == bucket_old || bucket_of(probe & mask_new) == bucket_new);
       foreach (others[i])
         others[i] = key_in_bucket(bucket_new, random_key(), mask_new);
-      expect_command(OP_INSERT, MASK_TUPLE, key_a, 8'd10, 23'h0A, STATUS_INSERTED);
-      expect_command(OP_INSERT, MASK_TUPLE, probe, 8'd11, 23'h0C, STATUS_INSERTED);
+      expect_command(OP_INSERT, tuple_index, key_a, 8'd10, 23'h0A, STATUS_INSERTED);
+      expect_command(OP_INSERT, tuple_index, probe, 8'd11, 23'h0C, STATUS_INSERTED);
       wait_until_idle();
 
       // Probe stream, the mask write and B, a swept number of cycles apart
@@ -976,7 +1095,7 @@
       command_trace.delete();
       repeat (70)
         send_key(probe);
-      delay = 8 + pass / MASK_PHASES;
+      delay = base + pass / MASK_PHASES;
       wait_ring(pass % 4);
       @(negedge ring_clk);
       id = ring_post(RING_WRITE, word_address, mask_new[32 * (MASK_BIT / 32) +: 32]);
@@ -985,12 +1104,12 @@
       launch = master.requests[id].first_clk;
       while (clk_edge < launch + delay)
         @(negedge clk);
-      expect_command(OP_INSERT, MASK_TUPLE, key_b, 8'd12, 23'h0B, STATUS_INSERTED);
+      expect_command(OP_INSERT, tuple_index, key_b, 8'd12, 23'h0B, STATUS_INSERTED);
       ring_wait(id);
       wait_delivered();
       trace_commands = 1'b0;
       if (command_trace.size() != 1) begin
-        fail($sformatf("mask pass %0d: %0d commands accepted, expected 1", pass, command_trace.size()));
+        fail($sformatf("mask tuple %0d pass %0d: %0d commands accepted, expected 1", tuple_index, pass, command_trace.size()));
         return;
       end
       accepted = command_trace[0];
@@ -1011,7 +1130,7 @@
         if (!result_trace[i].seen.hit && first_new < 0)
           first_new = slot;
         if (result_trace[i].seen.hit && first_new >= 0)
-          fail($sformatf("mask pass %0d: probe in slot %0d reads M0 after one in slot %0d read M1", pass, slot,
+          fail($sformatf("mask tuple %0d pass %0d: probe in slot %0d reads M0 after one in slot %0d read M1", tuple_index, pass, slot,
                          first_new));
       end
 
@@ -1029,12 +1148,12 @@
       else if (seen_b == miss_result())
         view = 0;
       else
-        fail($sformatf("mask pass %0d: B under M1 gives %s", pass, result_text(seen_b)));
+        fail($sformatf("mask tuple %0d pass %0d: B under M1 gives %s", tuple_index, pass, result_text(seen_b)));
       if (result_trace[1].seen != hit_result(23'h0A))
-        fail($sformatf("mask pass %0d: A under M1 gives %s", pass, result_text(result_trace[1].seen)));
+        fail($sformatf("mask tuple %0d pass %0d: A under M1 gives %s", tuple_index, pass, result_text(result_trace[1].seen)));
       for (int i = 2; i < 5; i++)
         if (result_trace[i].seen != miss_result())
-          fail($sformatf("mask pass %0d: a key of bucket b1 under M1 gives %s", pass,
+          fail($sformatf("mask tuple %0d pass %0d: a key of bucket b1 under M1 gives %s", tuple_index, pass,
                          result_text(result_trace[i].seen)));
 
       // A check that saw M1 has every later probe reading M1, one that saw M0
@@ -1042,9 +1161,9 @@
       older = check_slot >= 0 && first_new >= 0 && first_new > check_slot + 1;
       newer = check_slot >= 0 && first_new >= 0 && first_new < check_slot;
       if (check_slot < 0 || first_new < 0)
-        fail($sformatf("mask pass %0d: check slot %0d, first probe on M1 in slot %0d", pass, check_slot, first_new));
+        fail($sformatf("mask tuple %0d pass %0d: check slot %0d, first probe on M1 in slot %0d", tuple_index, pass, check_slot, first_new));
       else if ((view == 1 && older) || (view == 0 && newer))
-        fail($sformatf("mask pass %0d: the check in slot %0d saw M%0d, the probes read M1 from slot %0d", pass,
+        fail($sformatf("mask tuple %0d pass %0d: the check in slot %0d saw M%0d, the probes read M1 from slot %0d", tuple_index, pass,
                        check_slot, view, first_new));
       else
         offsets[int'(first_new - accepted)]++;
@@ -1056,8 +1175,8 @@
       // cycles ending at edges 4 to 6. A lookup in slot s masks its key at
       // edge s + 2, so no probe may first read M1 in slot 3 or 5.
       if (first_new - accepted == 3 || first_new - accepted == 5)
-        fail($sformatf("mask pass %0d: the mask changed while B's check sat in the registers of edges 3 to 5 (first probe on M1 %0d slots after acceptance at %0d)",
-                       pass, first_new - accepted, accepted));
+        fail($sformatf("mask tuple %0d pass %0d: the mask changed while B's check sat in the registers of edges 3 to 5 (first probe on M1 %0d slots after acceptance at %0d)",
+                       tuple_index, pass, first_new - accepted, accepted));
 
       // Both outcomes are allowed, and the model follows the one seen
       model.pinned_version = view;
@@ -1081,15 +1200,16 @@
     text = "";
     foreach (offsets[offset])
       text = {text, $sformatf(" %0d:%0d", offset, offsets[offset])};
-    $display("BT1 first probe slot on M1 from B's acceptance (offset:passes):%s", text);
-    $display("BT1 B's check saw M0 in %0d passes and M1 in %0d, with M1 first read 0 to 7 slots after acceptance in %0d and %0d",
+    $display("BT1 tuple %0d: first probe slot on M1 from B's acceptance (offset:passes):%s", tuple_index, text);
+    $display("BT1 tuple %0d: B's check saw M0 in %0d passes and M1 in %0d, with M1 first read 0 to 7 slots after acceptance in %0d and %0d",
+             tuple_index,
              views[0], views[1], window_views[0], window_views[1]);
     if (!offsets.exists(0) || !offsets.exists(2) || !offsets.exists(6))
-      fail("mask sweep: the mask write missed the window from B's acceptance to its write slot");
+      fail($sformatf("mask sweep, tuple %0d: the mask write missed the window from B's acceptance to its write slot", tuple_index));
     if (window_views[0] == 0 || window_views[1] == 0)
-      fail("mask sweep: B's check never saw one of the masks");
+      fail($sformatf("mask sweep, tuple %0d: B's check never saw one of the masks", tuple_index));
     if (errors == errors_before)
-      $display("BT1 mask write around an insert's check: pass, %0d passes", MASK_DELAYS * MASK_PHASES);
+      $display("BT1 tuple %0d: mask write around an insert's check: pass, %0d passes", tuple_index, MASK_DELAYS * MASK_PHASES);
   endtask
 
   // ==========================================================================
@@ -1334,7 +1454,33 @@
         for (int v = 0; v < 2; v++)
           send_key(keys[t][b][v]);
     wait_until_idle(400000);
+
+    // Keys in the bucket of a stored key and different from it in one 16-bit
+    // group alone, for every group and both ways
+    for (int t = 0; t < TUPLES; t++)
+      for (int group = 0; group < 16; group++)
+        for (int v = 0; v < 2; v++)
+          expect_lookup(group_neighbour(keys[t][$urandom_range(255)][v], group), miss_result());
+    wait_until_idle(400000);
+    if (expected_results.size() != 0)
+      fail("group neighbours: expected outcomes left over");
   endtask
+
+  // Changes both bytes of one group so that the bucket stays the same. The
+  // hash rows of a byte are invertible, so exactly one high byte fits.
+  function automatic logic [255:0] group_neighbour(input logic [255:0] key, input int group);
+    logic [255:0] other;
+    logic [7:0]   low;
+    low = 8'($urandom_range(255, 1));
+    for (int high = 0; high < 256; high++) begin
+      other = key;
+      other[16 * group +: 16] ^= {8'(high), low};
+      if (bucket_of(other) == bucket_of(key))
+        return other;
+    end
+    fail($sformatf("no key one group %0d change away from %s in its bucket", group, key_text(key)));
+    return key;
+  endfunction
 
   // ==========================================================================
   // cases: replay of the directed cases
