@@ -1,0 +1,138 @@
+.. ----------------------------------------------------------------------------
+.. verification.rst : testbench runs, coverage, mutants and known gaps
+.. ----------------------------------------------------------------------------
+
+=============================================
+Harmony-MFC Megaflow Cache: Verification
+=============================================
+
+1. Testbench
+============
+
+The top-level testbench (``megaflow_cache_tb``) is written from the interface
+specification and checks every output in every cycle against a reference
+model of the tables, the configuration and the queues. It has twelve runs,
+selected by ``+test=NAME``, which the sign-off command runs in Verilator and
+``make bench`` runs on the simulator. Each run ends with ``BENCH PASS`` and
+stops on a watchdog. The runs are listed below.
+
+==================  ===========================================================
+run                 content
+==================  ===========================================================
+``workload``        keys offered at 595 M/s and commands at 200 M/s over a
+                    window of 10,200 cycles; prints ``lookup_mps`` and
+                    ``command_mps`` and gives the activity for power
+``latency``         one key on an idle cache; prints ``latency_cycles``
+``commands``        every outcome of section 5.2 of the interface, every
+                    ``cmd_tuple`` value, two commands on one bucket, lookups in
+                    every slot offset from a check, direct answers between
+                    inserts, writes followed by idle slots
+``priorities``      ties across tuples, each priority bit deciding a contest,
+                    all 48 destination lists and list indexes 48 to 63
+``backpressure``    random ``result_ready`` and ``status_ready``, full queues
+``ring``            every register of every node, back-to-back writes to one
+                    node, reads with their repeat, unmapped addresses
+``ring_live``       mask and enable writes swept over a check and its write in
+                    every tuple, and the software rule for mask changes
+``resets``          each reset alone in mid-traffic, both together, at their
+                    minimum lengths, an access in the first cycle after each
+``reset_crossing``  each reset alone in each cycle of a write and a read
+                    crossing, after odd and even numbers of earlier writes
+``buckets``         two inserts in every bucket of every tuple after reset,
+                    and keys one 16-bit group away from a stored key
+``cases``           replay of the directed cases in ``tests/cases``, whose
+                    expected results the Python model gives
+``clear``           CONTROL.CLEAR in mid-traffic and swept over a command
+==================  ===========================================================
+
+The Python model (``model/mfc_model.py``) is a second reference, written from
+the same specification, and ``tests/cases/generate.py`` writes the directed
+cases with its expected results.
+
+2. Figures
+==========
+
+The figures below are from the sign-off command's runs on commit 14150f2.
+
+=====================================  ============================  ===========
+figure                                 value                         bar
+=====================================  ============================  ===========
+lookup rate with 200 M commands/s      595.1 M/s                     595
+command rate                           200.0 M/s                     200
+latency                                11 cycles                     15
+lines covered                          99.8%                         90
+branches covered                       99.3%                         90
+mutants caught, partition              28 of 30, 18 of 20 control    26, 14
+mutants caught, top                    29 of 30, 19 of 20 control    26, 14
+simulation time of the twelve runs     about 15 s                    40 s
+=====================================  ============================  ===========
+
+3. Surviving Mutants
+====================
+
+Each mutant that survives the default draw was given a test where the ports
+could show it. Those left change nothing that the ports can see, for the
+reasons in the table below.
+
+===========================================  =====================================================
+mutant                                       reason it is not visible
+===========================================  =====================================================
+``te_command``: hold arm of ``action_write``  a write slot always follows its check by exactly three
+inverted                                     slots, so the register is used only in the cycle after
+                                             the check loads it
+ring node capture gate, scan enable          the request registers then load every cycle, but the
+inverted                                     holding register changes only on a take, while the
+                                             request is low; power only
+``read_lookup`` reset lost                   reloaded every cycle from a register that resets, so it
+                                             is 0 by the second edge of a reset that lasts 16 ns
+``acknowledge_seen`` loads inverted data     the clk side acknowledges within four ``clk`` cycles,
+                                             long before the repeat pass 11 ``ring_clk`` cycles later
+merge capture gate, scan enable inverted     the capture registers load the same values in the
+                                             cycles where they are used; power only
+tuple 7 ``request`` not cleared at grant     the grant repeats a write of the same value or rereads
+                                             the register, and its acknowledge lands after the next
+                                             request is captured
+===========================================  =====================================================
+
+4. Protocol Models and Own Checks
+=================================
+
+The Murphi models of the slot pipeline are described in section 15 of the
+specification. The project's own checks cover what the sign-off command does
+not measure, and each was seen to fail on the input in ``tests/cases`` that
+its table row names.
+
+=====================================  ============================================  ==============================
+check                                  what it holds                                 failing input
+=====================================  ============================================  ==============================
+``make check-floorplan``               utilization, keep-outs, pin sides, macro      ``floorplan_bad_partition.tcl``
+                                       orientation, chains, layers, M6 band,
+                                       channels
+``make check-scan``                    shift through all 18 chains, lengths and      ``scan_cut_chain.py``
+                                       inversion against the netlist
+``make check-reset-x``                 no control output unknown after reset, RTL    ``reset_x_lost_reset.py``
+                                       and synthesized netlists of both levels
+``make check-slvt``                    SLVT share at most 35% at each level and in   ``slvt_heavy.def``
+                                       all
+``scripts/hash_matrix.py --check``     every 8x8 group of the hash matrix has full   ``hash_rows_singular.sv``
+                                       rank
+=====================================  ============================================  ==============================
+
+5. Known Gaps
+=============
+
+The following are not covered, or covered only in part.
+
+- Both ways of one bucket never hold the same valid key, because an insert
+  updates a matching way, so the rule that way 0 wins is not reached from the
+  ports.
+- ``cmd_tuple`` of ``TUPLES`` or more cannot occur with eight tuples and a
+  3-bit port, so that row of section 5.2 of the interface is not reached.
+- The neighbour-key lookups use full masks only, and the priority contests
+  use two entries at a time with single-port actions.
+- Keys and commands carry a zero payload while their valid is low, so payload
+  noise on those inputs is not tested.
+- The mask sweep of ``ring_live`` is timed for a ``clk`` period of 0.941 ns.
+  At another period its coverage checks fail rather than pass.
+- The scan shift check cannot tell flops reordered within one chain, since a
+  reordered chain still shifts correctly.
