@@ -77,18 +77,18 @@ reasons in the table below.
 ===========================================  =====================================================
 mutant                                       reason it is not visible
 ===========================================  =====================================================
-``te_command``: hold arm of ``action_write``  a write slot always follows its check by exactly three
-inverted                                     slots, so the register is used only in the cycle after
+``action_write`` hold arm inverted           a write slot always follows its check by exactly three
+(command control)                            slots, so the register is used only in the cycle after
                                              the check loads it
 ring node capture gate, scan enable          the request registers then load every cycle, but the
 inverted                                     holding register changes only on a take, while the
-                                             request is low; power only
+                                             request is low, so power only
 ``read_lookup`` reset lost                   reloaded every cycle from a register that resets, so it
                                              is 0 by the second edge of a reset that lasts 16 ns
 ``acknowledge_seen`` loads inverted data     the clk side acknowledges within four ``clk`` cycles,
                                              long before the repeat pass 11 ``ring_clk`` cycles later
 merge capture gate, scan enable inverted     the capture registers load the same values in the
-                                             cycles where they are used; power only
+                                             cycles where they are used, so power only
 tuple 7 ``request`` not cleared at grant     the grant repeats a write of the same value or rereads
                                              the register, and its acknowledge lands after the next
                                              request is captured
