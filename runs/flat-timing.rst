@@ -1,0 +1,155 @@
+.. ----------------------------------------------------------------------------
+.. flat-timing.rst : flat timing of the top with its eight partitions
+.. ----------------------------------------------------------------------------
+
+=================================
+Flat Timing Across the Hierarchy
+=================================
+
+1. Method
+=========
+
+``megaflow_cache`` holds eight hardened ``tuple_engine`` partitions
+(``u_tuple0`` to ``u_tuple7``). Sign-off times each level alone, the top
+through the partition's Liberty view, so no run there sees a path from a top
+register into a partition register. ``make flat-timing`` times the whole
+design flat: both final netlists are linked under ``megaflow_cache``, the top's
+SPEF is read, and the partition's SPEF once for each instance with
+``read_spef -path``. The top's SDC of the mode is read with the tree taken as
+built, so the port budgets of the top count from the mean register arrival of
+the flat design. Clocks are propagated and one corner is loaded a session.
+The four sessions are listed below.
+
+=======  ======  ==============================================
+corner   mode    Liberty
+=======  ======  ==============================================
+SS       func    cells at SS, macros' typical view (10% derate)
+SS       shift   cells at SS, macros' typical view
+FF       func    cells at FF, macros' typical view
+FF       shift   cells at FF, macros' typical view
+=======  ======  ==============================================
+
+Each session prints setup and hold WNS and TNS, and for every partition
+instance and every port budget of the partition's sign-off configuration the
+worst setup and hold path from a register on one side to a register on the
+other. The path is split where it enters or leaves the partition. The crossing
+net counts to the top. The top's part on the way in counts from the capture
+register's clock arrival, and the partition's part on the way out from the
+launch register's. The other side takes the rest of the period (setup) or of
+the slack (hold). The shares that the checks hold them to are given in the
+table below.
+
+========  ==========================  ===============================
+check     top                         partition
+========  ==========================  ===============================
+setup     at most the budget (550)    at most the period less budget
+hold in   at least the least delay    at least its negative
+hold out  at least the negative       at least the least delay
+========  ==========================  ===============================
+
+A session fails on a missing input, a section that is not found or not
+parsed, a negative WNS, a negative crossing slack, a share over its budget,
+or a driver without parasitics. A missing top SPEF fails the session too,
+but the figures are still printed.
+
+2. Inputs
+=========
+
+The top was still at global routing (congestion, GRT-0116), so no top
+``final.v`` or ``final.spef`` existed. The runs below therefore took the
+top's netlist from its clock-tree database and no top SPEF. They are a
+development run of the script, not flat sign-off figures. The inputs are
+listed below (first 16 digits of the sha256).
+
+=================================  ================  =========================
+file                               sha256            note
+=================================  ================  =========================
+``tuple_engine/final.v``           0d4bfdaa82008db5  routed partition
+``tuple_engine/final.spef``        496ca367a273ef8f  routed partition
+``megaflow_cache.cts.v``           553dcbfc18beec66  top after the tree, written
+                                                     from ``cts.odb``
+top SPEF                           none              not yet extracted
+=================================  ================  =========================
+
+The run was made as follows, with the scratch build of the layout::
+
+    make -f tools/flat_timing.mk BUILD=<partition build> FLAT_DIR=<scratch> \
+         FLAT_TOP_NETLIST=<scratch>/megaflow_cache.cts.v FLAT_TOP_SPEF= flat-timing
+
+Each session took about 6 s on four cores.
+
+3. Figures
+==========
+
+The whole-design figures of the four sessions are given below. Every session
+failed, on the missing top SPEF (22,394 top drivers without parasitics) and
+on hold.
+
+=======  ======  ===========  ============  ==========  =============
+corner   mode    setup WNS    setup TNS     hold WNS    hold TNS
+=======  ======  ===========  ============  ==========  =============
+SS       func    -200.4 ps    -65,532 ps    -697.2 ps   -268,294 ps
+SS       shift   805.9 ps     0             -697.2 ps   -268,219 ps
+FF       func    57.1 ps      0             -401.8 ps   -165,274 ps
+FF       shift   872.3 ps     0             -401.8 ps   -165,236 ps
+=======  ======  ===========  ============  ==========  =============
+
+The worst setup paths at SS func end on the top's output ports
+(``cmd_ready``, ``status_valid``), whose wires carry no parasitics here. The
+worst hold path is the top's own (``u_slot_arbiter`` to ``u_slot_tracker``),
+before any hold repair of the top. Neither says anything of the crossings.
+
+The crossings of ``u_tuple0`` and ``u_tuple7`` at SS func are given below
+(ps). The other instances lie between them.
+
+========  ============  ======  ======  =====  ======  =========  ======  ===========
+instance  ports         way     check   slack  top     budget     part    budget
+========  ============  ======  ======  =====  ======  =========  ======  ===========
+u_tuple0  slot_*        input   setup   428.9  387.6   550        124.5   391
+u_tuple0  slot_*        input   hold    -121.6 -165.9  0          44.3    0
+u_tuple0  lookup_*      output  setup   441.2  359.4   550        140.4   391
+u_tuple0  lookup_*      output  hold    301.0  216.8   0          84.2    0
+u_tuple0  ring_in_*     input   hold    271.5  284.7   0          -13.2   0
+u_tuple7  slot_*        input   setup   347.4  450.0   550        143.6   391
+u_tuple7  slot_*        input   hold    -97.0  -145.9  0          48.9    0
+u_tuple7  ring_out_*    output  hold    28.1   -79.1   0          107.2   0
+========  ============  ======  ======  =====  ======  =========  ======  ===========
+
+Setup across the slot and result buses meets both shares at both corners,
+with the top's part between 347 and 450 ps at SS. Hold into the partition
+fails at every instance and corner (-86 to -159 ps at SS, -60 to -96 ps at
+FF), because the partition's registers are clocked about 280 ps after the top's
+launch registers (381.7 against 103.0 ps at SS on ``u_tuple0``). That is the
+latency that the top's tree must add ahead of each ``u_tupleN/clk``, and it is
+to be judged again on the routed top. The ring crossings meet their slack but
+fail a hold share by 13 to 79 ps, each side leaning on the other's margin.
+
+4. Spoiled Cases
+================
+
+``make flat-timing-case`` runs SS func twice, and each run must fail on the
+finding named below. Both did.
+
+================================  ==================================  ========
+case                              finding                             result
+================================  ==================================  ========
+partition SPEF missing            ``fail: missing input ...spef``     fails
+``flat_timing_tight_budget.toml`` slot_* setup rows over budget       fails
+(slot bus budget 200 ps)          (top 347 to 450 ps against 200)
+================================  ==================================  ========
+
+Without the top's final files, ``make flat-timing`` stops each session at
+once with ``fail: missing input .../megaflow_cache/final.v``.
+
+5. Open Items
+=============
+
+- The sessions are to be run again on the routed top's ``final.v`` and
+  ``final.spef``. Only those figures count.
+- The partition's SPEF leaves 446 loads of 443 nets without a resistor to
+  their driver. These are counted, not failed.
+- A share counts from one register's clock arrival, not from the mean that the
+  partition's SDC uses, so a share can be off by the partition's own skew.
+- Ports whose far side is a port or another partition (scan chain ends, most
+  ring ports) have no register on the top's side and are listed as having no
+  register path.

@@ -1,0 +1,365 @@
+################################################################################
+# flat_timing.tcl : flat timing of the top and its partitions
+################################################################################
+
+set corner             $::env(FLAT_CORNER)
+set mode               $::env(FLAT_MODE)
+set top_netlist        $::env(FLAT_TOP_NETLIST)
+set top_spef           $::env(FLAT_TOP_SPEF)
+set partition_netlist  $::env(FLAT_PARTITION_NETLIST)
+set partition_spef     $::env(FLAT_PARTITION_SPEF)
+set sdc_file           $::env(FLAT_SDC)
+set budget_file        $::env(FLAT_BUDGETS)
+set report_dir         $::env(FLAT_REPORT_DIR)
+set session            "$corner $mode"
+set failures           {}
+
+proc fail {message} {
+  lappend ::failures $message
+  puts "fail: $message"
+}
+
+# ------------------------------------------------------------------------------
+# Inputs
+# ------------------------------------------------------------------------------
+set inputs [list $partition_netlist $partition_spef $top_netlist $sdc_file $budget_file]
+if {$top_spef ne ""} {
+  lappend inputs $top_spef
+}
+foreach file $inputs {
+  if {![file readable $file]} {
+    puts "fail: missing input $file"
+    puts "flat timing $session: failed"
+    exit 1
+  }
+}
+file mkdir $report_dir
+
+# The partition's setup lists the macros' Liberty. The top's lists the
+# partition's timing view instead, which a flat run must leave out.
+set ::env(FLOW_DESIGN) tuple_engine
+source $::env(FLOW_ROOT)/flow/lib/common.tcl
+set macro_libs [lrange $lib_files [llength [cell_libraries SS]] end]
+
+# ------------------------------------------------------------------------------
+# Port budgets
+# ------------------------------------------------------------------------------
+# Each [[timing.port]] entry of the partition's sign-off configuration gives
+# {names modes input_ns output_ns}. A line of an entry that is not understood
+# stops the run, so that no budget is silently dropped.
+proc toml_strings {text} {
+  return [regexp -all -inline {"[^"]*"} $text]
+}
+
+proc read_budgets {file_name} {
+  set handle [open $file_name]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  set entries {}
+  set entry ""
+  foreach line $lines {
+    set line [string trim $line]
+    if {[string match {\[*} $line]} {
+      if {$entry ne ""} {
+        lappend entries $entry
+      }
+      set entry [expr {$line eq {[[timing.port]]} ? [dict create names {} modes {} input {} output {}] : ""}]
+      continue
+    }
+    if {$entry eq "" || $line eq "" || [string match #* $line]} {
+      continue
+    }
+    if {![regexp {^(\w+)\s*=\s*(.*)$} $line -> key value]} {
+      error "budget line not understood: $line"
+    }
+    switch $key {
+      name -
+      modes {
+        if {![regexp {^\[.*\]$} $value]} {
+          error "budget line not understood: $line"
+        }
+        set words [lmap word [toml_strings $value] {string trim $word {"}}]
+        dict set entry [expr {$key eq "name" ? "names" : "modes"}] $words
+      }
+      input_ns -
+      output_ns {
+        if {![regexp {^\[\s*([-0-9.]+)\s*,\s*([-0-9.]+)\s*\]$} $value -> low high]} {
+          error "budget line not understood: $line"
+        }
+        dict set entry [expr {$key eq "input_ns" ? "input" : "output"}] \
+          [list [expr {$low * 1000.0}] [expr {$high * 1000.0}]]
+      }
+    }
+  }
+  if {$entry ne ""} {
+    lappend entries $entry
+  }
+  return $entries
+}
+
+# Budgets of this mode, as {port pattern, direction, least ps, most ps}
+set budgets {}
+foreach entry [read_budgets $budget_file] {
+  set modes [dict get $entry modes]
+  if {[llength $modes] > 0 && $mode ni $modes} {
+    continue
+  }
+  foreach name [dict get $entry names] {
+    foreach direction {input output} {
+      set window [dict get $entry $direction]
+      if {[llength $window] == 2} {
+        lappend budgets [list $name $direction {*}$window]
+      }
+    }
+  }
+}
+if {[llength $budgets] == 0} {
+  fail "no port budget for mode $mode in $budget_file"
+}
+
+# ------------------------------------------------------------------------------
+# Design
+# ------------------------------------------------------------------------------
+foreach lib [concat [cell_libraries $corner] $macro_libs] {
+  read_liberty $lib
+}
+read_verilog $partition_netlist
+read_verilog $top_netlist
+link_design megaflow_cache
+
+set partitions [get_cells -filter "ref_name == tuple_engine" *]
+set partition_names [lsort -dictionary [lmap cell $partitions {get_full_name $cell}]]
+puts "flat: [llength $partition_names] partitions: $partition_names"
+if {[llength $partition_names] == 0} {
+  fail "no tuple_engine instance in the top netlist"
+}
+
+# ------------------------------------------------------------------------------
+# Parasitics
+# ------------------------------------------------------------------------------
+# Without the top's SPEF the top is timed on its cells alone. Such a run
+# serves while the top is routed and always fails.
+proc read_parasitics {} {
+  if {$::top_spef ne ""} {
+    read_spef $::top_spef
+  }
+  foreach name $::partition_names {
+    read_spef -path $name $::partition_spef
+  }
+}
+
+if {$top_spef eq ""} {
+  fail "no top SPEF, the top's nets are timed without parasitics"
+}
+read_parasitics
+
+# ------------------------------------------------------------------------------
+# Constraints
+# ------------------------------------------------------------------------------
+# Port budgets count from the mean register arrival of the built tree, here
+# over the flat design. The macros inside the partitions take their derate
+# from the flow, since the top's SDC has no macro of its own.
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_timing_margins
+set_propagated_clock [all_clocks]
+
+# The SDC's output loads are timed wrongly until the SPEF is read again.
+read_parasitics
+
+# Nets that the partition's extraction left open (loads without a resistor
+# to their driver) are counted but do not fail the run.
+tee -variable annotation -quiet {report_parasitic_annotation}
+set unannotated 0
+set partial 0
+regexp {(\d+) unannotated drivers} $annotation -> unannotated
+regexp {(\d+) partially unannotated drivers} $annotation -> partial
+puts "flat: parasitics missing on $unannotated drivers, partly missing on $partial"
+if {$unannotated > 0} {
+  fail "$unannotated drivers without parasitics"
+}
+
+# ------------------------------------------------------------------------------
+# Whole design
+# ------------------------------------------------------------------------------
+proc slack_figure {kind} {
+  set side [expr {$kind eq "setup" ? "-max" : "-min"}]
+  tee -variable worst -quiet [list report_worst_slack $side -digits 1]
+  tee -variable total -quiet [list report_tns $side -digits 1]
+  if {![regexp {worst slack\s+\S*\s*(-?[0-9.]+)} $worst -> wns] ||
+      ![regexp {tns\s+\S*\s*(-?[0-9.]+)} $total -> tns]} {
+    fail "$kind slack section missing: [string trim $worst] [string trim $total]"
+    return
+  }
+  puts [format "flat: %-5s  wns %8.1f ps  tns %10.1f ps" $kind $wns $tns]
+  if {$wns < 0} {
+    fail "$kind wns $wns ps"
+  }
+}
+
+puts "flat timing $session"
+slack_figure setup
+slack_figure hold
+
+foreach {kind side} {setup max hold min} {
+  report_checks -path_delay $side -group_path_count 20 -format full_clock_expanded -digits 1 \
+    > $report_dir/$kind.rpt
+}
+
+# ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+set top_registers {}
+set partition_registers [dict create]
+foreach register [all_registers] {
+  set name [get_full_name $register]
+  set owner [lindex [split $name /] 0]
+  if {[string first / $name] > 0 && $owner in $partition_names} {
+    dict lappend partition_registers $owner $register
+  } else {
+    lappend top_registers $register
+  }
+}
+
+# Splits a path at the partition's edge. The crossing net counts to the top,
+# so the edge is the first pin inside the partition on the way in and the
+# last one on the way out. Returns {slack edge_time launch_latency
+# capture_edge capture_latency startpoint endpoint}, or an empty list.
+proc path_points {text partition direction} {
+  set clock_edges {}
+  set latencies {}
+  set edge_time ""
+  set slack ""
+  set startpoint ""
+  set endpoint ""
+  foreach line [split $text "\n"] {
+    if {[regexp {^Startpoint:\s+(\S+)} $line -> startpoint]} {
+      continue
+    }
+    if {[regexp {^Endpoint:\s+(\S+)} $line -> endpoint]} {
+      continue
+    }
+    if {[regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+clock \S+ \((rise|fall) edge\)} $line -> incr time]} {
+      lappend clock_edges $time
+      continue
+    }
+    if {[regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+clock network delay} $line -> incr time]} {
+      lappend latencies $incr
+      continue
+    }
+    if {[regexp {^\s*(-?[0-9.]+)\s+slack} $line -> slack]} {
+      continue
+    }
+    if {[llength $latencies] == 1 &&
+        [regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+[v^]\s+(\S+)} $line -> incr time pin]} {
+      set inside [string match $partition/* $pin]
+      if {$direction eq "input" && $inside && $edge_time eq ""} {
+        set edge_time $time
+      }
+      if {$direction eq "output" && $inside} {
+        set edge_time $time
+      }
+    }
+  }
+  if {$slack eq "" || $edge_time eq "" || [llength $clock_edges] != 2 || [llength $latencies] != 2} {
+    return {}
+  }
+  return [list $slack $edge_time [lindex $latencies 0] [lindex $clock_edges 1] [lindex $latencies 1] \
+    $startpoint $endpoint]
+}
+
+set crossing_file [open $report_dir/crossings.rpt w]
+set crossing_rows 0
+set crossing_paths {input 0 output 0}
+puts [format "flat: %-8s %-16s %-6s %-5s %8s %8s %8s %9s %8s  %s" \
+  instance port way check slack top budget partition budget verdict]
+foreach name $partition_names {
+  foreach budget $budgets {
+    lassign $budget pattern direction least most
+    set pins [get_pins -quiet -filter "direction == $direction" $name/$pattern]
+    if {[llength $pins] == 0} {
+      continue
+    }
+    if {$direction eq "input"} {
+      set from $top_registers
+      set to [dict get $partition_registers $name]
+    } else {
+      set from [dict get $partition_registers $name]
+      set to $top_registers
+    }
+    foreach {kind side} {setup max hold min} {
+      tee -variable text -quiet [list report_checks -path_delay $side -from $from -through $pins -to $to \
+        -format full -digits 1]
+      if {![regexp {Startpoint:} $text]} {
+        puts $crossing_file "$name $pattern $kind: no path from a register on the other side"
+        puts [format "flat: %-8s %-16s %-6s %-5s %s" $name $pattern $direction $kind "no register path"]
+        continue
+      }
+      puts $crossing_file $text
+      set points [path_points $text $name $direction]
+      if {[llength $points] == 0} {
+        fail "$name $pattern $kind: crossing path not parsed"
+        continue
+      }
+      lassign $points slack edge_time launch capture_edge capture startpoint endpoint
+      dict incr crossing_paths $direction
+      incr crossing_rows
+
+      # The upstream side's share counts from a register's clock arrival:
+      # the capturing partition register's on the way in, the launching one's
+      # on the way out. The other side takes the rest.
+      set period [expr {$kind eq "setup" ? $capture_edge : 0.0}]
+      if {$direction eq "input"} {
+        set top_share [expr {$edge_time - $capture}]
+        set partition_share [expr {$kind eq "setup" ? $period - $slack - $top_share : $slack - $top_share}]
+      } else {
+        set partition_share [expr {$edge_time - $launch}]
+        set top_share [expr {$kind eq "setup" ? $period - $slack - $partition_share : $slack - $partition_share}]
+      }
+
+      # Setup shares are upper bounds. Hold shares are lower bounds, the
+      # least delay for the upstream side and its negative downstream.
+      if {$kind eq "setup"} {
+        set top_budget $most
+        set partition_budget [expr {$period - $most}]
+        set top_margin [expr {$top_budget - $top_share}]
+        set partition_margin [expr {$partition_budget - $partition_share}]
+      } else {
+        set top_budget [expr {$direction eq "input" ? $least : 0.0 - $least}]
+        set partition_budget [expr {0.0 - $top_budget}]
+        set top_margin [expr {$top_share - $top_budget}]
+        set partition_margin [expr {$partition_share - $partition_budget}]
+      }
+
+      set verdict met
+      if {$slack < 0} {
+        set verdict violated
+        fail "$name $pattern $kind: slack $slack ps from $startpoint to $endpoint"
+      } elseif {$top_margin < 0 || $partition_margin < 0} {
+        set verdict "over budget"
+        fail [format "%s %s %s: top %.1f ps against %.1f, partition %.1f ps against %.1f" \
+          $name $pattern $kind $top_share $top_budget $partition_share $partition_budget]
+      }
+      puts [format "flat: %-8s %-16s %-6s %-5s %8.1f %8.1f %8.1f %9.1f %8.1f  %s" \
+        $name $pattern $direction $kind $slack $top_share $top_budget \
+        $partition_share $partition_budget $verdict]
+    }
+  }
+}
+close $crossing_file
+
+# Both directions of the clk interface cross registers in every mode.
+foreach direction {input output} {
+  if {[dict get $crossing_paths $direction] == 0} {
+    fail "crossing section missing: no $direction path between top and partition registers"
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Verdict
+# ------------------------------------------------------------------------------
+if {[llength $failures] > 0} {
+  puts "flat timing $session: failed, [llength $failures] findings"
+  exit 1
+}
+puts "flat timing $session: passed, $crossing_rows crossing checks"
