@@ -56,15 +56,6 @@ reason = "the top's two chains are stitched after the first global placement, an
 # Clock domain crossings
 # ============================================================================
 
-# In shift mode the scan muxes feed every second synchronizer stage and every capture register from its
-# own chain, so the functional crossings carry nothing there.
-[[crossing]]
-scheme = "other"
-modes  = ["shift"]
-from   = ["rst_n", "ring_rst_n", "*request_toggle", "*acknowledge_toggle",
-          "*holding_write", "*holding_register", "*holding_data", "*read_value"]
-reason = "in shift mode every second stage and capture register takes scan data from a chain of its own clock"
-
 [[crossing]]
 scheme = "other"
 from   = ["rst_n", "ring_rst_n"]
