@@ -8,6 +8,11 @@ proc hook_estimates {} {
   set_extraction_rules_file -flow $::rcx_rules
 }
 
+# Nets bound to a range of layers, in the estimates as in global routing
+proc hook_net_layers {layers nets} {
+  set_net_routing -layers $layers $nets
+}
+
 # Cell area counts for little in a fixed outline with room to spare, so
 # repair may pay more area for each percent of the period.
 proc hook_place_settings {} {
