@@ -93,10 +93,19 @@ set_output_delay {*}$clk_outside  -min 0    $clk_scan_out
 set_output_delay {*}$ring_outside -max 2500 $ring_scan_out
 set_output_delay {*}$ring_outside -min 0    $ring_scan_out
 
-# Shift data is ignored while scan_en is 0, and the chains cross the die to the partitions with no
-# register on the way, so the chain ends keep their shift budget and are released in this mode.
-set_false_path -from [get_ports scan_in*]
-set_false_path -to   [get_ports scan_out*]
+# The chain ends cross the die with no register on the way, and their data counts only with scan_en
+# at 1, where both clocks run at 10 ns. Every scan flop takes SI only with SE high, and every SE pin is
+# on scan_en, which this mode holds at 0, so no functional edge samples these paths. They are bounded
+# here by the shift period, so that no endpoint is left open: eleven clk cycles (10.35 ns) or three
+# ring_clk cycles (12 ns), with hold on the launch edge.
+set_multicycle_path -setup 11 -from $clk_scan_in
+set_multicycle_path -hold  10 -from $clk_scan_in
+set_multicycle_path -setup 3  -from $ring_scan_in
+set_multicycle_path -hold  2  -from $ring_scan_in
+set_multicycle_path -setup 11 -to   $clk_scan_out
+set_multicycle_path -hold  10 -to   $clk_scan_out
+set_multicycle_path -setup 3  -to   $ring_scan_out
+set_multicycle_path -hold  2  -to   $ring_scan_out
 
 # ============================================================================
 # Resets

@@ -22,3 +22,19 @@ top-place-14s2,megaflow_cache,place,-308.3,-38076.8,23.9,5,,3524.6,22093,16.1,20
 top-place-14s3,megaflow_cache,place,-214.8,-8753.1,18.3,5,,3428.0,20332,5.5,2026-12-23,9524949,top-place-repair-passes.rst,as 14 with seed 3
 te-place-04,tuple_engine,place,169.0,0.0,5.2,5,,1285.2,6191,7.6,2026-12-23,9524949,te-place.rst,clean rebuild from the committed RTL and constraints
 top-place-15,megaflow_cache,place,-274.7,-46876.7,24.9,5,,3283.3,19606,5.0,2026-12-23,9524949,top-place-repair-passes.rst,clean rebuild from the committed RTL and constraints
+te-cts-01,tuple_engine,cts,193.8,0.0,-24.2,,,1450.3,8039,,2026-12-23,5674f71,te-backend.rst,macro branch from the root buffer; hold repair stopped at its buffer limit
+te-route-01,tuple_engine,final,91.0,0.0,10.1,5.1,0,1464.1,8198,4.1,2026-12-23,5674f71,te-backend.rst,macro branch from the clk port with five delay buffers; repair on extracted wires
+te-route-02,tuple_engine,final,181.0,0.0,10.5,5.8,0,1556.5,8807,4.3,2026-12-23,5674f71,te-backend.rst,150 ps setup margin for the hash stage
+te-route-03,tuple_engine,final,170.9,0.0,10.8,,0,1530.2,8774,1.7,2026-12-23,5674f71,te-backend.rst,leaf clusters of 40 um at most
+te-route-04,tuple_engine,final,176.5,0.0,10.1,5.5,0,1442.6,7688,2.3,2026-12-23,5674f71,te-backend.rst,hold repair pads only ends that miss the margin
+top-cts-01,megaflow_cache,cts,-117.4,-3656.9,-2.8,,,4112.5,23583,4.0,2026-12-23,5674f71,top-backend.rst,first top tree on the routed partition's views; hold repair stopped at its buffer limit
+top-groute-01,megaflow_cache,groute,-393.5,-72353.6,-15.8,5.6,,4112.5,23583,4.0,2026-12-23,5674f71,top-backend.rst,global route overflows on 10272 gcell edges at the west channel
+top-cts-02,megaflow_cache,cts,-135.6,-3461.3,-8.7,5.6,,4055.8,22630,8.6,2026-12-23,5674f71,top-backend.rst,own trunks to the partition pins; global route overflows on 4329 gcell edges
+top-place-16,megaflow_cache,place,-242.9,-20348.3,8.6,,,4159.4,22132,6.0,2026-12-24,4e4fc6e,top-place-16.rst,planned BUFx12f repeaters at the partition pitch; nets between them left to repair
+top-place-17,megaflow_cache,place,-36.2,-181.8,24.9,2,,3539.7,17393,7.1,2026-12-24,4e4fc6e,top-place-16.rst,nets between repeaters held; result_ready chain; every chain net on M6 and M7; trial route fails
+top-place-18,megaflow_cache,place,-38.7,-291.3,23.3,3,,3563.2,17517,6.8,2026-12-24,4e4fc6e,top-place-16.rst,repeaters spread over their bands and kept 3 um from pin edges; trial route fails
+top-route-trial-18,megaflow_cache,route-trial,-135.2,-7853.8,20.2,,0,,,,2026-12-24,4e4fc6e,top-place-16.rst,scratch detailed route of 18 with free layers; with the chains on M6 and M7 the router rests at 106475
+top-place-19,megaflow_cache,place,-14.9,-57.4,24.9,3,,3570.7,17555,7.1,2026-12-24,4e4fc6e,top-place-16.rst,result bus alone on M6 and M7 with its chains from the column's edge; scan chain ends timed in func mode
+top-place-20,megaflow_cache,place,-13.3,-40.0,24.3,3,,3584.8,17813,9.0,2026-12-24,4e4fc6e,top-place-16.rst,SLVT repeaters on the result bus
+top-route-trial-20,megaflow_cache,route-trial,-52.5,-673.6,,,0,,,,2026-12-24,4e4fc6e,top-place-16.rst,scratch detailed route and extraction of 20 without timing repair
+te-place-05,tuple_engine,place,169.0,0.0,5.2,5,,1285.2,6191,7.6,2026-12-24,4e4fc6e,top-place-16.rst,rebuild with the changed layout hooks; placed DEF unchanged

@@ -157,6 +157,310 @@ add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
 pdngen
 
 # ------------------------------------------------------------------------------
+# Trunk repeaters
+# ------------------------------------------------------------------------------
+# Each wire between the west column and the partitions or the east edge gets
+# one strong repeater per partition pitch at a site fixed here, so that repair
+# does not string weak buffers along it. The south row's wires have theirs in
+# the south strip, the north row's and the result bus in the channel between
+# the rows. The repeaters are locked, and repair keeps off them and off the
+# nets between them.
+set repeater_master [[ord::get_db] findMaster $repeater_cell]
+set repeater_sites  [expr {[$repeater_master getWidth] / [$site_object getWidth]}]
+set site_dbu        [$site_object getWidth]
+set repeater_margin [expr {$column_pitch / 8.0}]
+set trunk_nets      {}
+set repeaters       {}
+
+proc iterm_x {iterm} {
+  return [to_um [expr {([[$iterm getBBox] xMin] + [[$iterm getBBox] xMax]) / 2}]]
+}
+
+proc iterm_y {iterm} {
+  return [to_um [expr {([[$iterm getBBox] yMin] + [[$iterm getBBox] yMax]) / 2}]]
+}
+
+# Rows of a band from south to north, with the sites that taps already take
+proc band_rows {name y_low y_high} {
+  set rows {}
+  foreach row [[block] getRows] {
+    set box [$row getBBox]
+    if {[to_um [$box yMin]] >= $y_low - 1e-3 && [to_um [$box yMax]] <= $y_high + 1e-3} {
+      lappend rows [list [$box yMin] $row]
+    }
+  }
+  if {[llength $rows] == 0} {
+    error "no rows in the $name band for trunk repeaters"
+  }
+  set rows [lmap entry [lsort -integer -index 0 $rows] {lindex $entry 1}]
+  foreach inst [[block] getInsts] {
+    if {[$inst getPlacementStatus] in {NONE UNPLACED}} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach row $rows {
+      set row_box [$row getBBox]
+      if {[$box yMin] < [$row_box yMax] && [$box yMax] > [$row_box yMin]} {
+        mark_sites $row [$box xMin] [$box xMax] 0
+      }
+    }
+  }
+  set ::band_turn($name) 0
+  return $rows
+}
+
+proc mark_sites {row x_low x_high pad} {
+  set origin [[$row getBBox] xMin]
+  set first [expr {($x_low - $origin) / $::site_dbu - $pad}]
+  set last  [expr {($x_high - $origin + $::site_dbu - 1) / $::site_dbu + $pad}]
+  for {set site $first} {$site < $last} {incr site} {
+    set ::taken([$row getName],$site) 1
+  }
+}
+
+proc sites_free {row first} {
+  set count [$row getSiteCount]
+  if {$first < 0 || $first + $::repeater_sites > $count} {
+    return 0
+  }
+  for {set site $first} {$site < $first + $::repeater_sites} {incr site} {
+    if {[info exists ::taken([$row getName],$site)]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Repeaters that stand close together crowd the lower layers with the vias
+# up to the trunk layers. Each one therefore keeps half its width free on
+# both sides, and repeaters in turn aim at rows spread over the band's height.
+proc place_repeater {inst band x} {
+  set rows $::band_rows($band)
+  set count [llength $rows]
+  set stride [expr {$count / 3 + 1}]
+  while {[gcd $stride $count] != 1} {
+    incr stride
+  }
+  set turn [incr ::band_turn($band)]
+  set aim [expr {($turn * $stride) % $count}]
+  set best_cost 1e9
+  set best {}
+  set target_x [to_dbu $x]
+  set row_pitch [[[lindex $rows 0] getSite] getHeight]
+  for {set offset 0} {$offset < $count} {incr offset} {
+    foreach index [lsort -unique [list [expr {$aim + $offset}] [expr {$aim - $offset}]]] {
+      if {$index < 0 || $index >= $count} {
+        continue
+      }
+      set row [lindex $rows $index]
+      set dy [expr {$offset * $row_pitch}]
+      set origin [[$row getBBox] xMin]
+      set centre [expr {round(double($target_x - $origin) / $::site_dbu) - $::repeater_sites / 2}]
+      for {set step 0} {$step * $::site_dbu + $dy < $best_cost} {incr step} {
+        if {$step > [$row getSiteCount]} {
+          break
+        }
+        if {[sites_free $row [expr {$centre + $step}]]} {
+          set best_cost [expr {$step * $::site_dbu + $dy}]
+          set best [list $row [expr {$centre + $step}]]
+          break
+        }
+        if {[sites_free $row [expr {$centre - $step}]]} {
+          set best_cost [expr {$step * $::site_dbu + $dy}]
+          set best [list $row [expr {$centre - $step}]]
+          break
+        }
+      }
+    }
+    if {($offset + 1) * $row_pitch >= $best_cost} {
+      break
+    }
+  }
+  if {$best eq ""} {
+    error "no free sites for [$inst getName] near x = $x um in the $band band"
+  }
+  lassign $best row site
+  set x_low [expr {[[$row getBBox] xMin] + $site * $::site_dbu}]
+  $inst setOrient [$row getOrient]
+  $inst setLocation $x_low [[$row getBBox] yMin]
+  $inst setPlacementStatus LOCKED
+  mark_sites $row $x_low [expr {$x_low + [[$inst getMaster] getWidth]}] [expr {$::repeater_sites / 2}]
+}
+
+proc gcd {a b} {
+  while {$b != 0} {
+    lassign [list $b [expr {$a % $b}]] a b
+  }
+  return $a
+}
+
+# One repeater in front of the given loads (all loads of the net without any)
+proc add_repeater {name net loads x band {cell ""}} {
+  if {$cell eq ""} {
+    set cell $::repeater_cell
+  }
+  set rows $::band_rows($band)
+  set y [to_um [[[lindex $rows [expr {[llength $rows] / 2}]] getBBox] yMin]]
+  if {[llength $loads] == 0} {
+    set inst_name [get_full_name [insert_buffer -buffer_cell $cell -net [$net getName] \
+                     -location [list $x $y] -buffer_name $name -net_name ${name}_net]]
+  } else {
+    set inst_name [get_full_name [insert_buffer -buffer_cell $cell -load_pins $loads \
+                     -location [list $x $y] -buffer_name $name -net_name ${name}_net]]
+  }
+  set inst [[block] findInst $inst_name]
+  set group [$inst getGroup]
+  if {$group ne "NULL"} {
+    $group removeInst $inst
+  }
+  place_repeater $inst $band $x
+  lappend ::repeaters $inst_name
+  return [[$inst findITerm Y] getNet]
+}
+
+# The rows next to a partition's edge are left to the wires into its pins.
+set middle_y           [expr {$row0_y + $partition_height}]
+set band_rows(south)   [band_rows south $m [expr {$row0_y - $repeater_keepout}]]
+set band_rows(middle)  [band_rows middle [expr {$middle_y + $repeater_keepout}] [expr {$row1_y - $repeater_keepout}]]
+
+proc band_of {y} {
+  return [expr {$y < $::middle_y ? "south" : "middle"}]
+}
+
+# Slot bus: below the pins of each column that has columns beyond it
+set slot_nets [dict create]
+foreach partition $partitions {
+  foreach iterm [$partition getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [string match slot_* [[$iterm getMTerm] getName]]} {
+      dict lappend slot_nets [$net getName] $iterm
+    }
+  }
+}
+dict for {net_name iterms} $slot_nets {
+  set net [[block] findNet $net_name]
+  lappend trunk_nets $net_name
+  set sinks [lsort -real -index 0 [lmap iterm $iterms {list [iterm_x $iterm] $iterm}]]
+  set band [band_of [iterm_y [lindex $sinks 0 1]]]
+  set x [lindex $sinks 0 0]
+  while {1} {
+    set beyond {}
+    foreach sink $sinks {
+      if {[lindex $sink 0] > $x + $repeater_margin} {
+        set iterm [lindex $sink 1]
+        lappend beyond [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      }
+    }
+    if {[llength $beyond] == 0} {
+      break
+    }
+    set net [add_repeater slot_repeater $net $beyond $x $band]
+    set x [expr {$x + $column_pitch}]
+  }
+}
+
+# Partition results: one pitch apart on the way to the column
+foreach partition $partitions {
+  foreach iterm [$partition getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![regexp {^(lookup_|check_status)} [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    lappend trunk_nets [$net getName]
+    set band [band_of [iterm_y $iterm]]
+    set x [expr {[iterm_x $iterm] - $column_pitch}]
+    while {$x > $west_right + $repeater_margin} {
+      set net [add_repeater result_repeater $net {} $x $band]
+      set x [expr {$x - $column_pitch}]
+    }
+  }
+}
+
+# Result bus: one pitch apart from the column's edge to the east edge, each
+# bit a little further east than the one before, so that the repeaters of one
+# pitch spread along the channel. An input there has its first repeater at
+# the pin, as its port buffer, and its last at the column's edge. These
+# repeaters are SLVT, because the bus crosses the whole die within the share
+# of the period that the port budgets leave inside.
+set bus_repeaters {}
+foreach name $east_pins {
+  set bterm [[block] findBTerm $name]
+  set net [$bterm getNet]
+  lappend trunk_nets [$net getName]
+  set port_x [to_um [[$bterm getBBox] xMin]]
+  set band [band_of [to_um [[$bterm getBBox] yMin]]]
+  set stagger [expr {$column_pitch / 2 * [lsearch $east_pins $name] / [llength $east_pins]}]
+  set chain_start [llength $repeaters]
+  if {[$bterm getIoType] eq "INPUT"} {
+    set x $port_x
+    while {$x > $west_right} {
+      set net [add_repeater input_repeater $net {} $x $band $bus_repeater_cell]
+      set x [expr {$x - $column_pitch}]
+    }
+  } else {
+    set x [expr {$west_right + $stagger}]
+    while {$x < $port_x - $repeater_margin} {
+      set loads {}
+      if {[llength [$net getITerms]] > 1} {
+        set loads [list $name]
+      }
+      set net [add_repeater output_repeater $net $loads $x $band $bus_repeater_cell]
+      set x [expr {$x + $column_pitch}]
+    }
+  }
+  lappend bus_repeaters {*}[lrange $repeaters $chain_start end]
+}
+
+foreach name $repeaters {
+  set inst [[block] findInst $name]
+  foreach pin {A Y} {
+    lappend trunk_nets [[[$inst findITerm $pin] getNet] getName]
+  }
+}
+set trunk_nets [lsort -unique $trunk_nets]
+
+# Repair would split the pitches again with buffers that it places off the
+# trunk, so the nets between repeaters and partitions are kept from it as
+# well. The nets that reach into the column stay free, since scan swaps
+# their flops and repair sizes their drivers.
+set repeater_names [dict create]
+foreach name $repeaters {
+  dict set repeater_names $name 1
+}
+set held_nets {}
+foreach name $trunk_nets {
+  set held 1
+  foreach iterm [[[block] findNet $name] getITerms] {
+    set inst [$iterm getInst]
+    if {![[$inst getMaster] isBlock] && ![dict exists $repeater_names [$inst getName]]} {
+      set held 0
+      break
+    }
+  }
+  if {$held} {
+    lappend held_nets $name
+  }
+}
+set_dont_touch $repeaters
+set_dont_touch $held_nets
+
+# The result bus between its repeaters keeps to the upper layers. The slot
+# bus and the results stay free, since bound to those layers in their
+# hundreds they leave the router more shorts than it starts to clear.
+set bus_nets {}
+foreach name $bus_repeaters {
+  set inst [[block] findInst $name]
+  foreach pin {A Y} {
+    set net_name [[[$inst findITerm $pin] getNet] getName]
+    if {$net_name in $held_nets} {
+      lappend bus_nets $net_name
+    }
+  }
+}
+set bus_nets [lsort -unique $bus_nets]
+flow_hook net_layers $result_bus_layers $bus_nets
+
+# ------------------------------------------------------------------------------
 # Summary
 # ------------------------------------------------------------------------------
 puts [format "floorplan: die %.3f x %.3f um, west column %.2f um, partition pitch %.3f um" \
@@ -165,3 +469,6 @@ puts [format "floorplan: top cells %.1f um2, %d cells and %d port registers in t
   $cell_area $top_cells [llength $port_registers]]
 puts [format "floorplan: south strip %.2f um, row channel %.2f um, column channels %.2f um" \
   [expr {$row0_y - $m}] [expr {$row1_y - $row0_y - $partition_height}] [expr {$column_pitch - $partition_width}]]
+puts [format "floorplan: %d trunk repeaters (%s) on %d nets, %d held, one a %.3f um pitch" \
+  [llength $repeaters] $repeater_cell [llength $trunk_nets] [llength $held_nets] $column_pitch]
+puts [format "floorplan: %d result bus nets on %s" [llength $bus_nets] $result_bus_layers]

@@ -50,6 +50,15 @@ set tap_distance       25.0
 set macro_halo         1.0
 
 # ------------------------------------------------------------------------------
+# Trunk repeaters
+# ------------------------------------------------------------------------------
+# The keep-out is the distance from a partition's pin edge, in um.
+set repeater_cell       BUFx12f_ASAP7_75t_L
+set bus_repeater_cell   BUFx12f_ASAP7_75t_SL
+set repeater_keepout    3.0
+set result_bus_layers   M6-M7
+
+# ------------------------------------------------------------------------------
 # Placement and scan
 # ------------------------------------------------------------------------------
 # The top's own chains follow the partitions' 2 * TUPLES chains.
