@@ -1,0 +1,32 @@
+################################################################################
+# backend_hooks.tcl : layout tool settings after placement
+################################################################################
+
+# laypnr's tree builder spends skew on timing unless -max_skew bounds it.
+proc hook_tree_options {max_skew} {
+  return [list -max_skew $max_skew]
+}
+
+# laypnr's repair_design leaves the nets of ports under case analysis, such
+# as scan_en, with all their loads unless -case_ports is given.
+proc hook_design_repair_options {} {
+  return [list -case_ports]
+}
+
+# Hold repair pads only the ends that miss the margin. Without
+# -hold_missed_only laypnr also pads ends that meet it, and put some 480
+# buffers on SRAM read data with 100 ps of hold in hand.
+proc hook_hold_repair {margin} {
+  repair_timing -hold -hold_margin $margin -hold_missed_only
+  return 1
+}
+
+# Repair on extracted wires after the detailed route. laypnr's
+# repair_routed_timing extracts, repairs, routes again and undoes a round that
+# loses. Estimates price the clock trees some 40 ps slower than extraction,
+# so hold repaired on global routes does not hold on the extracted tree.
+proc hook_routed_repair {rules setup_margin hold_margin} {
+  repair_routed_timing -extract_args [list -ext_model_file $rules] \
+    -setup_margin $setup_margin -hold_margin $hold_margin -hold_args {-hold_missed_only}
+  return 1
+}
