@@ -3,36 +3,201 @@
 ################################################################################
 
 # ------------------------------------------------------------------------------
-# Trees
+# Partition clock pins off the tree
 # ------------------------------------------------------------------------------
-# The partitions' clk and ring_clk pins are sinks that carry the insertion
-# delay of their timing views, so the tree reaches them that much before the
-# west column's registers, and a top register and a partition register on one
-# slot or result path see nearly the same clock. The rows of the strips and
-# of the channel between the partition rows take the buffers, so the branches
-# to the pins follow the trunks.
-set clock_max_skew     30
-set clock_cluster_size 24
-clock_tree_synthesis -max_skew $clock_max_skew -sink_clustering_size $clock_cluster_size
-
-# ------------------------------------------------------------------------------
-# Balance against the partitions
-# ------------------------------------------------------------------------------
-# Arrival at each partition's clock pins, to be read against the partition's
-# own insertion delay and the west column's mean arrival.
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-foreach clock {clk ring_clk} {
-  foreach scene {slow fast} {
-    set pins {}
-    foreach inst [[block] getInsts] {
-      if {[[$inst getMaster] getName] eq $partition} {
-        lappend pins [get_pins [$inst getName]/$clock]
-      }
-    }
-    lassign [mean_arrival $pins $scene $clock] pin_mean pin_low pin_high
-    lassign [mean_arrival [flop_clock_pins $clock] $scene $clock] flop_mean
-    puts [format "clock: %s at the %s corner, partition pins %.1f ps (%+.1f %+.1f), west column registers %.1f ps" \
-      $clock $scene $pin_mean $pin_low $pin_high $flop_mean]
+# The tree builder balanced the far partitions' pins against the west column
+# in one run and left them 230 ps late in another. The pins are taken off the
+# clocks here and get trunks of their own once the registers' trees stand.
+set trunk_clocks {clk ring_clk}
+set partition_pins [dict create]
+foreach clock $trunk_clocks {
+  dict set partition_pins $clock {}
+}
+foreach inst [[block] getInsts] {
+  if {[[$inst getMaster] getName] ne $partition} {
+    continue
+  }
+  foreach clock $trunk_clocks {
+    set pin [$inst findITerm $clock]
+    dict lappend partition_pins $clock $pin
+    $pin disconnect
   }
 }
+
+# ------------------------------------------------------------------------------
+# Register trees
+# ------------------------------------------------------------------------------
+set clock_max_skew     30
+set clock_cluster_size 24
+set clock_cluster_span 40
+clock_tree_synthesis {*}[flow_hook tree_options $clock_max_skew] \
+  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_span
+
+# ------------------------------------------------------------------------------
+# Trunks to the partitions
+# ------------------------------------------------------------------------------
+# Each row of partitions gets an H-tree along the strip or channel below its
+# pins: a buffer at the middle of the row's four pins, one between each pair,
+# a leaf buffer below each pin, and repeaters every 120 um on the way from
+# the port.
+set trunk_buffer  BUFx12f_ASAP7_75t_L
+set delay_buffer  BUFx4f_ASAP7_75t_L
+set repeater_step 120.0
+set trunk_offset  5.0
+
+proc trunk_buffer {load_pins x y name} {
+  set buffer [insert_buffer -buffer_cell $::trunk_buffer -load_pins $load_pins -location [list $x $y] \
+    -buffer_name $name -net_name $name]
+  return [get_pins [get_full_name $buffer]/A]
+}
+
+# Repeaters from the source toward a point, placed from the far end back, so
+# that each drives the one after it.
+proc repeat_line {load_pin from_x from_y to_x to_y name} {
+  set length [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
+  set count  [expr {int(ceil($length / $::repeater_step)) - 1}]
+  for {set index $count} {$index >= 1} {incr index -1} {
+    set share [expr {double($index) / ($count + 1)}]
+    set x [expr {$from_x + $share * ($to_x - $from_x)}]
+    set y [expr {$from_y + $share * ($to_y - $from_y)}]
+    set load_pin [trunk_buffer $load_pin $x $y ${name}_repeater]
+  }
+}
+
+proc pin_point {iterm} {
+  set box [$iterm getBBox]
+  return [list [to_um [$box xMin]] [to_um [$box yMin]]]
+}
+
+set core  [[block] getCoreArea]
+set roots [dict create]
+foreach clock $trunk_clocks {
+  set port_net [[[block] findBTerm $clock] getNet]
+  set port_box [lindex [[lindex [[[block] findBTerm $clock] getBPins] 0] getBoxes] 0]
+  set root_x [expr {max([to_um [$port_box xMin]], [to_um [$core xMin]] + 1.0)}]
+  set root_y [expr {min([to_um [$port_box yMin]], [to_um [$core yMax]] - 1.0)}]
+  dict set roots $clock [list $root_x $root_y]
+
+  set pins [dict get $partition_pins $clock]
+  foreach pin $pins {
+    $pin connect $port_net
+  }
+  set root [trunk_buffer [lmap pin $pins {get_pins [[$pin getInst] getName]/$clock}] \
+    $root_x $root_y ${clock}_trunk_root]
+
+  set rows [dict create]
+  foreach pin $pins {
+    lassign [pin_point $pin] x y
+    dict lappend rows $y [list $x [get_pins [[$pin getInst] getName]/$clock]]
+  }
+  dict for {row_y row_pins} $rows {
+    set row_pins [lsort -real -index 0 $row_pins]
+    set xs [lmap entry $row_pins {lindex $entry 0}]
+    set y  [expr {$row_y - $trunk_offset}]
+    set middle_x [expr {([lindex $xs 0] + [lindex $xs end]) / 2.0}]
+    set name ${clock}_trunk_[expr {int($row_y)}]
+    set middle [trunk_buffer [lmap entry $row_pins {lindex $entry 1}] $middle_x $y ${name}_middle]
+    set half [expr {[llength $row_pins] / 2}]
+    foreach side {west east} part [list [lrange $row_pins 0 $half-1] [lrange $row_pins $half end]] {
+      set side_xs [lmap entry $part {lindex $entry 0}]
+      set side_x  [expr {([lindex $side_xs 0] + [lindex $side_xs end]) / 2.0}]
+      trunk_buffer [lmap entry $part {lindex $entry 1}] $side_x $y ${name}_$side
+    }
+    foreach entry $row_pins {
+      lassign $entry x pin
+      trunk_buffer $pin $x $y ${name}_leaf
+    }
+    repeat_line $middle $root_x $root_y $middle_x $y $name
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Balance
+# ------------------------------------------------------------------------------
+# The pins of each clock are padded to the latest one, then the registers
+# or the partitions are delayed until a register of the west column and one
+# inside a partition see the clock together at the slow corner, to within one
+# delay buffer. The partition's own insertion is the register tree delay of
+# its timing view.
+proc view_insertion {clock} {
+  set view [open [lindex [lsearch -all -inline $::lib_files *${::partition}_ss.lib] 0]]
+  set text [read $view]
+  close $view
+  set start [string first "pin(\"$clock\")" $text]
+  set arc   [string first "max_clock_tree_path" $text $start]
+  regexp {values\("([0-9.]+)} [string range $text $arc end] -> delay
+  return $delay
+}
+
+proc pin_arrivals {clock} {
+  set arrivals {}
+  foreach pin [dict get $::partition_pins $clock] {
+    set name [[$pin getInst] getName]/$clock
+    lappend arrivals [list $name [clock_arrival [get_pins $name] slow $clock]]
+  }
+  return $arrivals
+}
+
+set_propagated_clock [all_clocks]
+set tolerance 8.0
+set delays 0
+foreach clock $trunk_clocks {
+  estimate_parasitics -placement
+  set arrivals [pin_arrivals $clock]
+  set latest [tcl::mathfunc::max {*}[lmap entry $arrivals {lindex $entry 1}]]
+  foreach entry $arrivals {
+    lassign $entry pin arrival
+    while {$latest - $arrival > $tolerance} {
+      insert_buffer -buffer_cell $delay_buffer -load_pins [get_pins $pin] \
+        -buffer_name ${clock}_trunk_delay -net_name ${clock}_trunk_delay
+      incr delays
+      estimate_parasitics -placement
+      set arrival [clock_arrival [get_pins $pin] slow $clock]
+    }
+  }
+
+  set insertion [view_insertion $clock]
+  # The tree builder may hang several buffers, or a register, on the port
+  # net, so one buffer is put ahead of all of them to carry the delays.
+  set register_loads {}
+  foreach iterm [[[[block] findBTerm $clock] getNet] getITerms] {
+    if {[$iterm isInputSignal] && ![string match *_trunk_root* [[$iterm getInst] getName]]} {
+      lappend register_loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  set register_root [trunk_buffer $register_loads {*}[dict get $roots $clock] ${clock}_register_root]
+  set trunk_root [get_pins [get_full_name [get_cells ${clock}_trunk_root*]]/A]
+  set last_gap 0.0
+  for {set step 0} {$step < 40} {incr step} {
+    estimate_parasitics -placement
+    set pins [lindex [mean_arrival [lmap entry [pin_arrivals $clock] {get_pins [lindex $entry 0]}] slow $clock] 0]
+    set registers [lindex [mean_arrival [flop_clock_pins $clock] slow $clock] 0]
+    set gap [expr {$pins + $insertion - $registers}]
+    if {abs($gap) <= $tolerance || $gap * $last_gap < 0} {
+      break
+    }
+    if {$step > 0 && abs($gap) >= abs($last_gap)} {
+      error "$clock: a delay buffer did not move the registers and partition pins together"
+    }
+    set last_gap $gap
+    if {$gap > 0} {
+      set late_side $register_root
+    } else {
+      set late_side $trunk_root
+    }
+    insert_buffer -buffer_cell $delay_buffer -load_pins $late_side \
+      -buffer_name ${clock}_balance_delay -net_name ${clock}_balance_delay
+    incr delays
+  }
+  puts [format "clock: %s partition pins %.1f ps, partition insertion %.1f ps, west column %.1f ps at the slow corner" \
+    $clock $pins $insertion $registers]
+}
+puts "clock: $delays delay buffers on the trunks"
+
+set trunk_cells {}
+foreach inst [[block] getInsts] {
+  if {[regexp {^(clk|ring_clk)_(trunk|register_root|balance)} [$inst getName]]} {
+    lappend trunk_cells [$inst getName]
+  }
+}
+set_dont_touch $trunk_cells

@@ -20,10 +20,14 @@ foreach inst [[block] getInsts] {
 # Register trees
 # ------------------------------------------------------------------------------
 # Gated and free branches of clk are balanced together, and the bound on skew
-# keeps the port registers near their mean arrival at both corners.
+# keeps the port registers near their mean arrival at both corners. A leaf
+# spans 40 um at most, so that a register far from its cluster, such as a
+# synchronizer's second stage beside its loads, keeps a sharp edge.
 set clock_max_skew     20
 set clock_cluster_size 24
-clock_tree_synthesis -max_skew $clock_max_skew -sink_clustering_size $clock_cluster_size
+set clock_cluster_span 40
+clock_tree_synthesis {*}[flow_hook tree_options $clock_max_skew] \
+  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_span
 
 set clock_port [[block] findBTerm clk]
 set root_buffer ""
