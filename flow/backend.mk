@@ -18,7 +18,7 @@ FINAL_VIEWS    := $(VIEWS)/tuple_engine.lef $(VIEWS)/tuple_engine_ss.lib \
                   $(VIEWS)/tuple_engine_tt.lib $(VIEWS)/tuple_engine_ff.lib
 
 LEFS_FINAL_tuple_engine   = $(LEFS_COMMON)
-LEFS_FINAL_megaflow_cache = $(filter-out $(ABSTRACT)/%,$(LEFS_COMMON)) $(VIEWS)/tuple_engine.lef
+LEFS_FINAL_megaflow_cache = $(LEFS_COMMON) $(VIEWS)/tuple_engine.lef
 GDS_tuple_engine          = $(CELL_GDS)
 GDS_megaflow_cache        = $(BUILD)/tuple_engine/final.gds $(CELL_GDS)
 STAGE_VIEWS_tuple_engine   :=

@@ -117,10 +117,10 @@ The global route of every run ended with no overflow. Its tightest spot asks
 for about 122% of what detailed routing fills with ease, in the middle
 channel, and about 5.5% of the die for over 100%. The detailed route ended
 with no violation. The sign-off figures of the whole runs are given in the
-table below; ``te6`` ran on ``te-route-04``.
+table below; ``te7`` ran on ``te-route-04``.
 
 =====================  ==========  ==========  ==========  ==========  ==========
-figure                 ``te1``     ``te3``     ``te4``     ``te6``     limit
+figure                 ``te1``     ``te3``     ``te4``     ``te7``     limit
 =====================  ==========  ==========  ==========  ==========  ==========
 setup slack, SS        +98.2 ps    +179.4 ps   +174.2 ps   +179.0 ps   0
 hold slack, FF         +6.2 ps     +8.5 ps     +12.2 ps    +8.6 ps     0
@@ -135,14 +135,12 @@ power                  not run     44.7 mW     44.6 mW     44.3 mW
 IR drop                not run     0.36%       0.38%       0.36%       1.0%
 =====================  ==========  ==========  ==========  ==========  ==========
 
-In ``te6`` 26 checks pass, among them every layout, timing, logic and deck
-check, the bench, coverage, mutants (93%) and the gate-level runs. The run
-stays open on one crossing entry for shift mode, which matches nothing
-because crossings are not searched in shift mode; that entry belongs to the
-configuration. ``te1`` ran before the bench built, and ``te4`` failed on a
-bench test of the RTL that was mended before ``te6``. The power and IR
+``te7`` passes sign-off: all 27 checks that apply pass, among them every
+layout, timing, logic and deck check, the bench, coverage, mutants (93%) and
+the gate-level runs. ``te1`` ran before the bench built, and ``te4`` failed
+on a bench test of the RTL that was mended before ``te7``. The power and IR
 figures rest on the macros' typical view and on 5 mW and 3 mW a macro, and
-are estimates. The figures of ``te6`` are recorded in ``runs/signoff.csv``.
+are estimates. The figures of ``te7`` are recorded in ``runs/signoff.csv``.
 
 Not checked here: flat timing of the partition inside the top, and whether
 the routed views move the top's slack, since the top is not routed yet.

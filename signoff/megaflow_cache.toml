@@ -20,9 +20,9 @@ gds   = "build/megaflow_cache/final.gds"
 
 [[macro]]
 name = "tuple_engine"
-lef  = "$partition/abstract/tuple_engine.lef"
+lef  = "$partition/views/tuple_engine.lef"
 gds  = "$partition/final.gds"
-lib  = { slow = "$partition/abstract/tuple_engine_ss.lib", typical = "$partition/abstract/tuple_engine_tt.lib", fast = "$partition/abstract/tuple_engine_ff.lib" }
+lib  = { slow = "$partition/views/tuple_engine_ss.lib", typical = "$partition/views/tuple_engine_tt.lib", fast = "$partition/views/tuple_engine_ff.lib" }
 
 [[macro]]
 name = "fakeram_256x128"
