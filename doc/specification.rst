@@ -418,13 +418,25 @@ with clock OCV. The pitch at the floorplanned outline is shorter than the
 165 um used here, which makes the figure conservative. The results return
 over the same distance.
 
+Left to placement repair, these wires took BUFx2 and BUFx3 repeaters spread
+over the die, and 600 um cost 600 to 700 ps (run top-place-15). The
+floorplan therefore places the repeaters itself: one BUFx12f for each wire
+at every partition pitch (152.9 um), in the south strip for the south row and
+in the middle channel for the north row, held with the nets between them.
+After a trial detailed route and extraction a pitch cost 73 to 120 ps rather
+than 66, because the wires share their tracks with neighbours (run
+top-route-trial-20).
+
 8.3 Result bus
 --------------
 
 The result queue's output register stays in the west column with the other
 port registers (section 5.3). The result bus crosses the die to the east edge
 on repeated M6 and M7 wires, about 300 ps of the 486 ps that the output budget
-of section 9.2 leaves.
+of section 9.2 leaves. Its nets between the floorplan's SLVT repeaters are
+bound to M6 and M7. ``result_ready`` crosses the same distance westward into
+the result queue, whose logic adds about 137 ps, and that path missed by
+52 ps in the trial route of run top-route-trial-20.
 
 9. Timing Budgets
 =================
