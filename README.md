@@ -11,47 +11,55 @@ are loaded over a register ring on a 250 MHz clock of its own.
 
 ![Top level after placement](runs/megaflow_cache_place.png)
 
-The top level after placement (run top-place-15): eight partitions in four
+The top level after placement (run top-place-20): eight partitions in four
 columns and two rows, with the top's logic in the west column.
 
 ## Targets and results
 
 The table gives each target of the specification against the measured
-figure, with the run that made it. Figures from placement use ideal clocks and
-estimated wires, and every figure that rests on the SRAMs' typical-only
-timing view is an estimate.
+figure, with the run that made it. Every figure that rests on the SRAMs'
+typical-only timing view or on the stated macro power is an estimate, and
+figures from placement use ideal clocks and estimated wires.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | lookup rate with 200 M commands/s | at least 595 M/s | 595.1 M/s, with 200.0 M commands/s | bench `+test=workload` |
 | latency, key accepted to result valid | at most 15 cycles | 11 cycles | bench `+test=latency` |
-| RTL line and branch coverage | at least 90% each | 99.8%, 99.3% | `signoff --only coverage` |
-| mutants caught (all, control) | 85%, 70% | 90%, 95% (seed 1) | `signoff --only mutants` |
-| partition setup at SS, placed | within 5% of 941 ps | +169 ps | te-place-04 |
-| top setup at SS, placed | within 5% of 941 ps | -275 ps (open) | top-place-15 |
-| hold at SS, placed (ideal clocks) | 0 or more | +5.2 ps partition, +24.9 ps top | te-place-04, top-place-15 |
+| RTL line and branch coverage | at least 90% each | 99.8%, 99.3% | sign-off coverage |
+| mutants caught, partition (all, control) | 85%, 70% | 93%, 90% | sign-off mutants |
+| mutants caught, top (all, control) | 85%, 70% | 97%, 95% | sign-off mutants |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | whole run on commit b81c769 |
+| partition setup at SS, routed | 0 or more | +179 ps (150 ps kept for the late change) | same run |
+| partition hold at FF, routed | 0 or more | +8.6 ps | same run |
+| partition static IR drop | at most 1.0% | 0.36% (estimate) | same run |
+| partition clock slew at TT | at most 60 ps | 30.5 ps | same run |
+| top setup at SS, placed | within 5% of 941 ps | -13.3 ps | top-place-20 |
+| top setup and hold, routed | 0 or more | not yet routed | |
+| top static IR drop | at most 2.0% | not yet run | |
+| flat timing across both levels | partition budgets held | not yet run on a routed top | |
 | partition outline | 1.5 to 1 at 54% | 147.4 x 98.3 um at 54.0% | te-place-04 |
 | macro channels | at least 16 um | 16.5 um | te-place-04 |
-| reserved M6 band | a third of M6 tracks | 512 of 1,536 tracks | te-place-04 |
-| SLVT share | at most 35% | 7.6% partition, 5.0% top | te-place-04, top-place-15 |
+| reserved M6 band | a third of M6 tracks | 512 of 1,536 tracks, no partition wire in it | te-place-04, sign-off run |
+| SLVT share | at most 35% | 2.3% partition routed, 9.0% top placed | te-route-04, top-place-20 |
 | placed cells | about 169,000 (estimate) | 69,134 | runs/cell_counts.rst |
-| static IR drop | 1.0% partition, 2.0% top | not yet run | |
-| setup and hold, routed, all modes and corners | 0 or more | not yet run | |
 
-The figures are from commit e70af97 and the runs it names.
+The figures are from commit b81c769 and the runs it names. The partition's
+sign-off figures stand in `runs/signoff.csv`.
 
 ## State
 
-Closed: the specification, interface and review table (doc/), the protocol
-models (`make model`), the RTL of both levels, the self-checking testbench
-with its reference model and directed cases, constraints for both modes, the
-flow through placement of both levels, the floorplan, scan, four-state reset
-and SLVT checks, and CI.
+Closed: the specification, interface, review table and verification notes
+(doc/), the protocol models (`make model`), the RTL of both levels, the
+self-checking testbench with its reference model and directed cases,
+constraints for both modes, the flow of both levels through placement, the
+partition's clock tree, routing, GDS and views, the partition's whole
+sign-off (SIGNOFF PASS), the floorplan, scan shift, four-state reset, SLVT
+and flat-timing scripts, and CI.
 
-Open: the top level's placed timing (-275 ps on the wires that cross the
-die), clock trees, routing, GDS and the whole sign-off of both levels, flat
-timing, IR drop, RTL freeze and the late change. Every open sign-off item
-stands in `signoff/pending` with its cause. The design is not signed off.
+Open: the top level's clock tree, routing, GDS and whole sign-off, flat
+timing on a routed top, the top's IR drop, RTL freeze and the late change.
+Every open sign-off item stands in `signoff/pending` with its cause. The
+design is not signed off.
 
 ## Use
 
@@ -64,7 +72,9 @@ tools named in [tools/README.rst](tools/README.rst).
 |---|---|
 | `bash .ci/run` | the test command: function checks, coverage and mutants of both levels, the flow through placement of the partition, its equivalence proof, the floorplan check and the early sign-off of both levels |
 | `make bench` | every testbench run on the simulator |
-| `make place-tuple_engine`, `make place-megaflow_cache` | synthesis, floorplan, scan and placement of one level |
+| `make place-B`, `make final-B` (B is `tuple_engine` or `megaflow_cache`) | synthesis, floorplan, scan and placement of one level; then clock tree, routing, fill and GDS |
+| `make views-tuple_engine` | the partition's LEF and Liberty views for the top |
+| `make flat-timing` | flat timing of both levels with their parasitics |
 | `make checks` | scan shift through every chain, four-state reset, SLVT share |
 | `make model` | the Murphi models of the slot pipeline (outside CI) |
 
@@ -76,4 +86,5 @@ tools named in [tools/README.rst](tools/README.rst).
 - [doc/interface.rst](doc/interface.rst): ports, registers and behaviour, the reference for verification
 - [doc/design_review.rst](doc/design_review.rst): the review's failing cases and what covers each
 - [doc/integration.rst](doc/integration.rst): notes for chip integration
+- [doc/verification.rst](doc/verification.rst): testbench runs, coverage, mutants and known gaps
 - [runs/](runs/): the table of runs and the records of those that decided something
