@@ -213,6 +213,25 @@ include tools/checks.mk
 include tools/flat_timing.mk
 
 # ------------------------------------------------------------------------------
+# Sign-off of every level
+# ------------------------------------------------------------------------------
+# Outside CI. Each level is built to GDS, then judged whole, one at a time; the
+# own checks follow. Every step runs, and make fails if any of them failed.
+SIGNOFF_JOBS ?= $(THREADS)
+
+signoff:
+	@status=0; \
+	$(MAKE) final-tuple_engine views-tuple_engine || status=1; \
+	signoff run signoff/tuple_engine.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) final-megaflow_cache || status=1; \
+	signoff run signoff/megaflow_cache.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) checks || status=1; \
+	$(MAKE) flat-timing || status=1; \
+	exit $$status
+
+.PHONY: signoff
+
+# ------------------------------------------------------------------------------
 # Clean
 # ------------------------------------------------------------------------------
 clean:
