@@ -213,6 +213,11 @@ include tools/checks.mk
 include tools/flat_timing.mk
 
 # ------------------------------------------------------------------------------
+# Clock insertion and skew across both levels
+# ------------------------------------------------------------------------------
+include tools/clock_levels.mk
+
+# ------------------------------------------------------------------------------
 # Sign-off of every level
 # ------------------------------------------------------------------------------
 # Outside CI. Each level is built to GDS, then judged whole, one at a time; the
@@ -227,6 +232,7 @@ signoff:
 	signoff run signoff/megaflow_cache.toml -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) checks || status=1; \
 	$(MAKE) flat-timing || status=1; \
+	$(MAKE) clock-levels || status=1; \
 	exit $$status
 
 .PHONY: signoff
