@@ -16,8 +16,16 @@ proc hook_design_repair_options {} {
 # Hold repair pads only the ends that miss the margin. Without
 # -hold_missed_only laypnr also pads ends that meet it, and put some 480
 # buffers on SRAM read data with 100 ps of hold in hand.
+# A level that names hold cells lets laypnr use them here alone, since the
+# dont-use list bars every xp67 cell, delay cells among them.
 proc hook_hold_repair {margin} {
+  if {[info exists ::hold_cells]} {
+    unset_dont_use $::hold_cells
+  }
   repair_timing -hold -hold_margin $margin -hold_missed_only
+  if {[info exists ::hold_cells]} {
+    set_dont_use $::hold_cells
+  }
   return 1
 }
 
@@ -26,7 +34,13 @@ proc hook_hold_repair {margin} {
 # loses. Estimates price the clock trees some 40 ps slower than extraction,
 # so hold repaired on global routes does not hold on the extracted tree.
 proc hook_routed_repair {rules setup_margin hold_margin} {
+  if {[info exists ::hold_cells]} {
+    unset_dont_use $::hold_cells
+  }
   repair_routed_timing -extract_args [list -ext_model_file $rules] \
     -setup_margin $setup_margin -hold_margin $hold_margin -hold_args {-hold_missed_only}
+  if {[info exists ::hold_cells]} {
+    set_dont_use $::hold_cells
+  }
   return 1
 }
