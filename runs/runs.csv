@@ -38,3 +38,7 @@ top-place-19,megaflow_cache,place,-14.9,-57.4,24.9,3,,3570.7,17555,7.1,2026-12-2
 top-place-20,megaflow_cache,place,-13.3,-40.0,24.3,3,,3584.8,17813,9.0,2026-12-24,4e4fc6e,top-place-16.rst,SLVT repeaters on the result bus
 top-route-trial-20,megaflow_cache,route-trial,-52.5,-673.6,,,0,,,,2026-12-24,4e4fc6e,top-place-16.rst,scratch detailed route and extraction of 20 without timing repair
 te-place-05,tuple_engine,place,169.0,0.0,5.2,5,,1285.2,6191,7.6,2026-12-24,4e4fc6e,top-place-16.rst,rebuild with the changed layout hooks; placed DEF unchanged
+top-cts-03,megaflow_cache,cts,-130.0,-3379.5,-0.4,,,3949.2,19314,10.6,2026-12-24,d668bfe,top-route-01.rst,top chains stitched again leaf by leaf on the built tree; HB2 to HB4 delay cells for hold
+top-groute-02,megaflow_cache,groute,-169.5,-6484.6,-14.6,5.6,,3949.2,19314,10.6,2026-12-24,d668bfe,top-route-01.rst,electrical repair on global routes buffers 9079 nets into or over the partitions; overflow on 1929 gcell edges
+top-groute-03,megaflow_cache,groute,-137.9,-3822.8,2.2,3.6,,3993.1,19650,11.7,2026-12-24,d668bfe,top-route-01.rst,no electrical repair on global routes at the top; no overflow
+top-route-01,megaflow_cache,final,-115.4,-3158.7,10.1,3.6,0,4207.6,22001,11.5,2026-12-24,d668bfe,top-route-01.rst,first routed top; 97 pins over the slew limit on held trunk nets; GDS merged

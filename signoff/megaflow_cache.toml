@@ -63,11 +63,6 @@ to     = ["u_tuple*.rst_n", "u_tuple*.ring_rst_n"]
 reason = "raw resets into the partitions, which synchronize them inside and are checked at their own level"
 
 [[crossing]]
-scheme = "other"
-from   = ["u_tuple*.scan_out"]
-reason = "scan chain ends of the partitions, wired straight to the top's scan ports and read by the tester in shift mode only"
-
-[[crossing]]
 scheme = "reset"
 modes  = ["func"]
 from   = ["rst_n", "ring_rst_n"]

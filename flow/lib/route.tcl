@@ -26,8 +26,11 @@ report_stage groute
 # Repair on global routes
 # ------------------------------------------------------------------------------
 # The repaired placement is routed again in full, so the route that the
-# detailed router follows is judged by the same report.
-repair_design
+# detailed router follows is judged by the same report. A level may leave
+# out the electrical repair here with groute_design_repair 0.
+if {![info exists groute_design_repair] || $groute_design_repair} {
+  repair_design
+}
 repair_timing -setup -setup_margin $setup_margin
 if {[flow_hook hold_repair $hold_margin] eq ""} {
   repair_timing -hold -hold_margin $hold_margin

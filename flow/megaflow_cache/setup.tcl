@@ -25,6 +25,10 @@ set site            asap7sc7p5t
 set tap_cell        TAPCELL_ASAP7_75t_L
 set dont_use_cells  {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFL* DFFASR* DHL* DLL*}
 
+# Hold repair may use the delay cells, which pad the key inputs' 54 ps with
+# one or two cells where plain buffers took four.
+set hold_cells      {HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
 # ------------------------------------------------------------------------------
 # Layers
 # ------------------------------------------------------------------------------
@@ -66,5 +70,11 @@ set place_density      0.60
 set place_routability  0
 set max_fanout         24
 set area_per_period    10
+
+# Electrical repair on global routes buffered some 9,000 nets into or over
+# the partitions for sharper edges and made the route overflow at the west
+# column's edge, so it is left out here. The placement's repair and the
+# repair on extracted wires stand in for it.
+set groute_design_repair 0
 set scan_chains        {16 clk 17 ring_clk}
 set scan_excluded      {*first_stage*}
