@@ -34,16 +34,19 @@ figures from placement use ideal clocks and estimated wires.
 | partition static IR drop | at most 1.0% | 0.36% (estimate) | same run |
 | partition clock slew at TT | at most 60 ps | 30.5 ps | same run |
 | top setup at SS, placed | within 5% of 941 ps | -13.3 ps | top-place-20 |
-| top setup and hold, routed | 0 or more | not yet routed | |
-| top static IR drop | at most 2.0% | not yet run | |
-| flat timing across both levels | partition budgets held | not yet run on a routed top | |
+| top setup at SS, routed and extracted | 0 or more | -155.2 ps on `result_ready` (open) | sign-off run of top-route-01 |
+| top hold, routed and extracted | 0 or more | +9.2 ps | same run |
+| top slew | Liberty's 320 ps | 400 ps on 42 held trunk pins (open) | same run |
+| top static IR drop | at most 2.0% | 211% VDD, 232% VSS at trunk repeaters (open, cause not traced) | same run |
+| flat timing across both levels | partition budgets held | script ready (`make flat-timing`), not yet run on the routed top | |
+| clock skew across levels | project's bound 50 ps | 53.8 to 56.9 ps at SS on the top's tree stage (open) | runs/clock-levels.rst |
 | partition outline | 1.5 to 1 at 54% | 147.4 x 98.3 um at 54.0% | te-place-04 |
 | macro channels | at least 16 um | 16.5 um | te-place-04 |
 | reserved M6 band | a third of M6 tracks | 512 of 1,536 tracks, no partition wire in it | te-place-04, sign-off run |
 | SLVT share | at most 35% | 2.3% partition routed, 9.0% top placed | te-route-04, top-place-20 |
 | placed cells | about 169,000 (estimate) | 69,134 | runs/cell_counts.rst |
 
-The figures are from commit b81c769 and the runs it names. The partition's
+The figures are from commit 72d31bb and the runs it names. The partition's
 sign-off figures stand in `runs/signoff.csv`.
 
 ## State
@@ -53,13 +56,16 @@ Closed: the specification, interface, review table and verification notes
 self-checking testbench with its reference model and directed cases,
 constraints for both modes, the flow of both levels through placement, the
 partition's clock tree, routing, GDS and views, the partition's whole
-sign-off (SIGNOFF PASS), the floorplan, scan shift, four-state reset, SLVT
-and flat-timing scripts, and CI.
+sign-off (SIGNOFF PASS), the floorplan, scan shift, four-state reset, SLVT,
+flat-timing and clock-across-levels scripts, the top's clock tree, routing
+and merged GDS (no overflow, no router violation), and CI.
 
-Open: the top level's clock tree, routing, GDS and whole sign-off, flat
-timing on a routed top, the top's IR drop, RTL freeze and the late change.
-Every open sign-off item stands in `signoff/pending` with its cause. The
-design is not signed off.
+Open: the top level's whole sign-off, which fails on setup (a register on
+`result_ready` in the west column, an RTL change, is the planned fix), slew on
+the trunk nets between held repeaters, IR drop, two DRC markers and two LVS
+shorts at partition pins; flat timing and the clock check across levels on the
+routed top; RTL freeze; and the late change. Every open sign-off item stands
+in `signoff/pending` with its figure and cause. The design is not signed off.
 
 ## Use
 
