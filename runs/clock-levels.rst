@@ -211,3 +211,15 @@ netlist stopped the session with no verdict, which fails the target.
 - The partition's crossing groups lie within 2 ps of the partition's whole
   register mean, from which its port budgets count, so the two are not told
   apart in the skew.
+
+7. Routed Top
+=============
+
+``make clock-levels`` ran on the routed top of run top-route-01 (commit
+72d31bb). TT and FF pass with all 32 crossings within 50 ps. SS fails on nine
+crossings: the top's registers launch at a mean of 591.7 ps into the south
+row's partitions, whose registers capture at 534 to 535 ps (-57.4 ps), and
+capture at 595 to 596 ps from partition registers at 532 to 533 ps (+63.7 ps).
+The top's register tree sits about 60 ps late against the trunks at SS, as
+on the clock-tree stage, because repair after the tree raised the top's
+register mean while the trunks were held.

@@ -153,3 +153,29 @@ once with ``fail: missing input .../megaflow_cache/final.v``.
 - Ports whose far side is a port or another partition (scan chain ends, most
   ring ports) have no register on the top's side and are listed as having no
   register path.
+
+6. Routed Top
+=============
+
+``make flat-timing`` ran on the routed top of run top-route-01 (commit
+72d31bb) with the routed partition, both with their extracted SPEF. Every
+session failed, as the table below shows. The top's SPEF leaves 1,154
+drivers without parasitics (tie cells and unloaded outputs), which the script
+counts as a failure of its own.
+
+========  ============  ===========  ========  =====================================
+session   setup WNS     hold WNS     findings  worst crossing
+========  ============  ===========  ========  =====================================
+SS func   -141.9 ps     -7.5 ps      23        slot bus to ``u_tuple7``, -71.7 ps
+SS shift  +705.6 ps     -7.5 ps      22        the same functional crossings
+FF func   +68.0 ps      +8.7 ps      5         ``u_tuple0`` results, hold -13.6 ps
+FF shift  +872.3 ps     +8.7 ps      5         the same
+========  ============  ===========  ========  =====================================
+
+The top's part of the slot bus crossing takes 634 to 881 ps at SS against its
+550 ps share, while the partition's part takes only 108 to 152 ps of its
+391 ps. The crossings into the merge take 551 to 743 ps. The split of the
+crossing budget therefore no longer fits the layout: the partition needs
+about 160 ps, and the top could be given about 730 ps, which the far column
+still misses by up to 150 ps. Moving the budgets means new partition views,
+and is left to the next run.
