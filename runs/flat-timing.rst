@@ -102,18 +102,18 @@ before any hold repair of the top. Neither says anything of the crossings.
 The crossings of ``u_tuple0`` and ``u_tuple7`` at SS func are given below
 (ps). The other instances lie between them.
 
-========  ============  ======  ======  =====  ======  =========  ======  ===========
-instance  ports         way     check   slack  top     budget     part    budget
-========  ============  ======  ======  =====  ======  =========  ======  ===========
-u_tuple0  slot_*        input   setup   428.9  387.6   550        124.5   391
-u_tuple0  slot_*        input   hold    -121.6 -165.9  0          44.3    0
-u_tuple0  lookup_*      output  setup   441.2  359.4   550        140.4   391
-u_tuple0  lookup_*      output  hold    301.0  216.8   0          84.2    0
-u_tuple0  ring_in_*     input   hold    271.5  284.7   0          -13.2   0
-u_tuple7  slot_*        input   setup   347.4  450.0   550        143.6   391
-u_tuple7  slot_*        input   hold    -97.0  -145.9  0          48.9    0
-u_tuple7  ring_out_*    output  hold    28.1   -79.1   0          107.2   0
-========  ============  ======  ======  =====  ======  =========  ======  ===========
+========  ==========  ======  =====  ======  ======  ======  =====  ======
+instance  ports       way     check  slack   top     budget  part   budget
+========  ==========  ======  =====  ======  ======  ======  =====  ======
+u_tuple0  slot_*      input   setup  428.9   387.6   550     124.5  391
+u_tuple0  slot_*      input   hold   -121.6  -165.9  0       44.3   0
+u_tuple0  lookup_*    output  setup  441.2   359.4   550     140.4  391
+u_tuple0  lookup_*    output  hold   301.0   216.8   0       84.2   0
+u_tuple0  ring_in_*   input   hold   271.5   284.7   0       -13.2  0
+u_tuple7  slot_*      input   setup  347.4   450.0   550     143.6  391
+u_tuple7  slot_*      input   hold   -97.0   -145.9  0       48.9   0
+u_tuple7  ring_out_*  output  hold   28.1    -79.1   0       107.2  0
+========  ==========  ======  =====  ======  ======  ======  =====  ======
 
 Setup across the slot and result buses meets both shares at both corners,
 with the top's part between 347 and 450 ps at SS. Hold into the partition
@@ -130,13 +130,13 @@ fail a hold share by 13 to 79 ps, each side leaning on the other's margin.
 ``make flat-timing-case`` runs SS func twice, and each run must fail on the
 finding named below. Both did.
 
-================================  ==================================  ========
-case                              finding                             result
-================================  ==================================  ========
-partition SPEF missing            ``fail: missing input ...spef``     fails
-``flat_timing_tight_budget.toml`` slot_* setup rows over budget       fails
-(slot bus budget 200 ps)          (top 347 to 450 ps against 200)
-================================  ==================================  ========
+===================================  ==================================  ========
+case                                 finding                             result
+===================================  ==================================  ========
+partition SPEF missing               ``fail: missing input ...spef``     fails
+``flat_timing_tight_budget.toml``    slot_* setup rows over budget       fails
+(slot bus budget 200 ps)             (top 347 to 450 ps against 200)
+===================================  ==================================  ========
 
 Without the top's final files, ``make flat-timing`` stops each session at
 once with ``fail: missing input .../megaflow_cache/final.v``.

@@ -33,18 +33,18 @@ the west column's wires turn at the first partition's edge.
 
 The changes are listed in the table below.
 
-==========================================  ==================================================
-change                                      files
-==========================================  ==================================================
-each top chain stitched again on the built  ``flow/megaflow_cache/clock.tcl``
+============================================  ==================================================
+change                                        files
+============================================  ==================================================
+each top chain stitched again on the built    ``flow/megaflow_cache/clock.tcl``
 tree, leaf by leaf: leaves in a serpentine
 over the column, flops of a leaf by nearest
 neighbour, buffers left idle removed
-hold repair may use HB2 to HB4 delay cells  ``flow/megaflow_cache/setup.tcl``,
-at the top                                  tool hooks
-no electrical repair on global routes at    ``flow/megaflow_cache/setup.tcl``,
-the top                                     ``flow/lib/route.tcl``
-==========================================  ==================================================
+hold repair may use HB2 to HB4 delay cells    ``flow/megaflow_cache/setup.tcl``,
+at the top                                    tool hooks
+no electrical repair on global routes at      ``flow/megaflow_cache/setup.tcl``,
+the top                                       ``flow/lib/route.tcl``
+============================================  ==================================================
 
 The partition has no hold cells and keeps its electrical repair, and
 ``make final-tuple_engine`` rebuilt it with the same final DEF.
