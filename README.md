@@ -38,8 +38,8 @@ figures from placement use ideal clocks and estimated wires.
 | top hold, routed and extracted | 0 or more | +9.2 ps | same run |
 | top slew | Liberty's 320 ps | 400 ps on 42 held trunk pins (open) | same run |
 | top static IR drop | at most 2.0% | 211% VDD, 232% VSS at trunk repeaters (open, cause not traced) | same run |
-| flat timing across both levels | partition budgets held | script ready (`make flat-timing`), not yet run on the routed top | |
-| clock skew across levels | project's bound 50 ps | 53.8 to 56.9 ps at SS on the top's tree stage (open) | runs/clock-levels.rst |
+| flat timing across both levels | partition budgets held | setup -141.9 ps, hold -7.5 ps at SS; top's part of the slot bus up to 881 ps against 550 (open) | runs/flat-timing.rst, top-route-01 |
+| clock skew across levels | project's bound 50 ps | 57 to 64 ps at SS, within it at TT and FF (open) | runs/clock-levels.rst, top-route-01 |
 | partition outline | 1.5 to 1 at 54% | 147.4 x 98.3 um at 54.0% | te-place-04 |
 | macro channels | at least 16 um | 16.5 um | te-place-04 |
 | reserved M6 band | a third of M6 tracks | 512 of 1,536 tracks, no partition wire in it | te-place-04, sign-off run |
@@ -63,8 +63,9 @@ and merged GDS (no overflow, no router violation), and CI.
 Open: the top level's whole sign-off, which fails on setup (a register on
 `result_ready` in the west column, an RTL change, is the planned fix), slew on
 the trunk nets between held repeaters, IR drop, two DRC markers and two LVS
-shorts at partition pins; flat timing and the clock check across levels on the
-routed top; RTL freeze; and the late change. Every open sign-off item stands
+shorts at partition pins; flat timing (the split of the crossing budgets
+between the levels no longer fits the layout) and the skew across levels at
+SS; RTL freeze; and the late change. Every open sign-off item stands
 in `signoff/pending` with its figure and cause. The design is not signed off.
 
 ## Use
