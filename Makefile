@@ -117,7 +117,7 @@ $(foreach level,tuple_engine megaflow_cache,$(eval $(call level_rules,$(level)))
 # its driving cells, which would else be counted into every arc.
 $(BUILD)/tuple_engine/sig/abstract.sig: FORCE $(BUILD)/tuple_engine/place.odb
 	@scripts/signature.sh $@ "$(STAGE_CONFIG)" $(BUILD)/tuple_engine/place.odb \
-	  flow/lib/abstract.tcl $(call FLOW_COMMON,tuple_engine)
+	  flow/lib/abstract.tcl flow/lib/partition_lef.tcl $(call FLOW_COMMON,tuple_engine)
 
 $(ABSTRACT_VIEWS) &: $(BUILD)/tuple_engine/sig/abstract.sig
 	mkdir -p $(ABSTRACT)

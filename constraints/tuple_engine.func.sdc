@@ -44,14 +44,14 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 set clk_outside [at_mean_arrival clk]
 
-# Slot bus from the top's launch register
+# Slot bus from the top's launch register; the top takes 700 ps of the crossing and the partition the rest
 set slot_inputs [get_ports slot_*]
-set_input_delay {*}$clk_outside -max 550 $slot_inputs
+set_input_delay {*}$clk_outside -max 700 $slot_inputs
 set_input_delay {*}$clk_outside -min 0   $slot_inputs
 
 # Results to the top's merge register
 set result_outputs [get_ports {lookup_* check_status*}]
-set_output_delay {*}$clk_outside -max 550 $result_outputs
+set_output_delay {*}$clk_outside -max 700 $result_outputs
 set_output_delay {*}$clk_outside -min 0   $result_outputs
 
 # Scan chain 0

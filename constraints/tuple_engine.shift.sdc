@@ -53,11 +53,11 @@ set_output_delay {*}$clk_outside -min 0    [get_ports {scan_out[0]}]
 
 # Slot bus and results keep their functional budgets
 set slot_inputs [get_ports slot_*]
-set_input_delay {*}$clk_outside -max 550 $slot_inputs
+set_input_delay {*}$clk_outside -max 700 $slot_inputs
 set_input_delay {*}$clk_outside -min 0   $slot_inputs
 
 set result_outputs [get_ports {lookup_* check_status*}]
-set_output_delay {*}$clk_outside -max 550 $result_outputs
+set_output_delay {*}$clk_outside -max 700 $result_outputs
 set_output_delay {*}$clk_outside -min 0   $result_outputs
 
 # ============================================================================

@@ -49,7 +49,7 @@ R12   the east result register, at the end of a 700    moderate  every port regi
       um clock arm, lands 45 ps from the port                    included, stays in the west column, and the
       register mean                                              result bus crosses on repeated wires
 R13   the broadcast figure left out the launch         minor     recomputed at about 380 ps, 430 ps with clock    flat timing of the broadcast to the
-      clock-to-output and assumed SLVT repeaters                 OCV, inside the 550 ps top share                 farthest column
+      clock-to-output and assumed SLVT repeaters                 OCV, inside the top share (700 ps)               farthest column
 C1    singular blocks of the seed matrix let crafted   moderate  every 8x8 block of the seed matrix is            hash matrix rank check
       flows share one bucket under every seed                    invertible, like those of the bucket matrix      (``scripts/hash_matrix.py --check``)
                                                                  (specification, section 13)

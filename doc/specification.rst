@@ -482,14 +482,17 @@ across the die (section 8.3).
 -------------------
 
 The first split of each crossing between a top register and a partition
-register, in both directions, gives the top 550 ps and the partition the rest
+register, in both directions, gave the top 550 ps and the partition the rest
 of the period, 391 ps, from which its constraints take the uncertainty and
-the register's setup. The slot bus inputs carry 550 ps of input delay and the
-result outputs (``lookup_*``, ``check_status``) 550 ps of output delay. The
-broadcast figure of section 8.2, about 430 ps with clock OCV, leaves 120 ps of
-the top share. Because the ingress and output registers stand at the south
-pins, the partition share is spent on the pin wire and the register alone. The
-budgets are tightened from the top's placed wires and held by flat timing.
+the register's setup. Because the ingress and output registers stand at the
+south pins, the partition share is spent on the pin wire and the register
+alone. Flat timing of the routed top (run top-route-01) found the partition's
+part of these crossings at 108 to 152 ps and the top's at up to 881 ps, so
+the split was moved: the top takes 700 ps and the partition 241 ps. The slot
+bus inputs carry 700 ps of input delay and the result outputs (``lookup_*``,
+``check_status``) 700 ps of output delay, in the partition's constraints and
+in its sign-off configuration alike, and flat timing holds both levels to
+these shares. The scan chain ends of chain 0 keep 550 ps.
 
 The ring ports take a share of the ``ring_clk`` period that the partition's
 constraints state, and the hops of section 4.1 leave it large margins. ``tuple_id`` is tied by the top to the instance index and carries no

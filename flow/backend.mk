@@ -75,7 +75,7 @@ $(foreach level,tuple_engine megaflow_cache,$(eval $(call backend_rules,$(level)
 # views of the placed partition.
 $(BUILD)/tuple_engine/sig/views.sig: FORCE $(BUILD)/tuple_engine/final.def
 	@scripts/signature.sh $@ "$(STAGE_CONFIG)" $(BUILD)/tuple_engine/final.def \
-	  flow/lib/views.tcl $(call BACKEND_COMMON,tuple_engine)
+	  flow/lib/views.tcl flow/lib/partition_lef.tcl $(call BACKEND_COMMON,tuple_engine)
 
 $(FINAL_VIEWS) &: $(BUILD)/tuple_engine/sig/views.sig
 	@mkdir -p $(VIEWS)

@@ -77,19 +77,20 @@ reason = "ring node read value, loaded with the acknowledge toggle and stable un
 # Port budgets
 # ============================================================================
 
-# The top takes 550 ps of every clk crossing between its registers and the partition's, in either
-# direction, and the partition the rest. The ring leaves 1 ns inside the partition on each side of a
+# The top takes 700 ps of every clk crossing between its registers and the partition's, in either
+# direction, and the partition the rest, 241 ps. The first split gave the top 550 ps; the routed top's
+# flat timing moved it, since the partition spent at most 152 ps of its share. The ring leaves 1 ns inside the partition on each side of a
 # 4 ns hop, and 2 ns for the top's wires between nodes.
 
 [[timing.port]]
 name     = ["slot_*"]
-input_ns = [0.0, 0.55]
+input_ns = [0.0, 0.70]
 driver   = "BUFx4_ASAP7_75t_L"
 load_ff  = 5.0
 
 [[timing.port]]
 name      = ["lookup_*", "check_status"]
-output_ns = [0.0, 0.55]
+output_ns = [0.0, 0.70]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 5.0
 

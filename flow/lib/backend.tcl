@@ -24,6 +24,39 @@ set setup_margins {tuple_engine 150 megaflow_cache 0}
 set setup_margin  [dict get $setup_margins $design]
 set hold_margin   10
 
+# The partition's slot and result ports have only their share of each
+# crossing, which the hash stage's margin would put out of reach, and repair
+# spent its passes on them and left the hash stage at 136 ps. It therefore
+# leaves their paths out while it holds the margin, and holds them to zero
+# after.
+set margin_free_inputs  {tuple_engine {slot_*} megaflow_cache {}}
+set margin_free_outputs {tuple_engine {lookup_* check_status} megaflow_cache {}}
+
+proc port_paths {setting} {
+  set inputs  [dict get $::margin_free_inputs $::design]
+  set outputs [dict get $::margin_free_outputs $::design]
+  if {$::setup_margin == 0 || [llength $inputs] + [llength $outputs] == 0} {
+    return 0
+  }
+  set command [dict get {released set_false_path restored unset_path_exceptions} $setting]
+  if {[llength $inputs] > 0} {
+    $command -setup -from [get_ports $inputs]
+  }
+  if {[llength $outputs] > 0} {
+    $command -setup -to [get_ports $outputs]
+  }
+  return 1
+}
+
+proc repair_setup {} {
+  set released [port_paths released]
+  repair_timing -setup -setup_margin $::setup_margin
+  if {$released} {
+    port_paths restored
+    repair_timing -setup -setup_margin 0
+  }
+}
+
 # ------------------------------------------------------------------------------
 # Fill
 # ------------------------------------------------------------------------------

@@ -31,7 +31,7 @@ report_stage groute
 if {![info exists groute_design_repair] || $groute_design_repair} {
   repair_design
 }
-repair_timing -setup -setup_margin $setup_margin
+repair_setup
 if {[flow_hook hold_repair $hold_margin] eq ""} {
   repair_timing -hold -hold_margin $hold_margin
 }
@@ -52,8 +52,13 @@ detailed_route -output_drc $build_dir/reports/route/drc.rpt -verbose 1
 # ------------------------------------------------------------------------------
 # Repair on extracted wires
 # ------------------------------------------------------------------------------
+set released [port_paths released]
 if {[flow_hook routed_repair $rcx_rules $setup_margin $hold_margin] eq ""} {
   puts "route: no repair on extracted wires"
+}
+if {$released} {
+  port_paths restored
+  flow_hook routed_repair $rcx_rules 0 $hold_margin
 }
 
 save_stage route
