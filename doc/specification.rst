@@ -168,9 +168,10 @@ highest command rate is one check every four slots, 265.6 M/s.
 ---------------
 
 A key holds a result credit from its acceptance until its result leaves the
-result queue. With ``result_ready`` high that loop is about 14 cycles (two
-skid entries, eleven pipeline edges and the registered credit return). The 16
-entries of section 4 of the interface cover it and sustain one key per cycle.
+result queue. With ``result_ready`` high that loop is about 15 cycles (two
+skid entries, eleven pipeline edges, the registered take of the result and the
+registered credit return). The 16 places of section 4 of the interface cover
+it and sustain one key per cycle.
 A command holds a status credit for about 10 cycles. With checks at least four
 slots apart, at most three commands hold credits at the highest command rate,
 and the four entries of the status queue do not throttle commands while
@@ -434,9 +435,20 @@ The result queue's output register stays in the west column with the other
 port registers (section 5.3). The result bus crosses the die to the east edge
 on repeated M6 and M7 wires, about 300 ps of the 486 ps that the output budget
 of section 9.2 leaves. Its nets between the floorplan's SLVT repeaters are
-bound to M6 and M7. ``result_ready`` crosses the same distance westward into
-the result queue, whose logic adds about 137 ps, and that path missed by
-52 ps in the trial route of run top-route-trial-20.
+bound to M6 and M7. ``result_ready`` crosses the same distance westward.
+
+In the first RTL, ``result_ready`` entered the result queue's advance logic
+and the enables of its clock gates, which the tree clocks about 146 ps ahead
+of the registers. That path missed by 52 ps in the trial route of run
+top-route-trial-20 and by 155 ps in the whole sign-off of run top-route-01,
+where the crossing alone took 332 ps. The queue therefore ends in two plain
+registers, the port register and a skid register behind it, and
+``result_ready`` steers only these two, through one multiplexer. The storage
+offers an item whenever the skid register is empty, which it decides from
+registered state, so the crossing is followed by one multiplexer and a
+register's setup. Port register, skid register and 14 stored entries make
+the 16 places of the queue, and the latency stays at 11 cycles. The status
+queue has the same structure with two stored entries.
 
 9. Timing Budgets
 =================

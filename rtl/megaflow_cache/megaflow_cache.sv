@@ -563,7 +563,17 @@ module megaflow_cache
     .out_data  (status_code)
   );
 
-  assign result_taken = result_valid & result_ready;
+  // result_ready crosses the die from the east edge, so the credit it returns
+  // is registered. A credit then comes back one cycle late, which the 16
+  // places of the result queue still cover at one key per cycle.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      result_taken <= 1'b0;
+    end else begin
+      result_taken <= result_valid & result_ready;
+    end
+  end
+
   assign status_taken = status_valid & status_ready;
 
   // --------------------------------------------------------------------------

@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// output_queue.sv : output FIFO ending in the port register
+// output_queue.sv : output FIFO ending in the port register and a skid register
 // ----------------------------------------------------------------------------
 module output_queue #(
   parameter int WIDTH = 8,
@@ -17,10 +17,14 @@ module output_queue #(
   output logic [WIDTH-1:0] out_data
 );
 
-  // The port register is one of the DEPTH places. The credits upstream never
-  // let more than DEPTH items in, so a push always finds room.
-  localparam int ENTRIES      = DEPTH - 1;
-  localparam int POINTER_BITS = $clog2(ENTRIES);
+  // The port register and a skid register behind it are two of the DEPTH
+  // places. The credits upstream never let more than DEPTH items in, so a
+  // push always finds room. out_ready steers only these two registers, plain
+  // ones behind no clock gate, so that the port's ready reaches no more than
+  // a multiplexer; the storage moves on registered state alone and offers an
+  // item whenever the skid register is empty.
+  localparam int ENTRIES      = DEPTH - 2;
+  localparam int POINTER_BITS = (ENTRIES > 1) ? $clog2(ENTRIES) : 1;
   localparam int COUNT_BITS   = $clog2(ENTRIES + 1);
 
   logic [WIDTH-1:0]        entry [ENTRIES];
@@ -28,22 +32,28 @@ module output_queue #(
   logic [POINTER_BITS-1:0] read_pointer;
   logic [COUNT_BITS-1:0]   stored;
   logic                    stored_any;
-  logic                    advance;
+  logic                    transfer;
   logic                    from_storage;
   logic                    store;
   logic [WIDTH-1:0]        oldest;
-  logic                    out_clk;
+  logic [WIDTH-1:0]        entering;
+  logic                    skid_valid;
+  logic [WIDTH-1:0]        skid_data;
+  logic                    taken;
+  logic [WIDTH-1:0]        taken_data;
+  logic [WIDTH-1:0]        held_data;
 
   function automatic logic [POINTER_BITS-1:0] following(input logic [POINTER_BITS-1:0] pointer);
     return (pointer == POINTER_BITS'(ENTRIES - 1)) ? '0 : pointer + 1'b1;
   endfunction
 
-  // The port register takes the oldest stored item, or a push straight
-  // through when nothing is stored.
+  // The oldest stored item, or a push straight through when nothing is
+  // stored, enters the output registers whenever the skid register is empty.
   assign stored_any   = stored != '0;
-  assign advance      = ~out_valid | out_ready;
-  assign from_storage = advance & stored_any;
-  assign store        = push & ~(advance & ~stored_any);
+  assign transfer     = (stored_any | push) & ~skid_valid;
+  assign from_storage = transfer & stored_any;
+  assign store        = push & ~(transfer & ~stored_any);
+  assign entering     = {WIDTH{transfer}} & (stored_any ? oldest : push_data);
 
   // --------------------------------------------------------------------------
   // Storage
@@ -93,32 +103,32 @@ module output_queue #(
   end
 
   // --------------------------------------------------------------------------
-  // Port register
+  // Port and skid registers
   // --------------------------------------------------------------------------
+  // An offered item that is taken makes way for the skid register's item, or
+  // for the entering one. One that is not taken stays, and an entering item
+  // waits in the skid register. The skid register only fills behind a valid
+  // port register, and the payload is zero whenever out_valid is low.
+
+  assign taken      = out_valid & out_ready;
+  assign taken_data = skid_valid ? skid_data : entering;
+  assign held_data  = out_valid ? out_data : entering;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      out_valid <= 1'b0;
-    end else if (advance) begin
-      out_valid <= stored_any | push;
+      out_valid  <= 1'b0;
+      out_data   <= '0;
+      skid_valid <= 1'b0;
+    end else begin
+      out_valid  <= taken ? (skid_valid | transfer) : (out_valid | transfer);
+      out_data   <= taken ? taken_data : held_data;
+      skid_valid <= ~taken & (skid_valid | (out_valid & transfer));
     end
   end
 
-  // The payload is zero whenever out_valid is low, reset included
-  clock_gate u_out_gate (
-    .clk       (clk),
-    .enable    (~reset_n | advance),
-    .scan_en   (scan_en),
-    .gated_clk (out_clk)
-  );
-
-  always_ff @(posedge out_clk) begin
-    if (!reset_n) begin
-      out_data <= '0;
-    end else if (stored_any) begin
-      out_data <= oldest;
-    end else begin
-      out_data <= {WIDTH{push}} & push_data;
+  always_ff @(posedge clk) begin
+    if (~taken & out_valid & transfer) begin
+      skid_data <= entering;
     end
   end
 
