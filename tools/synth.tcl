@@ -66,6 +66,12 @@ if {$black_box ne ""} {
 link_design $top
 read_sdc -read_dir /opt/signoff $sdc_file
 
+# A level may add constraints for synthesis alone, such as the wire delay of
+# a port whose net crosses the die after synthesis.
+if {[info exists ::env(SYNTH_EXTRA_SDC)] && $::env(SYNTH_EXTRA_SDC) ne ""} {
+  read_sdc -read_dir /opt/signoff $::env(SYNTH_EXTRA_SDC)
+}
+
 # An always-enabled gate would be swept without this.
 set_dont_touch [get_cells -hierarchical *.u_icg]
 

@@ -19,12 +19,12 @@ comma       := ,
 # Synthesis
 # ------------------------------------------------------------------------------
 # $(1) block, $(2) RTL files, $(3) SDC, $(4) black boxes, $(5) their Liberty,
-# $(6) output folder
+# $(6) output folder, $(7) SDC for synthesis alone
 define synthesize
 	@echo "synthesis: $(1)"
 	@rm -rf $(6) && mkdir -p $(6)
 	@SYNTH_TOP=$(1) SYNTH_RTL="$(2)" SYNTH_SDC=$(3) SYNTH_BLACKBOX="$(4)" \
-	SYNTH_BOX_LIBS="$(5)" SYNTH_OUT=$(6) SYNTH_THREADS=$(THREADS) \
+	SYNTH_BOX_LIBS="$(5)" SYNTH_OUT=$(6) SYNTH_THREADS=$(THREADS) SYNTH_EXTRA_SDC="$(7)" \
 	PLATFORM_DIR=$(PLATFORM_DIR) \
 	$(PIN) $(SYNTH_TOOL) tools/synth.tcl > $(6)/synth.log 2>&1 \
 	  || { tail -30 $(6)/synth.log; exit 1; }
