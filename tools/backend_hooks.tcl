@@ -29,6 +29,15 @@ proc hook_hold_repair {margin} {
   return 1
 }
 
+# Setup repair on global routes. laypnr's repair_timing sizes every cell
+# together before the detailed route, which at the top inserted 11,011
+# buffers and left the route with overflow on 4,181 gcell edges
+# (run top-route-07); -few_cells changes only the cells of failing paths.
+proc hook_groute_setup_repair {margin} {
+  repair_timing -setup -setup_margin $margin -few_cells
+  return 1
+}
+
 # Repair on extracted wires after the detailed route. laypnr's
 # repair_routed_timing extracts, repairs, routes again and undoes a round that
 # loses. Estimates price the clock trees some 40 ps slower than extraction,
