@@ -39,9 +39,12 @@ module output_queue #(
   logic [WIDTH-1:0]        entering;
   logic                    skid_valid;
   logic [WIDTH-1:0]        skid_data;
-  logic                    taken;
-  logic [WIDTH-1:0]        taken_data;
-  logic [WIDTH-1:0]        held_data;
+
+  // Kept as nets, so that synthesis selects between them with out_ready last
+  // rather than folding the hold into a register enable, which out_ready
+  // reached through three gates
+  (* keep *) logic [WIDTH-1:0] taken_data;
+  (* keep *) logic [WIDTH-1:0] held_data;
 
   function automatic logic [POINTER_BITS-1:0] following(input logic [POINTER_BITS-1:0] pointer);
     return (pointer == POINTER_BITS'(ENTRIES - 1)) ? '0 : pointer + 1'b1;
@@ -108,26 +111,26 @@ module output_queue #(
   // An offered item that is taken makes way for the skid register's item, or
   // for the entering one. One that is not taken stays, and an entering item
   // waits in the skid register. The skid register only fills behind a valid
-  // port register, and the payload is zero whenever out_valid is low.
+  // port register, and the payload is zero whenever out_valid is low. Each
+  // next state is prepared for both values of out_ready, which crosses the
+  // die, so that it selects between them as the last gate before the register.
 
-  assign taken      = out_valid & out_ready;
-  assign taken_data = skid_valid ? skid_data : entering;
+  assign taken_data = out_valid ? (skid_valid ? skid_data : entering) : entering;
   assign held_data  = out_valid ? out_data : entering;
 
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      out_valid  <= 1'b0;
-      out_data   <= '0;
-      skid_valid <= 1'b0;
-    end else begin
-      out_valid  <= taken ? (skid_valid | transfer) : (out_valid | transfer);
-      out_data   <= taken ? taken_data : held_data;
-      skid_valid <= ~taken & (skid_valid | (out_valid & transfer));
-    end
+    out_valid  <= out_ready ? (reset_n & (skid_valid | transfer))
+                            : (reset_n & (out_valid | transfer));
+    out_data   <= out_ready ? ({WIDTH{reset_n}} & taken_data)
+                            : ({WIDTH{reset_n}} & held_data);
+    skid_valid <= out_ready ? 1'b0
+                            : (reset_n & (skid_valid | (out_valid & transfer)));
   end
 
+  // The skid register takes every entering item while it is empty, whether
+  // or not the port register takes it too, so out_ready does not reach it.
   always_ff @(posedge clk) begin
-    if (~taken & out_valid & transfer) begin
+    if (!skid_valid) begin
       skid_data <= entering;
     end
   end
