@@ -30,11 +30,13 @@ proc hook_hold_repair {margin} {
 }
 
 # Setup repair on global routes. laypnr's repair_timing sizes every cell
-# together before the detailed route, which at the top inserted 11,011
-# buffers and left the route with overflow on 4,181 gcell edges
-# (run top-route-07); -few_cells changes only the cells of failing paths.
+# together before the detailed route and, in its finish, buffers wires over
+# hardened blocks for sharper edges. At the top that inserted 11,011 buffers
+# and left the route with overflow on 4,181 gcell edges (run top-route-07).
+# -few_cells changes only the cells of failing paths, and -skip_last_gasp
+# leaves out the finish.
 proc hook_groute_setup_repair {margin} {
-  repair_timing -setup -setup_margin $margin -few_cells
+  repair_timing -setup -setup_margin $margin -few_cells -skip_last_gasp
   return 1
 }
 
