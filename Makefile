@@ -24,19 +24,27 @@ RTL_COMMON := $(addprefix rtl/common/, mfc_pkg.sv mfc_hash_pkg.sv sync_cell.sv r
 RTL_tuple_engine   := $(RTL_COMMON) $(sort $(wildcard rtl/tuple_engine/*.sv))
 RTL_megaflow_cache := $(RTL_tuple_engine) $(sort $(wildcard rtl/megaflow_cache/*.sv))
 
-SDC_tuple_engine   := constraints/tuple_engine.func.sdc
-SDC_megaflow_cache := constraints/megaflow_cache.func.sdc
+SDC_tuple_engine         := constraints/tuple_engine.func.sdc
+SDC_megaflow_cache       := constraints/megaflow_cache.func.sdc
+SYNTH_SDC_megaflow_cache := constraints/megaflow_cache.synth.sdc
 
-# The top takes the partition as a hardened macro, with the views of the placed partition.
+# The top takes the partition as a hardened macro. Synthesis needs only its
+# timing, from the placed partition. Layout takes the views of the routed
+# partition from the floorplan on, since the abstract holds the partition's
+# own wires along its pin edges, and a database keeps the abstract that its
+# floorplan read (two LVS shorts in run top-route-01, seven in top-route-04).
 ABSTRACT           := $(BUILD)/tuple_engine/abstract
 ABSTRACT_VIEWS     := $(ABSTRACT)/tuple_engine.lef $(ABSTRACT)/tuple_engine_ss.lib \
                       $(ABSTRACT)/tuple_engine_tt.lib $(ABSTRACT)/tuple_engine_ff.lib
+VIEWS              := $(BUILD)/tuple_engine/views
+FINAL_VIEWS        := $(VIEWS)/tuple_engine.lef $(VIEWS)/tuple_engine_ss.lib \
+                      $(VIEWS)/tuple_engine_tt.lib $(VIEWS)/tuple_engine_ff.lib
 BOX_tuple_engine   :=
 BOX_megaflow_cache := tuple_engine
 BOX_LIBS_tuple_engine   :=
 BOX_LIBS_megaflow_cache := $(ABSTRACT)/tuple_engine_ss.lib
 VIEWS_tuple_engine      :=
-VIEWS_megaflow_cache    := $(ABSTRACT_VIEWS)
+VIEWS_megaflow_cache    := $(FINAL_VIEWS)
 
 FLOW_COMMON  = flow/lib/common.tcl flow/$(1)/setup.tcl tools/layout_hooks.tcl tools/tools.mk $(SDC_$(1))
 SYNTH_CONFIG = PLATFORM_DIR=$(PLATFORM_DIR)
@@ -50,10 +58,10 @@ STAGE_CONFIG = PLATFORM_DIR=$(PLATFORM_DIR) SEED=$(SEED)
 define level_rules
 
 $(BUILD)/$(1)/sig/synth.sig: FORCE $(BOX_LIBS_$(1))
-	@scripts/signature.sh $$@ "$(SYNTH_CONFIG)" tools/synth.tcl tools/tools.mk $(RTL_$(1)) $(SDC_$(1)) $(BOX_LIBS_$(1))
+	@scripts/signature.sh $$@ "$(SYNTH_CONFIG)" tools/synth.tcl tools/tools.mk $(RTL_$(1)) $(SDC_$(1)) $(SYNTH_SDC_$(1)) $(BOX_LIBS_$(1))
 
 $(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/sig/synth.sig
-	$$(call synthesize,$(1),$(RTL_$(1)),$(SDC_$(1)),$(BOX_$(1)),$(BOX_LIBS_$(1)),$(BUILD)/$(1)/synth)
+	$$(call synthesize,$(1),$(RTL_$(1)),$(SDC_$(1)),$(BOX_$(1)),$(BOX_LIBS_$(1)),$(BUILD)/$(1)/synth,$(SYNTH_SDC_$(1)))
 
 $(BUILD)/$(1)/sig/floorplan.sig: FORCE $(BUILD)/$(1)/synth/$(1).v $(VIEWS_$(1))
 	@scripts/signature.sh $$@ "$(STAGE_CONFIG)" $(BUILD)/$(1)/synth/$(1).v $(VIEWS_$(1)) \
@@ -145,7 +153,7 @@ LEFS_COMMON        := $(addprefix $(PLATFORM_DIR)/lef/, asap7_tech_1x_201209.lef
 IMAGE_WIDTH_tuple_engine   := 1200
 IMAGE_WIDTH_megaflow_cache := 2500
 LEFS_tuple_engine   = $(LEFS_COMMON)
-LEFS_megaflow_cache = $(LEFS_COMMON) $(ABSTRACT)/tuple_engine.lef
+LEFS_megaflow_cache = $(LEFS_COMMON) $(VIEWS)/tuple_engine.lef
 
 # ------------------------------------------------------------------------------
 # Checks

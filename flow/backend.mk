@@ -12,11 +12,6 @@ KLAYOUT_TECH   := $(PLATFORM_DIR)/KLayout/asap7.lyt
 CELL_GDS       := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
                   $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 
-# The top is routed with the views of the routed partition.
-VIEWS          := $(BUILD)/tuple_engine/views
-FINAL_VIEWS    := $(VIEWS)/tuple_engine.lef $(VIEWS)/tuple_engine_ss.lib \
-                  $(VIEWS)/tuple_engine_tt.lib $(VIEWS)/tuple_engine_ff.lib
-
 LEFS_FINAL_tuple_engine   = $(LEFS_COMMON)
 LEFS_FINAL_megaflow_cache = $(LEFS_COMMON) $(VIEWS)/tuple_engine.lef
 GDS_tuple_engine          = $(CELL_GDS)
@@ -24,7 +19,7 @@ GDS_megaflow_cache        = $(BUILD)/tuple_engine/final.gds $(CELL_GDS)
 STAGE_VIEWS_tuple_engine   :=
 STAGE_VIEWS_megaflow_cache  = $(FINAL_VIEWS)
 STAGE_VARS_tuple_engine   := $(BACKEND_VARS)
-STAGE_VARS_megaflow_cache := $(BACKEND_VARS) FLOW_PARTITION_VIEWS=$(VIEWS)
+STAGE_VARS_megaflow_cache := $(BACKEND_VARS)
 
 # ------------------------------------------------------------------------------
 # Stages after placement

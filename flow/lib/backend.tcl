@@ -7,7 +7,7 @@ if {[info exists ::env(FLOW_BACKEND_HOOKS)] && $::env(FLOW_BACKEND_HOOKS) ne ""}
   source $::env(FLOW_BACKEND_HOOKS)
 }
 
-# The top takes the views of the routed partition in place of the placed one's.
+# Another build's partition views, for the checks that take this flow's libraries
 if {[info exists ::env(FLOW_PARTITION_VIEWS)]} {
   set lef_files [string map [list $partition_views $::env(FLOW_PARTITION_VIEWS)] $lef_files]
   set lib_files [string map [list $partition_views $::env(FLOW_PARTITION_VIEWS)] $lib_files]
@@ -48,12 +48,18 @@ proc port_paths {setting} {
   return 1
 }
 
-proc repair_setup {} {
+proc repair_setup {{stage ""}} {
   set released [port_paths released]
-  repair_timing -setup -setup_margin $::setup_margin
+  repair_setup_to $::setup_margin $stage
   if {$released} {
     port_paths restored
-    repair_timing -setup -setup_margin 0
+    repair_setup_to 0 $stage
+  }
+}
+
+proc repair_setup_to {margin stage} {
+  if {$stage eq "" || [flow_hook ${stage}_setup_repair $margin] eq ""} {
+    repair_timing -setup -setup_margin $margin
   }
 }
 

@@ -30,7 +30,7 @@ report_stage cts_built
 flow_hook place_settings
 set_max_fanout $max_fanout [current_design]
 repair_design {*}[flow_hook design_repair_options]
-repair_timing -setup -setup_margin $setup_margin
+repair_setup
 if {[flow_hook hold_repair $hold_margin] eq ""} {
   repair_timing -hold -hold_margin $hold_margin
 }
@@ -38,6 +38,14 @@ release_added_cells
 
 detailed_placement
 check_placement -verbose
+
+# A level whose trees are balanced against views balances them again once
+# repair has moved its registers.
+if {[llength [info procs clock_after_repair]] > 0} {
+  clock_after_repair
+  detailed_placement
+  check_placement -verbose
+}
 
 estimate_parasitics -placement
 report_stage cts

@@ -3,75 +3,116 @@
 ################################################################################
 
 # Pins stand where the floorplan froze them, on their own layers. M1 to M3
-# are closed; M4 and M5 are closed but for each pin and one spacing on both
-# of its sides, so that the top reaches a pin only on the pin itself and no
-# wire of the top runs past a pin's inner end or beside it into the
-# partition's own wiring. M6 and V5 are closed above the top level's band. In
-# the band only the M6 supply straps stand, which the top sees as pins and
-# routes between.
+# and V4 are closed. M4 and M5 are closed too, but for a strip along each
+# edge that carries pins on the layer: there the abstract holds the
+# partition's own shapes, whose wires run as close as 0.1 um to the edge, so
+# that the top's router can reach the pins without touching them. A closed
+# strip left the router no room at the pins (run top-route-03, 6,748 markers
+# at the pin edges), and an empty one let the top's wires run into the
+# partition's (two LVS shorts in run top-route-01). Shapes that touch a pin
+# belong to its net and stay open. M6 and V5 are closed above the top level's
+# band; in the band only the M6 supply straps stand, which the top sees as
+# pins and routes between.
+set edge_strip 1.0
+
 proc lef_rect {box} {
   return [format "RECT %.3f %.3f %.3f %.3f ;" \
     [to_um [$box xMin]] [to_um [$box yMin]] [to_um [$box xMax]] [to_um [$box yMax]]]
 }
 
-# Rectangles (in database units) that cover the die on one layer but for the
-# pins on it, each widened by the layer's spacing along the edge it stands on.
-# The die is cut into slabs at every pin's lower and upper edge, and each slab
-# is covered but for the pins that span it.
+proc overlaps {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  return [expr {$ax0 <= $bx1 && $bx0 <= $ax1 && $ay0 <= $by1 && $by0 <= $ay1}]
+}
+
+# Boxes of the partition's wires and vias on one layer, in database units
+proc layer_shapes {layer_name} {
+  set shapes {}
+  foreach net [[block] getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      set iterator [odb::dbWireShapeItr]
+      $iterator begin $wire
+      set shape [odb::dbShape]
+      while {[$iterator next $shape]} {
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          lassign [$shape getViaXY] x y
+          foreach box [$via getBoxes] {
+            if {[[$box getTechLayer] getName] eq $layer_name} {
+              lappend shapes [list [expr {[$box xMin] + $x}] [expr {[$box yMin] + $y}] \
+                                   [expr {[$box xMax] + $x}] [expr {[$box yMax] + $y}]]
+            }
+          }
+        } elseif {[[$shape getTechLayer] getName] eq $layer_name} {
+          lappend shapes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+      }
+    }
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        set boxes [expr {[$sbox isVia] ? [$sbox getViaBoxes] : [list $sbox]}]
+        foreach box $boxes {
+          if {[[$box getTechLayer] getName] eq $layer_name} {
+            lappend shapes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+          }
+        }
+      }
+    }
+  }
+  return $shapes
+}
+
+# Rectangles (in database units) that close one layer but for the pins
 proc obstruction_rects {layer_name} {
-  set die     [[block] getDieArea]
-  set layer   [[ord::get_db_tech] findLayer $layer_name]
-  set spacing [$layer getSpacing]
-  set holes {}
+  set die   [[block] getDieArea]
+  set strip [to_dbu $::edge_strip]
+  set pins  {}
+  set inner [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
   foreach bterm [[block] getBTerms] {
     foreach bpin [$bterm getBPins] {
       foreach box [$bpin getBoxes] {
         if {[[$box getTechLayer] getName] ne $layer_name} {
           continue
         }
-        set x0 [$box xMin]
-        set y0 [$box yMin]
-        set x1 [$box xMax]
-        set y1 [$box yMax]
-        if {$y0 == [$die yMin] || $y1 == [$die yMax]} {
-          set x0 [expr {$x0 - $spacing}]
-          set x1 [expr {$x1 + $spacing}]
-        } elseif {$x0 == [$die xMin] || $x1 == [$die xMax]} {
-          set y0 [expr {$y0 - $spacing}]
-          set y1 [expr {$y1 + $spacing}]
+        lappend pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        if {[$box yMin] == [$die yMin]} {
+          lset inner 1 [expr {[$die yMin] + $strip}]
+        } elseif {[$box yMax] == [$die yMax]} {
+          lset inner 3 [expr {[$die yMax] - $strip}]
+        } elseif {[$box xMin] == [$die xMin]} {
+          lset inner 0 [expr {[$die xMin] + $strip}]
+        } elseif {[$box xMax] == [$die xMax]} {
+          lset inner 2 [expr {[$die xMax] - $strip}]
         } else {
           error "pin [$bterm getName] on $layer_name does not touch the partition's edge"
         }
-        lappend holes [list [expr {max($x0, [$die xMin])}] [expr {max($y0, [$die yMin])}] \
-                            [expr {min($x1, [$die xMax])}] [expr {min($y1, [$die yMax])}]]
       }
     }
   }
-  set cuts [list [$die yMin] [$die yMax]]
-  foreach hole $holes {
-    lappend cuts [lindex $hole 1] [lindex $hole 3]
+  set rects [list $inner]
+  if {[llength $pins] == 0} {
+    return $rects
   }
-  set cuts [lsort -integer -unique $cuts]
-  set rects {}
-  for {set i 0} {$i < [llength $cuts] - 1} {incr i} {
-    set y0 [lindex $cuts $i]
-    set y1 [lindex $cuts [expr {$i + 1}]]
-    set open {}
-    foreach hole $holes {
-      if {[lindex $hole 1] <= $y0 && [lindex $hole 3] >= $y1} {
-        lappend open [list [lindex $hole 0] [lindex $hole 2]]
+  lassign $inner x0 y0 x1 y1
+  foreach shape [layer_shapes $layer_name] {
+    lassign $shape sx0 sy0 sx1 sy1
+    if {$sx0 >= $x0 && $sx1 <= $x1 && $sy0 >= $y0 && $sy1 <= $y1} {
+      continue
+    }
+    set on_pin 0
+    foreach pin $pins {
+      if {[overlaps $shape $pin]} {
+        set on_pin 1
+        break
       }
     }
-    set x [$die xMin]
-    foreach span [lsort -integer -index 0 $open] {
-      lassign $span x0 x1
-      if {$x0 > $x} {
-        lappend rects [list $x $y0 $x0 $y1]
-      }
-      set x [expr {max($x, $x1)}]
-    }
-    if {$x < [$die xMax]} {
-      lappend rects [list $x $y0 [$die xMax] $y1]
+    if {!$on_pin} {
+      lappend rects $shape
     }
   }
   return $rects

@@ -27,11 +27,14 @@ report_stage groute
 # ------------------------------------------------------------------------------
 # The repaired placement is routed again in full, so the route that the
 # detailed router follows is judged by the same report. A level may leave
-# out the electrical repair here with groute_design_repair 0.
+# out the electrical repair here with groute_design_repair 0, and the setup
+# repair with groute_setup_repair 0.
 if {![info exists groute_design_repair] || $groute_design_repair} {
   repair_design
 }
-repair_setup
+if {![info exists groute_setup_repair] || $groute_setup_repair} {
+  repair_setup groute
+}
 if {[flow_hook hold_repair $hold_margin] eq ""} {
   repair_timing -hold -hold_margin $hold_margin
 }
@@ -59,6 +62,47 @@ if {[flow_hook routed_repair $rcx_rules $setup_margin $hold_margin] eq ""} {
 if {$released} {
   port_paths restored
   flow_hook routed_repair $rcx_rules 0 $hold_margin
+}
+
+# ------------------------------------------------------------------------------
+# Held nets over the slew limit
+# ------------------------------------------------------------------------------
+# Repair may not touch a level's held trunk nets, and the router laid some of
+# them on M2 and M3 for most of a pitch, whose resistance gave edges of up to
+# 417 ps at SS (run top-route-04). Those whose loads see an edge over the
+# level's limit are routed again on the upper layers. Binding all of them
+# there from the start crowded the channel between the rows (run
+# top-route-02), but the few that need it fit.
+if {[info exists held_slew_limit]} {
+  extract_parasitics -ext_model_file $rcx_rules
+  set slow_nets {}
+  foreach net [[block] getNets] {
+    if {![$net isDoNotTouch] || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        if {[get_property $pin slew_max] > $held_slew_limit} {
+          lappend slow_nets $net
+          break
+        }
+      }
+    }
+  }
+  puts [format "route: %d held nets with an edge over %.0f ps, routed again on %s" \
+    [llength $slow_nets] $held_slew_limit $held_slew_layers]
+  if {[llength $slow_nets] > 0} {
+    flow_hook net_layers $held_slew_layers [lmap net $slow_nets {$net getName}]
+    global_route -start_incremental
+    foreach net $slow_nets {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $build_dir/reports/route/drc_held.rpt -verbose 1
+  }
 }
 
 save_stage route

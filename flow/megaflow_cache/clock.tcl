@@ -27,9 +27,11 @@ foreach inst [[block] getInsts] {
 # ------------------------------------------------------------------------------
 # Register trees
 # ------------------------------------------------------------------------------
+# Leaves of up to 24 registers over 40 um gave 65 ps of clock slew at TT
+# against the limit of 60 ps (run top-route-04).
 set clock_max_skew     30
-set clock_cluster_size 24
-set clock_cluster_span 40
+set clock_cluster_size 20
+set clock_cluster_span 30
 clock_tree_synthesis {*}[flow_hook tree_options $clock_max_skew] \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_span
 
@@ -325,6 +327,70 @@ proc pin_arrivals {clock} {
   return $arrivals
 }
 
+# Delay buffers ahead of the register tree or of the trunks, until the mean
+# register of the west column and the partitions' registers (pin arrival plus
+# the view's insertion) see the clock together at the slow corner, to within
+# one delay buffer. Returns the number of buffers inserted.
+proc balance_clock {clock} {
+  set insertion     [view_insertion $clock]
+  set register_root [get_pins [get_full_name [get_cells ${clock}_register_root*]]/A]
+  set trunk_root    [get_pins [get_full_name [get_cells ${clock}_trunk_root*]]/A]
+  set inserted 0
+  set last_gap 0.0
+  for {set step 0} {$step < 40} {incr step} {
+    estimate_parasitics -placement
+    set pins [lindex [mean_arrival [lmap entry [pin_arrivals $clock] {get_pins [lindex $entry 0]}] slow $clock] 0]
+    set registers [lindex [mean_arrival [flop_clock_pins $clock] slow $clock] 0]
+    set gap [expr {$pins + $insertion - $registers}]
+    if {abs($gap) <= $::tolerance || $gap * $last_gap < 0} {
+      break
+    }
+    if {$step > 0 && abs($gap) >= abs($last_gap)} {
+      error "$clock: a delay buffer did not move the registers and partition pins together"
+    }
+    set last_gap $gap
+    if {$gap > 0} {
+      set late_side $register_root
+    } else {
+      set late_side $trunk_root
+    }
+    insert_buffer -buffer_cell $::delay_buffer -load_pins $late_side \
+      -buffer_name ${clock}_balance_delay -net_name ${clock}_balance_delay
+    incr inserted
+  }
+  puts [format "clock: %s partition pins %.1f ps, partition insertion %.1f ps, west column %.1f ps at the slow corner" \
+    $clock $pins $insertion $registers]
+  return $inserted
+}
+
+# Repair after the tree moved the west column's register mean by about 48 ps
+# at SS while the trunks were held (runs/clock-levels.rst), so the clocks
+# are balanced again on the repaired placement. The new delay buffers are held
+# like the trunks.
+proc clock_after_repair {} {
+  unset_dont_touch [trunk_cell_names]
+  set inserted 0
+  foreach clock $::trunk_clocks {
+    incr inserted [balance_clock $clock]
+  }
+  puts "clock: $inserted delay buffers after repair"
+  hold_trunk_cells
+}
+
+proc trunk_cell_names {} {
+  set trunk_cells {}
+  foreach inst [[block] getInsts] {
+    if {[regexp {^(clk|ring_clk)_(trunk|register_root|balance)} [$inst getName]]} {
+      lappend trunk_cells [$inst getName]
+    }
+  }
+  return $trunk_cells
+}
+
+proc hold_trunk_cells {} {
+  set_dont_touch [trunk_cell_names]
+}
+
 set_propagated_clock [all_clocks]
 set tolerance 8.0
 set delays 0
@@ -343,7 +409,6 @@ foreach clock $trunk_clocks {
     }
   }
 
-  set insertion [view_insertion $clock]
   # The tree builder may hang several buffers, or a register, on the port
   # net, so one buffer is put ahead of all of them to carry the delays.
   set register_loads {}
@@ -352,39 +417,10 @@ foreach clock $trunk_clocks {
       lappend register_loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
     }
   }
-  set register_root [trunk_buffer $register_loads {*}[dict get $roots $clock] ${clock}_register_root]
-  set trunk_root [get_pins [get_full_name [get_cells ${clock}_trunk_root*]]/A]
-  set last_gap 0.0
-  for {set step 0} {$step < 40} {incr step} {
-    estimate_parasitics -placement
-    set pins [lindex [mean_arrival [lmap entry [pin_arrivals $clock] {get_pins [lindex $entry 0]}] slow $clock] 0]
-    set registers [lindex [mean_arrival [flop_clock_pins $clock] slow $clock] 0]
-    set gap [expr {$pins + $insertion - $registers}]
-    if {abs($gap) <= $tolerance || $gap * $last_gap < 0} {
-      break
-    }
-    if {$step > 0 && abs($gap) >= abs($last_gap)} {
-      error "$clock: a delay buffer did not move the registers and partition pins together"
-    }
-    set last_gap $gap
-    if {$gap > 0} {
-      set late_side $register_root
-    } else {
-      set late_side $trunk_root
-    }
-    insert_buffer -buffer_cell $delay_buffer -load_pins $late_side \
-      -buffer_name ${clock}_balance_delay -net_name ${clock}_balance_delay
-    incr delays
-  }
-  puts [format "clock: %s partition pins %.1f ps, partition insertion %.1f ps, west column %.1f ps at the slow corner" \
-    $clock $pins $insertion $registers]
+  trunk_buffer $register_loads {*}[dict get $roots $clock] ${clock}_register_root
+  incr delays [balance_clock $clock]
 }
+
 puts "clock: $delays delay buffers on the trunks"
 
-set trunk_cells {}
-foreach inst [[block] getInsts] {
-  if {[regexp {^(clk|ring_clk)_(trunk|register_root|balance)} [$inst getName]]} {
-    lappend trunk_cells [$inst getName]
-  }
-}
-set_dont_touch $trunk_cells
+hold_trunk_cells

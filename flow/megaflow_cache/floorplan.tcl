@@ -131,22 +131,72 @@ place_edge_pins $north_pins north $pin_layer_ns $m $column0_x
 # ------------------------------------------------------------------------------
 # Rails and M5 straps feed the top's own cells, M7 straps run over the whole
 # die and join the partitions' M6 supply pins, and an M8/M9 mesh feeds M7.
+# M5 and M7 both run upright, so M6 straps join them. Without these the M5
+# and M7 straps met only where they happened to overlap, in the west column,
+# and the strips and the channel between the rows drew their current along
+# the rails from there (211% of drop in the whole sign-off of run
+# top-route-01), while the long via stacks of those overlaps broke the M6
+# width rule. The straps are centred on the rows of the partitions' own M6
+# supply pins, so pdngen, which keeps them off other nets' pins, ends them at
+# every partition and no band over a partition loses a track to them. The
+# script stops if one reaches further into a partition than its halo.
 # The cut pitches keep the V6 and V8 via arrays at the rule deck's spacing.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# The lowest M6 pin of a net on the partition, and its height
+proc supply_strap {master net_name} {
+  set best {}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getName] ne $net_name} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getName] eq "M6"} {
+          lappend best [list [to_um [$box yMin]] [to_um [$box dy]]]
+        }
+      }
+    }
+  }
+  if {[llength $best] == 0} {
+    error "the partition has no M6 pin of $net_name"
+  }
+  return [lsort -real -index 0 $best]
+}
+
+set m6_pitch [expr {5 * $y_step}]
+if {abs(fmod($row1_y - $row0_y, $m6_pitch)) > 1e-6 && abs(fmod($row1_y - $row0_y, $m6_pitch) - $m6_pitch) > 1e-6} {
+  error "the partition rows are not a whole M6 strap pitch apart"
+}
+lassign [lindex [supply_strap $partition_master VDD] 0] vdd_y m6_width
+set vss_y {}
+foreach strap [supply_strap $partition_master VSS] {
+  if {[lindex $strap 0] > $vdd_y + $m6_width} {
+    set vss_y [lindex $strap 0]
+    break
+  }
+}
+if {$vss_y eq "" || $vss_y - $vdd_y >= $m6_pitch} {
+  error "no VSS strap of the partition within an M6 pitch above its VDD strap"
+}
+set m6_offset  [expr {fmod($row0_y + $vdd_y - $m, $m6_pitch)}]
+set m6_spacing [expr {$vss_y - $vdd_y - $m6_width}]
+
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset $m6_offset
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.6   -pitch 21.6 -offset 4.0
 add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.6   -pitch 21.6 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
@@ -155,6 +205,22 @@ define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $partition 
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 pdngen
+
+foreach swire [concat [[[block] findNet VDD] getSWires] [[[block] findNet VSS] getSWires]] {
+  foreach box [$swire getWires] {
+    if {[$box isVia] || [[$box getTechLayer] getName] ne "M6"} {
+      continue
+    }
+    foreach partition $partitions {
+      set outline [$partition getBBox]
+      set reach   [to_dbu $macro_halo]
+      if {[$box xMax] > [$outline xMin] + $reach && [$box xMin] < [$outline xMax] - $reach &&
+          [$box yMax] > [$outline yMin] && [$box yMin] < [$outline yMax]} {
+        error [format "an M6 strap of the top crosses %s at (%.3f, %.3f) to (%.3f, %.3f)" [$partition getName] [to_um [$box xMin]] [to_um [$box yMin]] [to_um [$box xMax]] [to_um [$box yMax]]]
+      }
+    }
+  }
+}
 
 # ------------------------------------------------------------------------------
 # Trunk repeaters
@@ -445,8 +511,10 @@ set_dont_touch $repeaters
 set_dont_touch $held_nets
 
 # The result bus between its repeaters keeps to the upper layers. The slot
-# bus and the results stay free, since bound to those layers in their
-# hundreds they leave the router more shorts than it starts to clear.
+# bus and the partitions' results stay free: bound to M6 and M7 in their
+# hundreds they left the router more shorts than it started to clear (run
+# top-place-17), and bound to M4 to M7 they left 14,246 router markers in the
+# channel between the rows (run top-route-02).
 set bus_nets {}
 foreach name $bus_repeaters {
   set inst [[block] findInst $name]
@@ -460,6 +528,24 @@ foreach name $bus_repeaters {
 set bus_nets [lsort -unique $bus_nets]
 flow_hook net_layers $result_bus_layers $bus_nets
 
+# result_ready crosses the die into the port and skid registers within the
+# share that its port budget leaves inside, and its pitches cost 74 to 90 ps
+# each at SS (run top-route-04). Its held nets therefore take twice the width
+# and spacing, which halves their resistance.
+create_ndr -name double_width -width *2 -spacing *2
+set ready_nets {}
+foreach net_name $bus_nets {
+  foreach iterm [[[block] findNet $net_name] getITerms] {
+    if {[string match input_repeater* [[$iterm getInst] getName]]} {
+      lappend ready_nets $net_name
+      break
+    }
+  }
+}
+foreach net_name $ready_nets {
+  assign_ndr -ndr double_width -net $net_name
+}
+
 # ------------------------------------------------------------------------------
 # Summary
 # ------------------------------------------------------------------------------
@@ -471,4 +557,7 @@ puts [format "floorplan: south strip %.2f um, row channel %.2f um, column channe
   [expr {$row0_y - $m}] [expr {$row1_y - $row0_y - $partition_height}] [expr {$column_pitch - $partition_width}]]
 puts [format "floorplan: %d trunk repeaters (%s) on %d nets, %d held, one a %.3f um pitch" \
   [llength $repeaters] $repeater_cell [llength $trunk_nets] [llength $held_nets] $column_pitch]
-puts [format "floorplan: %d result bus nets on %s" [llength $bus_nets] $result_bus_layers]
+puts [format "floorplan: %d result bus nets on %s, %d of them at double width" \
+  [llength $bus_nets] $result_bus_layers [llength $ready_nets]]
+puts [format "floorplan: M6 straps %.3f um wide at %.3f um and %.3f um above it, every %.2f um" \
+  $m6_width [expr {$m + $m6_offset}] [expr {$m6_width + $m6_spacing}] $m6_pitch]

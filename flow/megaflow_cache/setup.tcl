@@ -4,12 +4,12 @@
 
 set top_module      megaflow_cache
 set partition       tuple_engine
-set partition_views $::env(FLOW_BUILD_ROOT)/$partition/abstract
+set partition_views $::env(FLOW_BUILD_ROOT)/$partition/views
 
 # ------------------------------------------------------------------------------
 # Libraries (slow corner for placement)
 # ------------------------------------------------------------------------------
-# The partition comes as the abstract and timing view of its placed layout.
+# The partition comes as the abstract and timing views of its routed layout.
 set lef_files [list \
   $platform/lef/asap7_tech_1x_201209.lef \
   $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
@@ -62,6 +62,11 @@ set bus_repeater_cell   BUFx12f_ASAP7_75t_SL
 set repeater_keepout    3.0
 set result_bus_layers   M6-M7
 
+# Held trunk nets whose loads see an edge over this (ps) after routing are
+# routed again on the upper layers; the library's limit is 320 ps.
+set held_slew_limit     300
+set held_slew_layers    M4-M7
+
 # ------------------------------------------------------------------------------
 # Placement and scan
 # ------------------------------------------------------------------------------
@@ -76,5 +81,12 @@ set area_per_period    10
 # column's edge, so it is left out here. The placement's repair and the
 # repair on extracted wires stand in for it.
 set groute_design_repair 0
+
+# Setup repair on global routes inserted some 11,000 buffers over the
+# partitions for sharper edges, whatever its options, and the route then
+# overflowed on over 4,000 gcell edges (runs top-route-07 and -09). The
+# global routes read the top 100 ps slower than the tree did, and the repair
+# on extracted wires after the detailed route stands in for it.
+set groute_setup_repair  0
 set scan_chains        {16 clk 17 ring_clk}
 set scan_excluded      {*first_stage*}
