@@ -142,16 +142,24 @@ foreach {chain clock} $scan_chains {
     lappend flops $flop
     set found [buffer_loads [[$flop findITerm QN] getNet]]
   }
+  # The walk back from the scan output stops at a net with other loads too.
+  # Repair can hang functional loads on a buffer of the chain's end, and
+  # moving that buffer to the new last flop rewired them (run top-route-10,
+  # found by the sign-off equivalence check).
   set tail_load [[block] findBTerm "scan_out\[$chain\]"]
   set driver_net [$tail_load getNet]
   while {1} {
     set driver ""
+    set loads 0
     foreach iterm [$driver_net getITerms] {
       if {[$iterm isOutputSignal]} {
         set driver [$iterm getInst]
+      } else {
+        incr loads
       }
     }
-    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+    incr loads [llength [$driver_net getBTerms]]
+    if {$driver eq "" || $loads != 1 || ![string match BUF* [[$driver getMaster] getName]]} {
       break
     }
     set tail_load [$driver findITerm A]
