@@ -329,8 +329,21 @@ estimate, 19,000 placed cells              2,300 um2   15,960 um2     155 x 103 
 floorplanned netlist, before buffering     1,300 um2   14,110 um2     146 x 97 um
 =========================================  ==========  =============  =============
 
-The outline is fixed at RTL freeze from the measured area, and then stays as
-frozen through the late change.
+The outline was fixed at RTL freeze (section 16) from the scan-inserted
+netlist of that RTL, whose standard cells take 1,211.0 um\ :sup:`2` at the
+floorplan. The core area is then (1,211.0 + 6,320.2) / 0.54 =
+13,946.7 um\ :sup:`2`, and W = sqrt(1.5 x 13,946.7) = 144.6 um. Rounded to the
+0.054 um site across and the 0.27 um row up, the frozen outline is given
+below. It stays as frozen through the late change, and the floorplan script
+takes it as given and prints beside it what the current netlist would size.
+
+===========  ======================  ==============  ==================
+item         width x height          area            note
+===========  ======================  ==============  ==================
+core         145.152 x 96.120 um     13,952.0 um2    53.98% utilization
+die          147.312 x 98.280 um     14,477.8 um2    1.08 um margin
+===========  ======================  ==============  ==================
+
 
 7.2 Macro row and channels
 --------------------------
@@ -446,7 +459,21 @@ registers, the port register and a skid register behind it, and
 ``result_ready`` steers only these two, through one multiplexer. The storage
 offers an item whenever the skid register is empty, which it decides from
 registered state, so the crossing is followed by one multiplexer and a
-register's setup. Port register, skid register and 14 stored entries make
+register's setup. Synthesis folded the port register's hold into a register
+enable that ``result_ready`` reached through three gates (run top-route-04),
+so both next states are kept as nets, and synthesis alone times
+``result_ready`` 350 ps late, the crossing that the routed top measured.
+
+The whole sign-off of the routed top (run top-route-11) still finds
+``result_ready`` 98 ps short at SS and the result outputs 44 ps short. The
+crossing takes 338 to 395 ps of the 486 ps inside, clock OCV on a path from
+a port about 55 ps more, and the logic behind it about 100 ps. Both
+directions of the result bus cross the die within the port budget, so
+neither a later nor an earlier clock for the port registers closes both.
+Closing it needs the port and skid registers at the east edge, on a branch
+of the tree balanced into the port window, or the result ports on the west
+edge. Both change the plan, which keeps every port register in the west
+column (review finding R12), and neither has been made. Port register, skid register and 14 stored entries make
 the 16 places of the queue, and the latency stays at 11 cycles. The status
 queue has the same structure with two stored entries.
 
@@ -667,3 +694,19 @@ its granted cycle. Each rule has a variant of the model that breaks it, and
 ``make model`` runs two of them and requires them to fail (a write that
 recomputes its bucket, and a direct answer that skips the delay line).
 
+
+16. RTL Freeze
+==============
+
+The RTL is frozen. The last changes before the freeze came from the whole
+sign-off and the flat timing of the routed top (run top-route-01): the result
+queue ends in a port and a skid register steered by ``result_ready``, the
+take that returns a result credit is registered (section 8.3), and the split
+of the partition's crossing budgets moved to 700 ps for the top and 241 ps for
+the partition (section 9.3). The partition outline was fixed from the frozen
+RTL (section 7.1).
+
+After the freeze an RTL change needs a reason from a sign-off or flow report,
+a review finding or a failing test, and names it in its commit and in this
+document. The late change of section 13 is applied to the frozen design as an
+engineering change on the signed-off layout.

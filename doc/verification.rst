@@ -136,3 +136,10 @@ The following are not covered, or covered only in part.
   At another period its coverage checks fail rather than pass.
 - The scan shift check cannot tell flops reordered within one chain, since a
   reordered chain still shifts correctly.
+- The layout flow changes the netlist after synthesis, and only the
+  sign-off's equivalence checks compare the final netlist with the RTL. In
+  run top-route-10 they found one register of the priority merge fed from a
+  command key register: restitching the top's scan chains on the built tree
+  had moved a buffer that repair had shared between the old chain end and
+  functional logic. The restitch now stops at a shared net, but no check of
+  the project's own runs between the flow's stages.

@@ -223,3 +223,15 @@ capture at 595 to 596 ps from partition registers at 532 to 533 ps (+63.7 ps).
 The top's register tree sits about 60 ps late against the trunks at SS, as
 on the clock-tree stage, because repair after the tree raised the top's
 register mean while the trunks were held.
+
+8. Routed Top of top-route-11
+=============================
+
+With the trunks and the register tree balanced again after repair,
+``make clock-levels`` on ``top-route-11`` passed at every corner, with all 32
+crossings within 50 ps: -21.8 to +28.9 ps at SS, -37.8 to +39.1 ps at TT and
+-48.2 to +46.6 ps at FF. The top's port registers stayed within their window
+(19.7 ps worst on ``clk`` at FF against 47.1 ps). The trunks are balanced at
+the slow corner only, so the FF figures lie close to the bound. On
+``top-route-10`` FF had failed on the ring crossing out of ``u_tuple7``
+(-52.9 ps).

@@ -179,3 +179,30 @@ crossing budget therefore no longer fits the layout: the partition needs
 about 160 ps, and the top could be given about 730 ps, which the far column
 still misses by up to 150 ps. Moving the budgets means new partition views,
 and is left to the next run.
+
+7. Routed Top of top-route-11
+=============================
+
+``make flat-timing`` ran again on ``top-route-11`` with the partition of its
+last whole sign-off, under the split of 700 ps for the top and 241 ps for
+the partition. Every session failed, as the table below shows. The 1,188
+drivers without parasitics are tie cells and unloaded outputs of the top,
+which the script counts as a failure of its own.
+
+========  ============  ===========  ========  ======================================
+session   setup WNS     hold WNS     findings  worst crossing
+========  ============  ===========  ========  ======================================
+SS func   -101.3 ps     +22.1 ps     11        results of ``u_tuple7``, -28.3 ps
+SS shift  +453.1 ps     +22.1 ps     10        the same shares over budget
+FF func   +43.3 ps      -1.3 ps      3         slot bus into ``u_tuple4``, hold share -13.7 ps
+FF shift  +865.8 ps     -1.3 ps      3         the same
+========  ============  ===========  ========  ======================================
+
+The partition's part of the slot and result crossings is 112 to 192 ps of
+its 241 ps at SS. The top's part is 361 to 848 ps of its 700 ps: the slot bus
+into ``u_tuple2`` (706.6 ps), ``u_tuple3`` (774.5), ``u_tuple6`` (738.5) and
+``u_tuple7`` (847.7 ps, -26.9 ps of slack), and the results of ``u_tuple4``
+(805.9), ``u_tuple6`` (734.0) and ``u_tuple7`` (791.7 ps, -28.3 ps of slack)
+are over it. The worst path of the whole design is ``result_ready``
+(section 4 of ``runs/top-route-11.rst``). Hold at SS passes, since the clocks
+are balanced again after repair.

@@ -42,3 +42,11 @@ top-cts-03,megaflow_cache,cts,-130.0,-3379.5,-0.4,,,3949.2,19314,10.6,2026-12-24
 top-groute-02,megaflow_cache,groute,-169.5,-6484.6,-14.6,5.6,,3949.2,19314,10.6,2026-12-24,d668bfe,top-route-01.rst,electrical repair on global routes buffers 9079 nets into or over the partitions; overflow on 1929 gcell edges
 top-groute-03,megaflow_cache,groute,-137.9,-3822.8,2.2,3.6,,3993.1,19650,11.7,2026-12-24,d668bfe,top-route-01.rst,no electrical repair on global routes at the top; no overflow
 top-route-01,megaflow_cache,final,-115.4,-3158.7,10.1,3.6,0,4207.6,22001,11.5,2026-12-24,d668bfe,top-route-01.rst,first routed top; 97 pins over the slew limit on held trunk nets; GDS merged
+te-route-05,tuple_engine,final,53.9,0.0,10.1,,0,,7700,,2026-12-24,f8afc4d,te-backend.rst,crossing budgets split 700/241 ps; ports left out of the hash stage's margin
+top-route-02,megaflow_cache,groute,-145.0,,,,14246,,,,2026-12-24,f8afc4d,top-route-11.rst,held slot and result nets bound to M4-M7 (not committed)
+top-route-03,megaflow_cache,groute,-146.8,,9.6,,6748,,,,2026-12-24,f8afc4d,top-route-11.rst,M6 straps; abstract open only at each pin (not committed)
+top-route-04,megaflow_cache,final,-116.5,-16101.1,10.1,,0,4138.3,22271,10.7,2026-12-24,c55fd64,top-route-11.rst,abstract with the partition's own wires in a 1 um strip; database kept the placed abstract
+top-route-07,megaflow_cache,groute,-50.7,,,,,,,,2026-12-24,1956187,top-route-11.rst,routed views from the floorplan; setup repair on global routes inserted 11011 buffers and overflowed
+top-route-09,megaflow_cache,groute,-84.7,,,,,,19829,,2026-12-24,0b9ab94,top-route-11.rst,the same repair with -few_cells and without its finish overflowed again
+top-route-10,megaflow_cache,final,-134.2,-9962.0,10.0,,0,4112.3,22766,5.1,2026-12-24,c86171b,top-route-11.rst,no setup repair on global routes; held nets over 300 ps routed again on M4-M7
+top-route-11,megaflow_cache,final,-69.8,-5332.3,9.7,,0,4092.9,22581,5.0,2026-12-24,55266b5,top-route-11.rst,scan restitch stops at a net shared with functional loads

@@ -25,16 +25,16 @@ tuple_engine,bench_latency_cycles,11
 tuple_engine,bench_lookup_mps,595.1
 tuple_engine,bench_workload_end_ns,15843.6
 tuple_engine,bench_workload_start_ns,6245.4
-tuple_engine,cell_area_um2,1423.74
+tuple_engine,cell_area_um2,1427.15
 tuple_engine,core_area_um2,13952
 tuple_engine,die_area_um2,14477.8
 tuple_engine,excepted_endpoints,476
 tuple_engine,exceptions,18
-tuple_engine,hold_slack_ns,0.006914
+tuple_engine,hold_slack_ns,0.006415
 tuple_engine,max_delays_ns,1.332
 tuple_engine,period_ns,0.941
-tuple_engine,power_mw,44.2583
-tuple_engine,setup_slack_ns,0.050574
+tuple_engine,power_mw,44.267
+tuple_engine,setup_slack_ns,0.048503
 tuple_engine,synth_cells,5425
 tuple_engine,timed_endpoints,11564
-tuple_engine,wire_length_um,118944
+tuple_engine,wire_length_um,118712

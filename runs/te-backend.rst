@@ -144,3 +144,20 @@ are estimates. The figures of ``te7`` are recorded in ``runs/signoff.csv``.
 
 Not checked here: flat timing of the partition inside the top, and whether
 the routed views move the top's slack, since the top is not routed yet.
+
+7. Budget Split and Frozen Outline
+==================================
+
+Flat timing of the routed top showed the partition using at most 152 ps of
+its 391 ps share of the slot and result crossings, so the split moved to
+700 ps for the top and 241 ps for the partition. In the first rebuild the
+slot inputs came out at +55 ps, but repair had spent its passes on them,
+which cannot reach the 150 ps margin of every repair, and the hash stage
+ended at +136 ps in the whole sign-off. Repair now leaves the slot and result
+port paths out while it holds the margin, and holds them to zero after
+(``te-route-05``). The outline was then frozen at 145.152 x 96.120 um of
+core, the size that the flow had computed from the frozen netlist.
+
+The whole sign-off of the partition that the top of ``top-route-10`` reads
+passed (SIGNOFF PASS, 27 checks): setup +48.5 ps at SS on ``slot_op``, the
+hash stage +183 ps, hold +6.4 ps at FF, and 5,425 cells after synthesis.

@@ -5,9 +5,10 @@
 # ------------------------------------------------------------------------------
 # Outline
 # ------------------------------------------------------------------------------
-# The core holds the scan-inserted cells and the macros at the target
-# utilization, and the die is 1.5 times as wide as it is tall. With margin m
-# and ratio a, (a*H - 2m)(H - 2m) = core area gives the die height H.
+# The outline was sized from the scan-inserted cells and the macros at the
+# target utilization, with the die 1.5 times as wide as it is tall, and is
+# frozen since RTL freeze. The sizing is still printed beside it: with margin
+# m and ratio a, (a*H - 2m)(H - 2m) = core area gives the die height H.
 set site_object [find_site $site]
 set site_width  [to_um [$site_object getWidth]]
 set row_height  [to_um [$site_object getHeight]]
@@ -19,9 +20,14 @@ set core_area   [expr {($cell_area + $macro_area) / $target_utilization}]
 set a           $aspect_ratio
 set m           $core_margin
 set b           [expr {2.0 * $m * (1.0 + $a)}]
-set die_height  [expr {($b + sqrt($b * $b - 4.0 * $a * (4.0 * $m * $m - $core_area))) / (2.0 * $a)}]
-set core_width  [expr {round(($a * $die_height - 2.0 * $m) / $site_width) * $site_width}]
-set core_height [expr {round(($die_height - 2.0 * $m) / $row_height) * $row_height}]
+set sized_die_height [expr {($b + sqrt($b * $b - 4.0 * $a * (4.0 * $m * $m - $core_area))) / (2.0 * $a)}]
+set sized_core_width [expr {round(($a * $sized_die_height - 2.0 * $m) / $site_width) * $site_width}]
+set sized_core_height [expr {round(($sized_die_height - 2.0 * $m) / $row_height) * $row_height}]
+puts [format "floorplan: this netlist would size the core at %.3f x %.3f um, frozen at %.3f x %.3f um" \
+  $sized_core_width $sized_core_height $frozen_core_width $frozen_core_height]
+
+set core_width  $frozen_core_width
+set core_height $frozen_core_height
 set die_width   [expr {$core_width + 2.0 * $m}]
 set die_height  [expr {$core_height + 2.0 * $m}]
 
