@@ -332,18 +332,21 @@ floorplanned netlist, before buffering     1,300 um2   14,110 um2     146 x 97 u
 The outline was fixed at RTL freeze (section 16) from the scan-inserted
 netlist of that RTL, whose standard cells take 1,211.0 um\ :sup:`2` at the
 floorplan. The core area is then (1,211.0 + 6,320.2) / 0.54 =
-13,946.7 um\ :sup:`2`, and W = sqrt(1.5 x 13,946.7) = 144.6 um. Rounded to the
-0.054 um site across and the 0.27 um row up, the frozen outline is given
-below. It stays as frozen through the late change, and the floorplan script
-takes it as given and prints beside it what the current netlist would size.
+13,946.7 um\ :sup:`2`, and W = sqrt(1.5 x 13,946.7) = 144.6 um, which the
+sizing rounds to a core of 145.152 x 96.120 um on the 0.054 um site and the
+0.27 um row. At that width the three channels, each rounded down to the site,
+leave 0.142 um between the action macro and the core's east edge, more than
+the floorplan check allows (section 7.2). The frozen core is therefore one
+site wider. It stays as frozen through the late change, and the floorplan
+script takes it as given and prints beside it what the current netlist would
+size. The frozen outline is given below.
 
 ===========  ======================  ==============  ==================
 item         width x height          area            note
 ===========  ======================  ==============  ==================
-core         145.152 x 96.120 um     13,952.0 um2    53.98% utilization
-die          147.312 x 98.280 um     14,477.8 um2    1.08 um margin
+core         145.206 x 96.120 um     13,957.2 um2    53.96% utilization
+die          147.366 x 98.280 um     14,483.1 um2    1.08 um margin
 ===========  ======================  ==============  ==================
-
 
 7.2 Macro row and channels
 --------------------------

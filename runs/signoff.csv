@@ -5,36 +5,36 @@ megaflow_cache,bench_latency_cycles,11
 megaflow_cache,bench_lookup_mps,595.1
 megaflow_cache,bench_workload_end_ns,15843.6
 megaflow_cache,bench_workload_start_ns,6245.4
-megaflow_cache,cell_area_um2,4208.66
-megaflow_cache,core_area_um2,162503
-megaflow_cache,die_area_um2,164462
+megaflow_cache,cell_area_um2,4093.96
+megaflow_cache,core_area_um2,162490
+megaflow_cache,die_area_um2,164449
 megaflow_cache,excepted_endpoints,448
 megaflow_cache,exceptions,22
-megaflow_cache,hold_slack_ns,0.009192
+megaflow_cache,hold_slack_ns,0.002541
 megaflow_cache,max_delays_ns,2.441
 megaflow_cache,multicycles,26
 megaflow_cache,period_ns,0.941
-megaflow_cache,power_mw,21.6763
-megaflow_cache,setup_slack_ns,-0.155171
-megaflow_cache,synth_cells,10472
-megaflow_cache,timed_endpoints,28004
-megaflow_cache,wire_length_um,950233
+megaflow_cache,power_mw,376.01
+megaflow_cache,setup_slack_ns,-0.098226
+megaflow_cache,synth_cells,10715
+megaflow_cache,timed_endpoints,28000
+megaflow_cache,wire_length_um,990993
 tuple_engine,bench_command_mps,200
 tuple_engine,bench_cycles,17283
 tuple_engine,bench_latency_cycles,11
 tuple_engine,bench_lookup_mps,595.1
 tuple_engine,bench_workload_end_ns,15843.6
 tuple_engine,bench_workload_start_ns,6245.4
-tuple_engine,cell_area_um2,1427.15
-tuple_engine,core_area_um2,13952
-tuple_engine,die_area_um2,14477.8
+tuple_engine,cell_area_um2,1428.18
+tuple_engine,core_area_um2,13957.2
+tuple_engine,die_area_um2,14483.1
 tuple_engine,excepted_endpoints,476
 tuple_engine,exceptions,18
-tuple_engine,hold_slack_ns,0.006415
+tuple_engine,hold_slack_ns,0.009235
 tuple_engine,max_delays_ns,1.332
 tuple_engine,period_ns,0.941
-tuple_engine,power_mw,44.267
-tuple_engine,setup_slack_ns,0.048503
+tuple_engine,power_mw,44.1825
+tuple_engine,setup_slack_ns,0.025681
 tuple_engine,synth_cells,5425
 tuple_engine,timed_endpoints,11564
-tuple_engine,wire_length_um,118712
+tuple_engine,wire_length_um,118899

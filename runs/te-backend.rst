@@ -155,9 +155,15 @@ slot inputs came out at +55 ps, but repair had spent its passes on them,
 which cannot reach the 150 ps margin of every repair, and the hash stage
 ended at +136 ps in the whole sign-off. Repair now leaves the slot and result
 port paths out while it holds the margin, and holds them to zero after
-(``te-route-05``). The outline was then frozen at 145.152 x 96.120 um of
-core, the size that the flow had computed from the frozen netlist.
+(``te-route-05``). The outline was then frozen at 145.206 x 96.120 um of
+core, one site wider than the 145.152 um that the flow computes from the
+frozen netlist, since at that width the floorplan check failed on the action
+macro 0.142 um from the core's east edge (``te-route-06``).
 
-The whole sign-off of the partition that the top of ``top-route-10`` reads
-passed (SIGNOFF PASS, 27 checks): setup +48.5 ps at SS on ``slot_op``, the
-hash stage +183 ps, hold +6.4 ps at FF, and 5,425 cells after synthesis.
+The whole sign-off of the partition that the tops of ``top-route-10`` and
+``-11`` read passed (SIGNOFF PASS, 27 checks): setup +48.5 ps at SS on
+``slot_op``, the hash stage +183 ps, hold +6.4 ps at FF, and 5,425 cells
+after synthesis. The partition with the frozen outline (``te-route-06``)
+passed its whole sign-off too: setup +25.7 ps at SS on a slot input, the hash
+stage +157.5 ps, hold +9.2 ps at FF. Its figures stand in
+``runs/signoff.csv``.

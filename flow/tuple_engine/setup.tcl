@@ -44,7 +44,7 @@ set core_margin        1.08
 
 # Core of the outline frozen at RTL freeze, from the scan-inserted cells of
 # that netlist (specification, section 7.1)
-set frozen_core_width  145.152
+set frozen_core_width  145.206
 set frozen_core_height 96.120
 set macro_halo         2.0
 set min_channel        16.0
