@@ -9,64 +9,75 @@ an action and a 32-bit destination bitmap. Insert and delete commands share
 the partitions with lookups, and masks, tuple enables and destination lists
 are loaded over a register ring on a 250 MHz clock of its own.
 
-![Top level after placement](runs/megaflow_cache_place.png)
+![Routed top level](runs/megaflow_cache_final.png)
 
-The top level after placement (run top-place-20): eight partitions in four
-columns and two rows, with the top's logic in the west column.
+The routed top level (run top-route-11): eight partitions in four columns and
+two rows, with the top's logic in the west column; filler cells are drawn and
+wires hidden.
 
 ## Targets and results
 
 The table gives each target of the specification against the measured
 figure, with the run that made it. Every figure that rests on the SRAMs'
-typical-only timing view or on the stated macro power is an estimate, and
-figures from placement use ideal clocks and estimated wires.
+typical-only timing view or on the stated macro power is an estimate.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | lookup rate with 200 M commands/s | at least 595 M/s | 595.1 M/s, with 200.0 M commands/s | bench `+test=workload` |
 | latency, key accepted to result valid | at most 15 cycles | 11 cycles | bench `+test=latency` |
-| RTL line and branch coverage | at least 90% each | 99.8%, 99.3% | sign-off coverage |
+| RTL line and branch coverage | at least 90% each | 100%, 100% partition; 99.8%, 99.4% top | sign-off coverage |
 | mutants caught, partition (all, control) | 85%, 70% | 93%, 90% | sign-off mutants |
 | mutants caught, top (all, control) | 85%, 70% | 97%, 95% | sign-off mutants |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | whole run on commit b81c769 |
-| partition setup at SS, routed | 0 or more | +179 ps (150 ps kept for the late change) | same run |
-| partition hold at FF, routed | 0 or more | +8.6 ps | same run |
-| partition static IR drop | at most 1.0% | 0.36% (estimate) | same run |
-| partition clock slew at TT | at most 60 ps | 30.5 ps | same run |
-| top setup at SS, placed | within 5% of 941 ps | -13.3 ps | top-place-20 |
-| top setup at SS, routed and extracted | 0 or more | -155.2 ps on `result_ready` (open) | sign-off run of top-route-01 |
-| top hold, routed and extracted | 0 or more | +9.2 ps | same run |
-| top slew | Liberty's 320 ps | 400 ps on 42 held trunk pins (open) | same run |
-| top static IR drop | at most 2.0% | 211% VDD, 232% VSS at trunk repeaters (open, cause not traced) | same run |
-| flat timing across both levels | partition budgets held | setup -141.9 ps, hold -7.5 ps at SS; top's part of the slot bus up to 881 ps against 550 (open) | runs/flat-timing.rst, top-route-01 |
-| clock skew across levels | project's bound 50 ps | 57 to 64 ps at SS, within it at TT and FF (open) | runs/clock-levels.rst, top-route-01 |
-| partition outline | 1.5 to 1 at 54% | 147.4 x 98.3 um at 54.0% | te-place-04 |
-| macro channels | at least 16 um | 16.5 um | te-place-04 |
-| reserved M6 band | a third of M6 tracks | 512 of 1,536 tracks, no partition wire in it | te-place-04, sign-off run |
-| SLVT share | at most 35% | 2.3% partition routed, 9.0% top placed | te-route-04, top-place-20 |
-| placed cells | about 169,000 (estimate) | 69,134 | runs/cell_counts.rst |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | whole run of te-route-06 |
+| partition setup at SS, routed | 0 or more, 150 ps in the hash stage | +25.7 ps (slot input), hash stage +157.5 ps | same run |
+| partition hold at FF, routed | 0 or more | +9.2 ps | same run |
+| partition static IR drop | at most 1.0% | 0.36% (estimate, te-route-04) | earlier whole run |
+| partition outline | 1.5 to 1 at 54%, frozen | 147.366 x 98.280 um die, 145.206 x 96.120 um core, 53.96% | frozen at RTL freeze |
+| macro channels | at least 16 um | 16.524 um, all three | te-route-06 |
+| reserved M6 band | a third of M6 tracks | 38.13 um band, no partition wire in it | te-route-06, sign-off run |
+| top setup at SS, routed and extracted | 0 or more | -98.2 ps on `result_ready`, -44.1 ps on result outputs (open) | whole sign-off of top-route-11 |
+| top hold, routed and extracted | 0 or more | met at every corner | same run |
+| top slew | Liberty's 320 ps | 229 pins over at SS, up to 567 ps, on held trunk nets (open) | same run |
+| top LVS | no short or open | no short or open (the run failed only on its stale pending row) | same run |
+| top static IR drop | at most 2.0% | 3.24% VDD, 3.18% VSS inside two partitions (open; 0.94% on top-route-04) | same run |
+| top DRC and routing rules | clean | deck clean; 140 end-of-line markers on M5 at pins of `u_tuple4` (open) | same run |
+| flat timing across both levels | partition budgets held | setup -101.3 ps at SS, hold -1.3 ps at FF; top's part of the crossings up to 848 ps against 700 (open) | runs/flat-timing.rst, top-route-11 |
+| clock skew across levels | project's bound 50 ps | within 50 ps at SS, TT and FF | runs/clock-levels.rst, top-route-11 |
+| SLVT share | at most 35% | 7.3% partition, 8.1% top, 7.5% in all | `make checks` |
+| cells | about 169,000 placed (estimate) | 83,357 routed: 22,581 top and 7,597 a partition | top-route-11, te-route-06 |
 
-The figures are from commit 72d31bb and the runs it names. The partition's
-sign-off figures stand in `runs/signoff.csv`.
+The figures are from commits 55266b5 (top-route-11, its flat timing and
+clock check) and 3a8203d (te-route-06), and the runs they name. The sign-off
+figures of both levels stand in `runs/signoff.csv`. The top's whole sign-off
+(top-route-11) read the partition as it was before its outline was frozen one
+site wider (te-route-05); the top has not yet been judged whole on the
+partition of te-route-06.
 
 ## State
+
+The RTL is frozen (specification, section 16), and the partition outline is
+fixed at 147.366 x 98.280 um (specification, section 7.1).
 
 Closed: the specification, interface, review table and verification notes
 (doc/), the protocol models (`make model`), the RTL of both levels, the
 self-checking testbench with its reference model and directed cases,
-constraints for both modes, the flow of both levels through placement, the
-partition's clock tree, routing, GDS and views, the partition's whole
-sign-off (SIGNOFF PASS), the floorplan, scan shift, four-state reset, SLVT,
-flat-timing and clock-across-levels scripts, the top's clock tree, routing
-and merged GDS (no overflow, no router violation), and CI.
+constraints for both modes, the flow of both levels to GDS, the partition's
+whole sign-off (SIGNOFF PASS), the top's LVS, the skew across the levels, the floorplan, scan shift, four-state reset, SLVT,
+flat-timing and clock-across-levels scripts, `make signoff`, and CI with
+coverage.
 
-Open: the top level's whole sign-off, which fails on setup (a register on
-`result_ready` in the west column, an RTL change, is the planned fix), slew on
-the trunk nets between held repeaters, IR drop, two DRC markers and two LVS
-shorts at partition pins; flat timing (the split of the crossing budgets
-between the levels no longer fits the layout) and the skew across levels at
-SS; RTL freeze; and the late change. Every open sign-off item stands
-in `signoff/pending` with its figure and cause. The design is not signed off.
+Open: the top level's whole sign-off fails on setup of the result interface
+(`result_ready` -98.2 ps and result outputs -44.1 ps at SS), on slew of held
+trunk nets, on IR drop inside two partitions (cause not traced), on 140
+end-of-line markers at partition pins, and on clock slew at TT (62.3 ps).
+The result bus crosses the die both ways within the 486 ps that its port
+budget leaves inside, and the plan keeps every port
+register in the west column; closing it needs a change of the plan (the port
+and skid registers at the east edge, or the result ports on the west edge),
+see `runs/top-route-11.rst`. Flat timing fails on the same paths and on the
+top's share of the slot and result crossings into the far columns. The late
+change has not been made. Every open sign-off item stands in
+`signoff/pending` with its figure and cause. The design is not signed off.
 
 ## Use
 
