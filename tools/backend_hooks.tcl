@@ -55,3 +55,31 @@ proc hook_routed_repair {rules setup_margin hold_margin} {
   }
   return 1
 }
+
+# Held nets routed again on other layers, as a trial: laypnr's begin_trial
+# and end_trial take the whole attempt back, wires and all, if the detailed
+# route leaves violations. In run top-route-12 the router gave up on 95 such
+# nets in the channel between the rows with 7,171 violations.
+proc hook_held_reroute {layers nets drc_file} {
+  begin_trial
+  set_net_routing -layers $layers $nets
+  global_route -start_incremental
+  foreach name $nets {
+    set net [[ord::get_db_block] findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $drc_file -verbose 1
+  set report [open $drc_file]
+  set markers [regexp -all -line {^\s*violation type} [read $report]]
+  close $report
+  if {$markers > 0} {
+    end_trial -undo
+    puts "route: the new routes left $markers violations and were taken back"
+    return 0
+  }
+  end_trial -keep
+  return 1
+}
