@@ -93,15 +93,8 @@ if {[info exists held_slew_limit]} {
   puts [format "route: %d held nets with an edge over %.0f ps, routed again on %s" \
     [llength $slow_nets] $held_slew_limit $held_slew_layers]
   if {[llength $slow_nets] > 0} {
-    flow_hook net_layers $held_slew_layers [lmap net $slow_nets {$net getName}]
-    global_route -start_incremental
-    foreach net $slow_nets {
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    global_route -end_incremental
-    detailed_route -output_drc $build_dir/reports/route/drc_held.rpt -verbose 1
+    flow_hook held_reroute $held_slew_layers [lmap net $slow_nets {$net getName}] \
+      $build_dir/reports/route/drc_held.rpt
   }
 }
 
