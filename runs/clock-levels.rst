@@ -235,3 +235,7 @@ crossings within 50 ps: -21.8 to +28.9 ps at SS, -37.8 to +39.1 ps at TT and
 the slow corner only, so the FF figures lie close to the bound. On
 ``top-route-10`` FF had failed on the ring crossing out of ``u_tuple7``
 (-52.9 ps).
+
+On ``top-route-13``, the top on the partition with the frozen outline, all
+32 crossings stayed within 50 ps at every corner: -13.2 to +22.6 ps at SS,
+-18.1 to +25.0 ps at TT and -30.2 to +36.3 ps at FF.

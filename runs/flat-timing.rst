@@ -206,3 +206,25 @@ into ``u_tuple2`` (706.6 ps), ``u_tuple3`` (774.5), ``u_tuple6`` (738.5) and
 are over it. The worst path of the whole design is ``result_ready``
 (section 4 of ``runs/top-route-11.rst``). Hold at SS passes, since the clocks
 are balanced again after repair.
+
+8. Routed Top of top-route-13
+=============================
+
+``top-route-13`` is the top routed on the partition with the frozen outline.
+``make flat-timing`` on it failed every session, as the table below shows.
+
+========  ============  ===========  ========  ======================================
+session   setup WNS     hold WNS     findings  worst crossing
+========  ============  ===========  ========  ======================================
+SS func   -134.6 ps     +21.7 ps     9         slot bus to ``u_tuple7``, -13.2 ps
+SS shift  +348.6 ps     +21.7 ps     8         the same shares over budget
+FF func   -14.5 ps      +1.5 ps      4         slot bus into ``u_tuple4``, hold share -15.1 ps
+FF shift  +847.3 ps     +1.5 ps      3         the same
+========  ============  ===========  ========  ======================================
+
+The top's part of the slot and result crossings is 318 to 833 ps of its
+700 ps, over it into ``u_tuple3`` (714.5), ``u_tuple6`` (705.9) and
+``u_tuple7`` (833.0 ps, -13.2 ps of slack) and on the results of ``u_tuple5``
+(804.4) and ``u_tuple7`` (819.0 and 796.7 ps). The partition's part is 96 to
+128 ps of its 241 ps. At SS the hold share of the results of ``u_tuple0`` is
+-37.7 ps for the top, against +86.9 ps inside the partition.

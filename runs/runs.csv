@@ -51,3 +51,5 @@ top-route-09,megaflow_cache,groute,-84.7,,,,,,19829,,2026-12-24,0b9ab94,top-rout
 top-route-10,megaflow_cache,final,-134.2,-9962.0,10.0,,0,4112.3,22766,5.1,2026-12-24,c86171b,top-route-11.rst,no setup repair on global routes; held nets over 300 ps routed again on M4-M7
 top-route-11,megaflow_cache,final,-69.8,-5332.3,9.7,,0,4092.9,22581,5.0,2026-12-24,55266b5,top-route-11.rst,scan restitch stops at a net shared with functional loads
 te-route-06,tuple_engine,final,29.4,0.0,,,0,,7597,,2026-12-24,3a8203d,te-backend.rst,outline frozen one site wider (145.206 um core) so the channels come out equal; SIGNOFF PASS
+top-route-12,megaflow_cache,route,-136.4,-9482.6,10.1,,7171,,,,2026-12-24,332a852,top-route-11.rst,on the frozen partition; reroute of 95 held nets left 7171 router markers
+top-route-13,megaflow_cache,final,-136.4,-9472.4,10.1,,0,4063.8,21817,5.3,2026-12-24,2bc6c0b,top-route-11.rst,on the frozen partition; the held-net reroute left violations and was taken back

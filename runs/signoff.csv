@@ -5,20 +5,20 @@ megaflow_cache,bench_latency_cycles,11
 megaflow_cache,bench_lookup_mps,595.1
 megaflow_cache,bench_workload_end_ns,15843.6
 megaflow_cache,bench_workload_start_ns,6245.4
-megaflow_cache,cell_area_um2,4093.96
-megaflow_cache,core_area_um2,162490
-megaflow_cache,die_area_um2,164449
+megaflow_cache,cell_area_um2,4064.85
+megaflow_cache,core_area_um2,162503
+megaflow_cache,die_area_um2,164462
 megaflow_cache,excepted_endpoints,448
 megaflow_cache,exceptions,22
-megaflow_cache,hold_slack_ns,0.002541
+megaflow_cache,hold_slack_ns,-0.001386
 megaflow_cache,max_delays_ns,2.441
 megaflow_cache,multicycles,26
 megaflow_cache,period_ns,0.941
-megaflow_cache,power_mw,376.01
-megaflow_cache,setup_slack_ns,-0.098226
-megaflow_cache,synth_cells,10715
+megaflow_cache,power_mw,375.007
+megaflow_cache,setup_slack_ns,-0.157085
+megaflow_cache,synth_cells,10725
 megaflow_cache,timed_endpoints,28000
-megaflow_cache,wire_length_um,990993
+megaflow_cache,wire_length_um,956897
 tuple_engine,bench_command_mps,200
 tuple_engine,bench_cycles,17283
 tuple_engine,bench_latency_cycles,11

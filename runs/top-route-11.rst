@@ -90,6 +90,8 @@ top-route-10  groute      -84.7       --/-16.8     --        19,829  --
 top-route-10  final       -134.2      +14.2/+10.0  0         22,766  5.1%
 top-route-11  cts         +14.3       --           --        --      --
 top-route-11  final       -69.8       +17.8/+9.7   0         22,581  5.0%
+top-route-12  route       -136.4      --           7,171     --      --
+top-route-13  final       -136.4      +17.7/+10.1  0         21,817  5.3%
 ============  ==========  ==========  ===========  ========  ======  =====
 
 ``top-route-04`` was judged by ``signoff run --only
@@ -102,6 +104,16 @@ markers where top wires meet partition pins ((90.16, 21.88) and
 up to 417 ps), LVS (7 shorts) and clock slew at TT (65.3 ps against 60 ps).
 The whole sign-off of ``top-route-11`` is recorded in ``runs/signoff.csv``
 and its open items in ``signoff/pending`` (section 5).
+
+The top was routed again on the partition with the frozen outline
+(``top-route-12``, from the same sources as ``top-route-11``). Its repair on
+extracted wires ended at -136.4 ps, and the reroute of 95 held nets on M4 to
+M7 left 7,171 router markers in the channel between the rows, so the final
+check stopped it. The reroute is now a trial that is taken back when it
+leaves violations (``top-route-13``). In ``top-route-13`` that reroute was
+taken back, so 95 held nets keep edges over 300 ps, and the crossing of
+``result_ready`` took 409 ps, against 338 ps in ``top-route-11``: the five
+pitches cost 82 to 103 ps each, by where the router laid them.
 
 4. Open Items
 =============
@@ -129,5 +141,5 @@ tree balanced into the port window, or the result ports move to the west
 edge. Neither has been made.
 
 The picture of the routed top is ``runs/megaflow_cache_final.png``, drawn
-from ``final.def`` of ``top-route-11`` with ``flow/lib/image.tcl`` (filler
+from ``final.def`` of ``top-route-13`` with ``flow/lib/image.tcl`` (filler
 cells shown, wires hidden).

@@ -11,7 +11,7 @@ are loaded over a register ring on a 250 MHz clock of its own.
 
 ![Routed top level](runs/megaflow_cache_final.png)
 
-The routed top level (run top-route-11): eight partitions in four columns and
+The routed top level (run top-route-13): eight partitions in four columns and
 two rows, with the top's logic in the west column; filler cells are drawn and
 wires hidden.
 
@@ -35,23 +35,23 @@ typical-only timing view or on the stated macro power is an estimate.
 | partition outline | 1.5 to 1 at 54%, frozen | 147.366 x 98.280 um die, 145.206 x 96.120 um core, 53.96% | frozen at RTL freeze |
 | macro channels | at least 16 um | 16.524 um, all three | te-route-06 |
 | reserved M6 band | a third of M6 tracks | 38.13 um band, no partition wire in it | te-route-06, sign-off run |
-| top setup at SS, routed and extracted | 0 or more | -98.2 ps on `result_ready`, -44.1 ps on result outputs (open) | whole sign-off of top-route-11 |
-| top hold, routed and extracted | 0 or more | met at every corner | same run |
-| top slew | Liberty's 320 ps | 229 pins over at SS, up to 567 ps, on held trunk nets (open) | same run |
-| top LVS | no short or open | no short or open (the run failed only on its stale pending row) | same run |
+| top setup at SS, routed and extracted | 0 or more | -157.1 ps on `result_ready`, -31.1 ps on result outputs (open; -98.2 and -44.1 ps in top-route-11) | whole sign-off of top-route-13 |
+| top hold, routed and extracted | 0 or more | -1.4 ps at FF on one slot input of `u_tuple4` (open) | same run |
+| top slew | Liberty's 320 ps | 44 pins over at SS, up to 392 ps, on held trunk nets (open) | same run |
+| top LVS | no short or open | no short or open | same run |
 | top static IR drop | at most 2.0% | 3.24% VDD, 3.18% VSS inside two partitions (open; 0.94% on top-route-04) | same run |
-| top DRC and routing rules | clean | deck clean; 140 end-of-line markers on M5 at pins of `u_tuple4` (open) | same run |
-| flat timing across both levels | partition budgets held | setup -101.3 ps at SS, hold -1.3 ps at FF; top's part of the crossings up to 848 ps against 700 (open) | runs/flat-timing.rst, top-route-11 |
-| clock skew across levels | project's bound 50 ps | within 50 ps at SS, TT and FF | runs/clock-levels.rst, top-route-11 |
-| SLVT share | at most 35% | 7.3% partition, 8.1% top, 7.5% in all | `make checks` |
-| cells | about 169,000 placed (estimate) | 83,357 routed: 22,581 top and 7,597 a partition | top-route-11, te-route-06 |
+| top DRC and routing rules | clean | deck clean; 112 end-of-line markers on M5 at partition pins (open) | same run |
+| flat timing across both levels | partition budgets held | setup -134.6 ps at SS; top's part of the crossings up to 833 ps against 700 (open) | runs/flat-timing.rst, top-route-13 |
+| clock skew across levels | project's bound 50 ps | within 50 ps at SS, TT and FF (36.3 ps worst) | runs/clock-levels.rst, top-route-13 |
+| SLVT share | at most 35% | 7.9% partition, 8.1% top, 7.9% in all | `make checks` on top-route-13 |
+| cells | about 169,000 placed (estimate) | 82,593 routed: 21,817 top and 7,597 a partition | top-route-13, te-route-06 |
 
-The figures are from commits 55266b5 (top-route-11, its flat timing and
-clock check) and 3a8203d (te-route-06), and the runs they name. The sign-off
-figures of both levels stand in `runs/signoff.csv`. The top's whole sign-off
-(top-route-11) read the partition as it was before its outline was frozen one
-site wider (te-route-05); the top has not yet been judged whole on the
-partition of te-route-06.
+The figures are from commits 2bc6c0b (top-route-13, its flat timing and
+clock check) and 3a8203d (te-route-06), and the runs they name; the sign-off
+figures of both levels stand in `runs/signoff.csv`. top-route-13 is the top
+on the partition with the frozen outline. top-route-11, on the partition one
+site narrower, had the better top slack and is described in
+`runs/top-route-11.rst` with the whole series.
 
 ## State
 
@@ -62,17 +62,19 @@ Closed: the specification, interface, review table and verification notes
 (doc/), the protocol models (`make model`), the RTL of both levels, the
 self-checking testbench with its reference model and directed cases,
 constraints for both modes, the flow of both levels to GDS, the partition's
-whole sign-off (SIGNOFF PASS), the top's LVS, the skew across the levels, the floorplan, scan shift, four-state reset, SLVT,
-flat-timing and clock-across-levels scripts, `make signoff`, and CI with
-coverage.
+whole sign-off (SIGNOFF PASS), the top's LVS and rule deck, the skew across
+the levels, the floorplan, scan shift, four-state reset, SLVT, flat-timing
+and clock-across-levels scripts, `make signoff`, and CI with coverage.
 
-Open: the top level's whole sign-off fails on setup of the result interface
-(`result_ready` -98.2 ps and result outputs -44.1 ps at SS), on slew of held
-trunk nets, on IR drop inside two partitions (cause not traced), on 140
-end-of-line markers at partition pins, and on clock slew at TT (62.3 ps).
+Open: the top level's whole sign-off (top-route-13) fails on setup of the
+result interface (`result_ready` -157.1 ps and result outputs -31.1 ps at
+SS), on 1.4 ps of hold at FF, on slew of held trunk nets and a port without
+a buffer, on IR drop inside two partitions (cause not traced), and on 112
+end-of-line markers at partition pins. It passes the rule deck, LVS,
+equivalence, gate-level simulation, crossings, clocks and levels (24 checks).
 The result bus crosses the die both ways within the 486 ps that its port
-budget leaves inside, and the plan keeps every port
-register in the west column; closing it needs a change of the plan (the port
+budget leaves inside, and the plan keeps every port register in the west
+column; closing it needs a change of the plan (the port
 and skid registers at the east edge, or the result ports on the west edge),
 see `runs/top-route-11.rst`. Flat timing fails on the same paths and on the
 top's share of the slot and result crossings into the far columns. The late
