@@ -37,3 +37,9 @@ name = "ring_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline fixed at RTL freeze: 147.366 x 98.280 um die, 1.5 to 1 at 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 14483.0
+max = 14483.3
