@@ -31,7 +31,7 @@
       "+test=latency",
       "+test=commands",
       "+test=priorities",
-      "+test=backpressure",
+      "+test=result_ready",
       "+test=ring",
       "+test=ring_live",
       "+test=resets",

@@ -7,7 +7,8 @@ Harmony-MFC Megaflow Cache: Design Review
 =============================================
 
 The plan was reviewed in two rounds before design work, by working concrete
-cases through it (rows R and C). The table below gives every fault that held,
+cases through it (rows R and C). Rows R14 to R17 come from the review of the
+result port, a change after the RTL freeze. The table below gives every fault that held,
 its severity, the fix now in the design and the test or run that covers it.
 Bench runs are named by their ``+test`` argument.
 
@@ -45,11 +46,24 @@ R10   the south band is fed over up to 34 um of M5,    moderate  partition M6 st
 R11   a 600-cell seed hash lets 2^24 crafted flows     moderate  G = M(k AND E(seed)) with a full matrix M,       ECO bench case of colliding keys
       stay in two buckets under every seed                       about 1,350 cells, with area and slack kept in   spread by a seed, hash matrix rank
                                                                  the frozen design                                check
-R12   the east result register, at the end of a 700    moderate  every port register, the result queue's          top clocks check
-      um clock arm, lands 45 ps from the port                    included, stays in the west column, and the
-      register mean                                              result bus crosses on repeated wires
+R12   the east result register, at the end of a 700    moderate  every port register stayed in the west column    top clocks check
+      um clock arm, lands 45 ps from the port                    until the result port moved to the east edge
+      register mean                                              on a leaf of its own (R16)
 R13   the broadcast figure left out the launch         minor     recomputed at about 380 ps, 430 ps with clock    flat timing of the broadcast to the
       clock-to-output and assumed SLVT repeaters                 OCV, inside the top share (700 ps)               farthest column
+R14   a registered ``result_ready`` offers a taken     serious   ``result_ready`` acts unregistered, through one  ``result_ready``
+      result again or loses one, or halves the rate,             gate, on the output registers, the read index
+      so it cannot carry one result per cycle                    and the credit register
+R15   top cells placed away from the west column       serious   the result port holds only the port's own        floorplan check, which allows top
+      stretch the top's own paths across the die                 registers, its receive queue, credit register    cells outside the west column only
+                                                                 and reset synchronizer                           for ``u_result_port`` and the
+                                                                                                                  channel repeaters
+R16   the east port registers can leave the port       moderate  the result port is clocked from a leaf of the    port-register skew of the sign-off
+      register window at FF                                      trunk that feeds ``u_tuple3`` and ``u_tuple7``,  at every corner, clock check across
+                                                                 balanced into the window at each corner          levels
+R17   a split of a crossing between launch and         minor     every crossing of the die has a budget table     budget tables (specification,
+      receiving end that does not sum to the period              whose items sum to the period                    sections 9.2 to 9.4), flat timing
+      hides a missing share
 C1    singular blocks of the seed matrix let crafted   moderate  every 8x8 block of the seed matrix is            hash matrix rank check
       flows share one bucket under every seed                    invertible, like those of the bucket matrix      (``scripts/hash_matrix.py --check``)
                                                                  (specification, section 13)

@@ -166,8 +166,8 @@ in every tuple.
 3.4 Latency and throughput
 --------------------------
 
-Without contention, ``result_valid`` is high after edge 11, so a key accepted
-at edge 0 can return its result at edge 11 at the earliest. Each command check
+Without contention, ``result_valid`` is high after edge 13, so a key accepted
+at edge 0 can return its result at edge 13 at the earliest. Each command check
 or write slot that the arbiter places ahead of a waiting key delays it by one
 cycle, and result back-pressure delays it further. The limit is 15 cycles.
 
@@ -180,10 +180,11 @@ lookups/s, above the required 595 M.
 4. Back-pressure
 ================
 
-The result queue holds 16 results. ``key_ready`` is low unless the queue has a
-free entry for every key that is accepted and not yet delivered, counting the
-keys in the input registers and in the pipeline. The pipeline never stalls,
-so no result is lost or reordered under any pattern of ``result_ready``.
+The result queues hold 16 results in all. ``key_ready`` is low unless they
+have a free place for every key that is accepted and not yet delivered,
+counting the keys in the input registers and in the pipeline. The pipeline
+never stalls, so no result is lost or reordered under any pattern of
+``result_ready``.
 
 The status queue holds 4 statuses, and ``cmd_ready`` follows it in the same
 way. ``key_ready`` and ``cmd_ready`` are also low while ``rst_n`` is asserted
@@ -439,3 +440,6 @@ registers. Chains 16 and 17 run through the top's ``clk`` and ``ring_clk``
 registers. In functional mode ``scan_en`` is 0. In shift mode ``scan_en`` is 1
 and both clocks run at 100 MHz. The first stage of every synchronizer is left
 off the chains.
+
+``scan_out`` is valid only in shift mode. In functional mode its value is not
+defined and must be ignored, and ``scan_in`` is sampled by no register.

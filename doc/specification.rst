@@ -27,8 +27,9 @@ register ring on a clock of its own. The DPU carries two caches, one for each
 2.1 Top level
 -------------
 
-The top level contains the units below, placed in one column at the west end
-of the die.
+The top level contains the units below. All of them are placed in one column
+at the west end of the die, except the result port, which stands at the east
+edge beside the result pins (section 8.3).
 
 ========================  =========================================================
 unit                      function
@@ -43,7 +44,11 @@ priority merge            registers the eight partition results, then two merge
                           stages, with ties to the lower tuple index
 destination resolve       48 x 32-bit flop table in the ``clk`` domain, written
                           from the ring
-result and status queues  output queues with credit return to the slot arbiter
+result queue              output queue of 11 places, link launch registers and
+                          the link credit count
+result port               output registers, receive queue of 5 entries, credit
+                          register and reset synchronizer (``u_result_port``)
+status queue              output queue with credit return to the slot arbiter
 ring slave                ring input register, top ring node (STATUS, CONTROL,
                           DEST), ring output register
 ========================  =========================================================
@@ -113,7 +118,9 @@ edge  level      register                                    remark
 8     top        merge, first stage
 9     top        merge, second stage
 10    top        destination resolve                         destination list read
-11    top        result queue output register                ``result_valid`` high after this edge
+11    top        result link launch register                 from edge 10, or later from the result queue
+12    top        receive queue entry at the east edge
+13    top        result output register                      ``result_valid`` high after this edge
 ====  =========  ==========================================  ==================================================
 
 A write slot hashes nothing. It reaches stage A at the edge at which its
@@ -149,11 +156,12 @@ outcomes seen at the ports are listed in section 5.3 of the interface.
 -----------
 
 A key accepted at edge 0 without contention has its result registered at edge
-11, four cycles inside the limit of section 3.4 of the interface. The spare
-cycles allow one retiming register on the broadcast trunk, the result return
-or the result bus if flat timing needs it. Commands delay a waiting key by at
-most two cycles, because only a write followed by the next check can occupy
-adjacent slots.
+13, two cycles inside the limit of section 3.4 of the interface. The link to
+the east edge and the receive queue add two edges to the eleven of the frozen
+RTL (section 16). Commands delay a waiting key by at most two cycles, because
+only a write followed by the next check can occupy adjacent slots, so such a
+key reaches the limit of 15 cycles. No cycle is therefore left for a retiming
+register on the broadcast trunk, the result return or the link.
 
 3.4 Throughput
 --------------
@@ -167,11 +175,39 @@ highest command rate is one check every four slots, 265.6 M/s.
 3.5 Queue sizes
 ---------------
 
-A key holds a result credit from its acceptance until its result leaves the
-result queue. With ``result_ready`` high that loop is about 15 cycles (two
-skid entries, eleven pipeline edges, the registered take of the result and the
-registered credit return). The 16 places of section 4 of the interface cover
-it and sustain one key per cycle.
+Results pass two credit loops. The west column sends a result over the link
+only while it holds one of D link credits, and the result port returns a
+credit for each result that leaves the port. A result keeps its receive entry
+until the port takes it, the offered one included, so D credits need D
+entries. The table below follows one link credit with ``result_ready`` high.
+
+=======  =====  ============================================================
+edge     end    event
+=======  =====  ============================================================
+*s*      west   link launch register loads, link credit count falls
+*s* + 1  east   receive queue entry written
+*s* + 2  east   output registers offer the result
+*s* + 3  east   port takes the result, credit register set
+*s* + 4  west   link credit count rises
+*s* + 5  west   link launch register loads again with the same credit
+=======  =====  ============================================================
+
+A credit is spent again five cycles after it was, so the link carries one
+result a cycle only with five credits, and D is 5.
+
+The slot arbiter accepts a key only while fewer than ``RESULT_DEPTH`` results
+are owed, counting every result from the key's acceptance until its credit
+returns from the result port. A key accepted at edge 0 is offered at edge 13
+and taken at edge 14, and the credit register reaches the owed count and
+``key_ready`` at edge 15. The place is taken again at edge 16, so 16 places
+sustain one key per cycle, and ``RESULT_DEPTH`` stays 16, the figure of
+section 4 of the interface. Results wait in the west column only while every
+link credit is spent, so the result queue there never holds more than
+``RESULT_DEPTH`` - D = 11 (its port and skid registers and 9 stored entries).
+The receive queue holds the other 5. Neither loop has a cycle to spare. A
+register added on the link or on the credit wire needs a sixth receive entry
+and a ``RESULT_DEPTH`` of 17 to keep one key per cycle.
+
 A command holds a status credit for about 10 cycles. With checks at least four
 slots apart, at most three commands hold credits at the highest command rate,
 and the four entries of the status queue do not throttle commands while
@@ -263,10 +299,13 @@ shifting, and the gates work in both modes.
 ``clk`` enters on the west edge. The top's tree runs along the two trunks
 (section 8.2) to the ``clk`` pin of each partition and is balanced against
 the partition's own insertion delay, so that a top register and a partition
-register on one slot or result path see nearly the same clock. All port
-registers of the top, those of the result queue included, stand in the west
-column to keep their clock arrivals within 5% of the period or 30 ps of their
-mean at each corner.
+register on one slot or result path see nearly the same clock. The result
+port (``u_result_port``) is clocked from a leaf of the trunk that feeds
+``u_tuple3`` and ``u_tuple7`` at the east end of the array. Every port
+register of the top, in the west column and in the result port alike, must
+arrive within 5% of the period or 30 ps of the mean of all port registers at
+each corner. The skew between the two ends enters the link and credit budgets
+of section 9.4.
 
 Inside a partition the macro clock pins are fed from their own branch, which
 arrives about 50 ps before the clock of the registers that launch the macro
@@ -296,7 +335,7 @@ The minimum lengths follow from these synchronizers.
   rises. Three ``ring_clk`` cycles (12 ns) leave about 2 ns between the two in
   the worst phase, and a pulse of 10 ns can replay a write. The
   minimum is therefore four ``ring_clk`` cycles (16 ns). The same pulse is
-  about 17 ``clk`` cycles, more than the 11 edges of the ``clk`` pipeline,
+  about 17 ``clk`` cycles, more than the 13 edges of the ``clk`` pipeline,
   which leaves no slot or result from before the reset.
 - ``ring_rst_n`` must also flush the ring, whose 11 pipeline registers have
   no reset and hold random beats at power-up. A random beat could be taken as
@@ -304,6 +343,12 @@ The minimum lengths follow from these synchronizers.
   11 cycles fill the ring with idle beats. The twelfth is a margin for the
   first edge, at which the master may not yet hold ``ring_in_valid`` low, and
   the synchronized release adds two to three cycles more.
+
+The result port synchronizes ``rst_n`` with its own two flops at the east
+edge, and its reset can start or end one cycle apart from that of the west
+column. No result moves from the release until the clear walk has ended, and
+while one side is already in reset the other only drops results or credits
+that its own reset clears a cycle later.
 
 No port accepts a transfer while the logic behind it is in reset.
 ``key_ready`` and ``cmd_ready`` are register outputs that reset low, and a
@@ -412,7 +457,8 @@ channels of at most 10 um between them. At the floorplanned outline the
 column pitch is about 156 um and the array about 614 x 204 um. The top's
 logic stands in a column at the west end beside the parser, with the key
 ports and ``clk`` on the west edge. Command, status, ring and scan ports are
-on the north edge toward the west end, and the result ports on the east edge.
+on the north edge toward the west end, and the result ports on the east edge,
+where the result port stage is the only logic of the top.
 The top routes signals on M1 to M7. M8 and M9 carry the power mesh, which
 reaches the partitions' M6 supply pins through M7 straps.
 
@@ -444,41 +490,48 @@ After a trial detailed route and extraction a pitch cost 73 to 120 ps rather
 than 66, because the wires share their tracks with neighbours (run
 top-route-trial-20).
 
-8.3 Result bus
---------------
+8.3 Result port
+---------------
 
-The result queue's output register stays in the west column with the other
-port registers (section 5.3). The result bus crosses the die to the east edge
-on repeated M6 and M7 wires, about 300 ps of the 486 ps that the output budget
-of section 9.2 leaves. Its nets between the floorplan's SLVT repeaters are
-bound to M6 and M7. ``result_ready`` crosses the same distance westward.
+The result interface ends in the result port (``u_result_port``) at the east
+edge, beside the result pins. It holds the output registers, the receive
+queue of five entries, the credit register and its own reset synchronizer,
+and no other logic. The result queue, the link launch registers and the link
+credit count stay in the west column with the rest of the top. The wires
+between the two ends are listed below.
 
-In the first RTL, ``result_ready`` entered the result queue's advance logic
-and the enables of its clock gates, which the tree clocks about 146 ps ahead
-of the registers. That path missed by 52 ps in the trial route of run
-top-route-trial-20 and by 155 ps in the whole sign-off of run top-route-01,
-where the crossing alone took 332 ps. The queue therefore ends in two plain
-registers, the port register and a skid register behind it, and
-``result_ready`` steers only these two, through one multiplexer. The storage
-offers an item whenever the skid register is empty, which it decides from
-registered state, so the crossing is followed by one multiplexer and a
-register's setup. Synthesis folded the port register's hold into a register
-enable that ``result_ready`` reached through three gates (run top-route-04),
-so both next states are kept as nets, and synthesis alone times
-``result_ready`` 350 ps late, the crossing that the routed top measured.
+=============  ============  =====  ==============================  ====================================
+signal         direction     wires  launched by                     received by
+=============  ============  =====  ==============================  ====================================
+link valid     west to east  1      ``link_valid``, west column     receive queue write index and entry
+                                                                    enables
+link data      west to east  72     ``link_data``, west column      receive queue entries
+credit         east to west  1      ``credit``, result port         link credit count, owed result count
+                                                                    and ``key_ready``
+=============  ============  =====  ==============================  ====================================
 
-The whole sign-off of the routed top (run top-route-11) still finds
-``result_ready`` 98 ps short at SS and the result outputs 44 ps short. The
-crossing takes 338 to 395 ps of the 486 ps inside, clock OCV on a path from
-a port about 55 ps more, and the logic behind it about 100 ps. Both
-directions of the result bus cross the die within the port budget, so
-neither a later nor an earlier clock for the port registers closes both.
-Closing it needs the port and skid registers at the east edge, on a branch
-of the tree balanced into the port window, or the result ports on the west
-edge. Both change the plan, which keeps every port register in the west
-column (review finding R12), and neither has been made. Port register, skid register and 14 stored entries make
-the 16 places of the queue, and the latency stays at 11 cycles. The status
-queue has the same structure with two stored entries.
+Each wire is a register-to-register path of one cycle across the die, on
+repeated M6 and M7 wires between the floorplan's repeaters, with the budget of
+section 9.4. The link data holds its value between sends, so these wires
+toggle only with results. The result outputs leave the output registers with
+no logic after them. ``result_ready`` reaches the select of the output
+registers, the enable of the receive queue's read index and the credit
+register through one gate each, a few micrometres from its pin. It must not
+be registered before it acts, because the port would then be offered a taken
+result again, or lose one, unless it took a result only every other cycle.
+
+The floorplan check allows top cells outside the west column only for
+``u_result_port`` and the channel repeaters.
+
+In the frozen RTL the result queue's output register stood in the west column
+with the other port registers, and the result bus and ``result_ready``
+crossed the die inside the 486 ps that the port budget leaves. The whole
+sign-off of run top-route-13 found ``result_ready`` 157.1 ps and the result
+outputs 31.1 ps short at SS, with 338 to 409 ps of wire in the crossing.
+Because both directions cross the die, neither a later nor an earlier clock
+for the port registers closes both. The port registers therefore moved to the
+east edge, and the crossing became the link and the credit wire, each with a
+full cycle (section 16).
 
 9. Timing Budgets
 =================
@@ -515,30 +568,76 @@ ring                north      ``ring_clk``       1.8 ns          2.17 ns
 scan                north      shift mode         2.5 ns          7.47 ns
 ==================  =========  =================  ==============  =============
 
-With all port registers in the west column, the key, command and status
-budgets are spent on the wire to the port and the register's setup or
-clock-to-output. The inside share of the result ports also carries the bus
-across the die (section 8.3).
+The key, command and status port registers stand in the west column and the
+result port registers at the east edge, each beside its pins. Their inside
+share is spent on the wire to the pin and the register's setup or
+clock-to-output. The table below splits it for the result interface, where
+``result_ready`` also fans out to the output registers, the read index and
+the credit register. Figures are at SS.
+
+=====================================  ====================  =================
+item                                   ``result_ready``      result outputs
+=====================================  ====================  =================
+outside                                425 ps                425 ps
+uncertainty                            30 ps                 30 ps
+clock-to-output                                              90 ps
+wire between pin and register          30 ps                 30 ps
+fan-out to about 80 register inputs    70 ps
+one multiplexer or gate                30 ps
+setup                                  40 ps
+clock OCV                              55 ps                 55 ps
+margin                                 261 ps                311 ps
+period                                 941 ps                941 ps
+=====================================  ====================  =================
 
 9.3 Partition ports
 -------------------
 
 The first split of each crossing between a top register and a partition
 register, in both directions, gave the top 550 ps and the partition the rest
-of the period, 391 ps, from which its constraints take the uncertainty and
-the register's setup. Because the ingress and output registers stand at the
-south pins, the partition share is spent on the pin wire and the register
-alone. Flat timing of the routed top (run top-route-01) found the partition's
-part of these crossings at 108 to 152 ps and the top's at up to 881 ps, so
-the split was moved: the top takes 700 ps and the partition 241 ps. The slot
-bus inputs carry 700 ps of input delay and the result outputs (``lookup_*``,
-``check_status``) 700 ps of output delay, in the partition's constraints and
-in its sign-off configuration alike, and flat timing holds both levels to
-these shares. The scan chain ends of chain 0 keep 550 ps.
+of the period, 391 ps, from which its constraints take the uncertainty and the
+register's setup. Because the ingress and output registers stand at the south
+pins, the partition share is spent on the pin wire and the register alone.
+Flat timing of the routed top (run top-route-01) found the partition's part of
+these crossings at 108 to 152 ps and the top's at up to 881 ps, so the split
+was moved: the top takes 700 ps and the partition 241 ps, which together make
+the 941 ps period. The slot bus inputs carry 700 ps of input delay and the
+result outputs (``lookup_*``, ``check_status``) 700 ps of output delay, in the
+partition's constraints and in its sign-off configuration alike, and flat
+timing holds both levels to these shares. The scan chain ends of chain 0 keep
+550 ps.
 
 The ring ports take a share of the ``ring_clk`` period that the partition's
 constraints state, and the hops of section 4.1 leave it large margins. ``tuple_id`` is tied by the top to the instance index and carries no
 timing budget.
+
+9.4 Result link and credit wire
+-------------------------------
+
+The link and the credit wire are paths inside the top from the west column to
+the result port and back, each with one full cycle. Their budgets at SS are
+given below and sum to the period. The wire figure is the longest crossing
+of the result bus in run top-route-13, and the clock skew allows each end its
+30 ps from the mean of the port registers (section 5.3).
+
+=========================================  =========  ============
+item                                       link       credit wire
+=========================================  =========  ============
+clock-to-output of the launch register     90 ps      90 ps
+repeated wire across the die               410 ps     410 ps
+clock skew between the two ends            60 ps      60 ps
+clock OCV                                  55 ps      55 ps
+logic at the receiving registers           60 ps      120 ps
+setup                                      40 ps      40 ps
+uncertainty                                30 ps      30 ps
+margin                                     196 ps     136 ps
+period                                     941 ps     941 ps
+=========================================  =========  ============
+
+The logic of the link is the write index and the entry enables. That of the
+credit wire is the larger, the adders of the link credit count and of the owed
+result count, and the room decision that ends in ``key_ready``. Flat timing
+checks both against this split.
 
 10. Power and IR Drop
 =====================
@@ -704,7 +803,7 @@ recomputes its bucket, and a direct answer that skips the delay line).
 The RTL is frozen. The last changes before the freeze came from the whole
 sign-off and the flat timing of the routed top (run top-route-01): the result
 queue ends in a port and a skid register steered by ``result_ready``, the
-take that returns a result credit is registered (section 8.3), and the split
+take that returns a result credit is registered, and the split
 of the partition's crossing budgets moved to 700 ps for the top and 241 ps for
 the partition (section 9.3). The partition outline was fixed from the frozen
 RTL (section 7.1).
@@ -713,3 +812,13 @@ After the freeze an RTL change needs a reason from a sign-off or flow report,
 a review finding or a failing test, and names it in its commit and in this
 document. The late change of section 13 is applied to the frozen design as an
 engineering change on the signed-off layout.
+
+The result port (section 8.3) is a change after the freeze. Its reason is the
+whole sign-off of run top-route-13, in which the result interface missed setup
+at SS by 157.1 ps on ``result_ready`` and by 31.1 ps on the result outputs,
+because both crossed the die inside the port budget. Findings R14 to R17 of
+*Harmony-MFC Megaflow Cache: Design Review* cover it. The ports, their
+protocol and the 16 result places are unchanged, and the latency rose from 11
+to 13 cycles. The result queue's port and skid registers of the earlier change
+are kept, and are now steered by the link credit instead of
+``result_ready``.

@@ -29,7 +29,13 @@ run                 content
                     inserts, writes followed by idle slots
 ``priorities``      ties across tuples, each priority bit deciding a contest,
                     all 48 destination lists and list indexes 48 to 63
-``backpressure``    random ``result_ready`` and ``status_ready``, full queues
+``result_ready``    one result a cycle with ``result_ready`` held high, the
+                    port toggling every cycle, random at four densities and
+                    held low past every queue, each without loss, repeat or
+                    reordering; random ``status_ready`` and full queues;
+                    ``rst_n`` alone with results in the link and the receive
+                    queue, and a key and a ring access in the first cycle
+                    after each reset
 ``ring``            every register of every node, back-to-back writes to one
                     node, reads with their repeat, unmapped addresses
 ``ring_live``       mask and enable writes swept over a check and its write in
@@ -52,19 +58,21 @@ cases with its expected results.
 2. Figures
 ==========
 
-The figures below are from the sign-off command's runs on commit 14150f2.
+The figures below are from the sign-off command's runs on the RTL with the
+result port at the east edge (section 16 of the specification), before its
+commit; the mutant figures are those of the default draw.
 
 =====================================  ============================  ===========
 figure                                 value                         bar
 =====================================  ============================  ===========
 lookup rate with 200 M commands/s      595.1 M/s                     595
 command rate                           200.0 M/s                     200
-latency                                11 cycles                     15
+latency                                13 cycles                     15
 lines covered                          99.8%                         90
-branches covered                       99.3%                         90
+branches covered                       99.5%                         90
 mutants caught, partition              28 of 30, 18 of 20 control    26, 14
 mutants caught, top                    29 of 30, 19 of 20 control    26, 14
-simulation time of the twelve runs     about 15 s                    40 s
+simulation time of the twelve runs     about 22 s                    40 s
 =====================================  ============================  ===========
 
 3. Surviving Mutants
@@ -114,9 +122,25 @@ check                                  what it holds                            
                                        and synthesized netlists of both levels
 ``make check-slvt``                    SLVT share at most 35% at each level and in   ``slvt_heavy.def``
                                        all
+``make check-scan-exceptions``         the reasons for the multicycles on the scan   ``scan_exceptions_spoiled.py``
+                                       ports, on the routed netlists
 ``scripts/hash_matrix.py --check``     every 8x8 group of the hash matrix has full   ``hash_rows_singular.sv``
                                        rank
 =====================================  ============================================  ==============================
+
+The scan exception check proves the multicycle paths on ``scan_in`` and
+``scan_out`` in the functional constraints. It reads the routed netlists of
+both levels and the pin functions of the cells from the Liberty files. Every
+scan flop cell must ignore SI while SE is low. Every load reached from a
+``scan_in`` port, through buffers, inverters and the scan pins of the
+partitions, must be an SI pin. The SE pin of every scan flop must be on
+``scan_en`` through buffers and inverter pairs only, because ``scan_en`` is held
+at 0 in this mode. Every ``scan_out`` port must be driven from the output of a
+scan flop, and the multicycles must name no other port. On the last routed
+netlists it passes for all 18 chains and 25,673 scan flops, 6,424 of which
+take SE through inverter pairs. The spoiled netlists give ``scan_in[16]`` the D
+pin of a scan flop as a load, tie one SE pin to a functional net and feed
+``scan_out[16]`` from ``cmd_valid``, and each fails on its own property.
 
 5. Known Gaps
 =============
@@ -143,3 +167,14 @@ The following are not covered, or covered only in part.
   had moved a buffer that repair had shared between the old chain end and
   functional logic. The restitch now stops at a shared net, but no check of
   the project's own runs between the flow's stages.
+- The checks of ``result_ready`` after a reset with results in flight (the
+  46 passes of ``rst_n`` alone and the credit count that follows) have not
+  been seen to fail on a fault of the design, because no drawn mutant touched
+  the result port's reset or its credit register.
+- The workload's longest result takes exactly 15 cycles, the limit, so the
+  check of it has no margin and has not been seen to fail. Its rate check
+  is equally tight: one key fewer in the window reads 594.98 M/s.
+- That ``result_ready`` acts through one gate cannot be seen in simulation.
+  Only the layout's timing of that input shows it.
+- The ``resets`` run drives a 12 ns ``rst_n`` pulse, below the 16 ns minimum
+  of the interface, so it tests a reset shorter than the one specified.

@@ -10,11 +10,14 @@ module megaflow_cache_tb;
   import mfc_reference_pkg::*;
   import mfc_bench_pkg::*;
 
-  localparam int CHAINS       = 2 * TUPLES + 2;
-  localparam int RESULT_QUEUE = 16;
-  localparam int STATUS_QUEUE = 4;
-  localparam int RING_LATENCY = 11;
-  localparam int RING_RETURN  = RING_LATENCY - 1;
+  localparam int CHAINS         = 2 * TUPLES + 2;
+  localparam int RESULT_QUEUE   = 16;
+  localparam int STATUS_QUEUE   = 4;
+  localparam int LATENCY_MIN    = 11;
+  localparam int LATENCY_STATED = 13;
+  localparam int LATENCY_MAX    = 15;
+  localparam int RING_LATENCY   = 11;
+  localparam int RING_RETURN    = RING_LATENCY - 1;
 
   // ==========================================================================
   // Ports
@@ -108,6 +111,7 @@ module megaflow_cache_tb;
   real     period_ns;
   int      errors;
   longint  watchdog_cycles;
+  int      result_latency;
   longint  clk_edge;
   longint  ring_edge;
   realtime last_clk_rise;
@@ -123,6 +127,13 @@ module megaflow_cache_tb;
       $display("BENCH FAIL: %s, stopped after %0d errors", test_name, errors);
       $fatal(1, "stopped");
     end
+  endfunction
+
+  // The slot of a lookup whose result was first valid after the given edge.
+  // The uncontended latency is measured at power-up, so the slot arithmetic
+  // holds for every latency up to the limit.
+  function automatic longint slot_of(input longint first_edge);
+    return first_edge - (result_latency - 1);
   endfunction
 
   // ==========================================================================
@@ -267,6 +278,7 @@ module megaflow_cache_tb;
   longint          commands_resolved;
   longint          results_judged;
   longint          results_open;
+  longint          slowest_result;
   int              status_histogram [8];
   logic            outputs_defined;
 
@@ -453,6 +465,8 @@ module megaflow_cache_tb;
     record.lookup     = keys_in_flight.pop_front();
     record.seen       = seen_result;
     record.first_edge = seen_result_first;
+    if (record.first_edge - record.lookup.accept_edge > slowest_result)
+      slowest_result = record.first_edge - record.lookup.accept_edge;
     if (seen_result_tag != record.lookup.tag)
       fail($sformatf("result tag %04h, expected %04h (lost or reordered result)", seen_result_tag, record.lookup.tag));
     if (expected_results.size() > 0) begin
@@ -490,10 +504,10 @@ module megaflow_cache_tb;
   // A result can be judged once every command that may precede it is decided
   function automatic logic result_ready_to_check(input result_record_t record);
     longint slot_hi;
-    slot_hi = record.first_edge - 10;
+    slot_hi = slot_of(record.first_edge);
     if (wipe_pending && wipe_after_lo <= slot_hi)
       return 1'b0;
-    if (settings_write_open(slot_hi + 10))
+    if (settings_write_open(slot_hi + result_latency - 1))
       return 1'b0;
     foreach (commands_answered[i])
       if (commands_answered[i].takes_slot)
@@ -511,7 +525,7 @@ module megaflow_cache_tb;
     logic    found;
     string   text;
     slot_lo = record.lookup.accept_edge + 1;
-    slot_hi = record.first_edge - 10;
+    slot_hi = slot_of(record.first_edge);
     if (slot_hi < slot_lo) begin
       fail($sformatf("result tag %04h valid %0d edges after its key, earlier than the specification allows",
                      record.lookup.tag, record.first_edge - record.lookup.accept_edge));
@@ -1112,6 +1126,28 @@ module megaflow_cache_tb;
     ring_rst_n = 1'b1;
     ring_quiet = 1'b0;
     wait_ready();
+    measure_latency();
+  endtask
+
+  // One lookup on the empty cache. It is judged with the shortest latency
+  // that the bench accepts, which allows every slot up to its own.
+  task automatic measure_latency();
+    result_latency = LATENCY_MIN;
+    trace_results  = 1'b1;
+    result_trace.delete();
+    send_key('0);
+    wait_until_idle();
+    trace_results = 1'b0;
+    if (result_trace.size() != 1) begin
+      fail("no result for the lookup that measures the latency");
+      return;
+    end
+    result_latency = int'(result_trace[0].first_edge - result_trace[0].lookup.accept_edge);
+    result_trace.delete();
+    if (result_latency < LATENCY_MIN || result_latency > LATENCY_MAX) begin
+      fail($sformatf("uncontended latency %0d cycles, outside %0d to %0d", result_latency, LATENCY_MIN, LATENCY_MAX));
+      result_latency = LATENCY_MIN;
+    end
   endtask
 
   // ==========================================================================
@@ -1187,6 +1223,7 @@ module megaflow_cache_tb;
     period_ps              = $rtoi(period_ns * 1000.0 + 0.5);
     ring_phase             = real'($urandom_range(3999)) / 1000.0 + 0.001;
     watchdog_cycles        = 2000000;
+    result_latency         = LATENCY_MIN;
     key_offer_percent      = 100;
     command_offer_percent  = 100;
     hold_keys              = 1'b0;
@@ -1206,6 +1243,7 @@ module megaflow_cache_tb;
     commands_resolved      = 0;
     results_judged         = 0;
     results_open           = 0;
+    slowest_result         = 0;
     commands_before_wipe   = 0;
     wipe_done_ring         = 0;
     ready_low_reads        = 0;

@@ -136,6 +136,7 @@
     watchdog_cycles = 60000;
     power_up();
     setup_traffic();
+    slowest_result = 0;
 
     // One period of warm-up, then the measured window. Every command takes
     // its two slots, so the slot pattern repeats every 425 cycles and the
@@ -158,10 +159,19 @@
         $display("window %0d cycles: %0d lookups, %0d commands accepted, backlog %0d keys %0d commands",
                  window, keys_accepted - keys_start, commands_accepted - commands_start, source.keys.size(),
                  source.commands.size());
+        if (lookup_rate < 595.0 || command_rate < 200.0)
+          fail($sformatf("%0.1f M lookups/s with %0.1f M commands/s, below the required 595 and 200", lookup_rate,
+                         command_rate));
       end
     join
     wait_until_idle();
     report_statuses();
+
+    // result_ready stays high, so only commands delay a result
+    $display("FIGURE workload_latency_max_cycles %0d", slowest_result);
+    if (slowest_result > LATENCY_MAX)
+      fail($sformatf("a result %0d cycles after its key, above the specification's limit of %0d", slowest_result,
+                     LATENCY_MAX));
   endtask
 
   function automatic void report_statuses();
@@ -203,10 +213,10 @@
                        result_trace[0].first_edge - result_trace[0].lookup.accept_edge));
     end
     $display("FIGURE latency_cycles %0d", worst);
-    if (worst > 15)
-      fail($sformatf("latency %0d cycles, above the specification's limit of 15", worst));
-    if (worst != 11)
-      $display("note: latency %0d cycles, the specification gives 11", worst);
+    if (worst > LATENCY_MAX)
+      fail($sformatf("latency %0d cycles, above the specification's limit of %0d", worst, LATENCY_MAX));
+    if (worst != LATENCY_STATED)
+      fail($sformatf("latency %0d cycles, the specification's is %0d", worst, LATENCY_STATED));
 
     // One key per cycle while result_ready is high and no command is offered
     result_trace.delete();
@@ -565,7 +575,7 @@
 
     // A slot that passes while a key waits carries a check or a write
     foreach (result_trace[i])
-      slots.push_back(result_trace[i].first_edge - 10);
+      slots.push_back(slot_of(result_trace[i].first_edge));
     foreach (result_trace[i]) begin
       longint waiting_from;
       waiting_from = result_trace[i].lookup.accept_edge + 1;
@@ -755,14 +765,326 @@
   endtask
 
   // ==========================================================================
-  // backpressure: long random ready patterns
+  // result_ready: full rate, ready patterns, full queues, resets in flight
   // ==========================================================================
 
-  task automatic test_backpressure();
-    watchdog_cycles = 120000;
+  function automatic ready_pattern_t ready_high();
+    return '{mode: 0, high_percent: 100, longest_run: 1, run_left: 0, level: 1'b1};
+  endfunction
+
+  function automatic ready_pattern_t ready_low();
+    return '{mode: 1, high_percent: 0, longest_run: 1, run_left: 0, level: 1'b0};
+  endfunction
+
+  function automatic ready_pattern_t ready_toggle();
+    return '{mode: 2, high_percent: 50, longest_run: 2, run_left: 0, level: 1'b0};
+  endfunction
+
+  function automatic ready_pattern_t ready_random(input int high_percent, input int longest_run);
+    return '{mode: 1, high_percent: high_percent, longest_run: longest_run, run_left: 0, level: 1'b0};
+  endfunction
+
+  // Keys queued behind hold_keys are let go together, so they are offered
+  // in every cycle until the source runs dry
+  task automatic queue_keys(input int count);
+    hold_keys = 1'b1;
+    repeat (count)
+      send_key(lookup_key());
+  endtask
+
+  task automatic release_keys();
+    @(negedge clk);
+    hold_keys = 1'b0;
+  endtask
+
+  // Traced results not taken in the cycle after the one before them. A
+  // result is first valid at the edge that takes the one before it, so the
+  // first two can stand apart while result_ready is low.
+  function automatic int transfer_gaps();
+    int gaps;
+    gaps = 0;
+    for (int i = 2; i < result_trace.size(); i++)
+      if (result_trace[i].first_edge != result_trace[i - 1].first_edge + 1)
+        gaps++;
+    return gaps;
+  endfunction
+
+  // One key and one result in every cycle once the pipeline is full. Only
+  // figures that the seed cannot move are printed as FIGURE lines.
+  task automatic full_rate_burst(input int count, input string name, input logic figure);
+    int     gaps;
+    longint span;
+    real    rate;
+
+    result_pattern = ready_high();
+    trace_results  = 1'b1;
+    result_trace.delete();
+    queue_keys(count);
+    release_keys();
+    wait_until_idle();
+    trace_results = 1'b0;
+    if (result_trace.size() != count) begin
+      fail($sformatf("%s: %0d results traced, expected %0d", name, result_trace.size(), count));
+      return;
+    end
+
+    gaps = 0;
+    for (int i = 1; i < count; i++)
+      if (result_trace[i].lookup.accept_edge != result_trace[i - 1].lookup.accept_edge + 1)
+        gaps++;
+    if (gaps != 0)
+      fail($sformatf("%s: %0d gaps between keys offered in every cycle with result_ready high", name, gaps));
+    gaps = transfer_gaps();
+    if (gaps != 0)
+      fail($sformatf("%s: %0d gaps between results with result_ready high", name, gaps));
+
+    span = result_trace[count - 1].first_edge - result_trace[0].first_edge + 1;
+    rate = real'(count) / real'(span);
+    if (figure) begin
+      $display("FIGURE %s_results_per_cycle %0.3f", name, rate);
+      $display("FIGURE %s_result_mps %0.1f", name, rate * 1000.0 / period_ns);
+    end
+    $display("%s: %0d results in %0d cycles, %0.3f per cycle, the first %0d edges after its key", name, count, span,
+             rate, result_trace[0].first_edge - result_trace[0].lookup.accept_edge);
+    result_trace.delete();
+  endtask
+
+  // Keys in every cycle under a ready pattern. Once the queue has filled,
+  // result_valid stays high, so every cycle with result_ready high takes a
+  // result and key_ready is low whenever the queue cannot take another key.
+  task automatic pattern_window(input ready_pattern_t pattern, input int cycles, input string name,
+                                input logic figure);
+    int  ready_cycles;
+    int  taken;
+    int  bubbles;
+    int  key_ready_low;
+    int  accepted_start;
+    real rate;
+
+    queue_keys(cycles + 4 * RESULT_QUEUE);
+    result_pattern = pattern;
+    release_keys();
+    wait_clk(3 * LATENCY_MAX);
+
+    ready_cycles   = 0;
+    taken          = 0;
+    bubbles        = 0;
+    key_ready_low  = 0;
+    accepted_start = int'(keys_accepted);
+    repeat (cycles) begin
+      @(negedge clk);
+      if (result_ready) begin
+        ready_cycles++;
+        if (result_valid)
+          taken++;
+        else
+          bubbles++;
+      end
+      if (!key_ready)
+        key_ready_low++;
+    end
+    rate = real'(taken) / real'(cycles);
+    if (figure)
+      $display("FIGURE result_ready_%s_taken_per_cycle %0.3f", name, rate);
+    $display("result_ready %s: high in %0d of %0d cycles, %0d results taken, %0.3f per cycle, %0d keys accepted, key_ready low in %0d",
+             name, ready_cycles, cycles, taken, rate, int'(keys_accepted) - accepted_start, key_ready_low);
+    if (bubbles != 0)
+      fail($sformatf("result_ready %s: result_valid low in %0d cycles with result_ready high and keys waiting", name,
+                     bubbles));
+    if (ready_cycles < cycles && key_ready_low == 0)
+      fail($sformatf("result_ready %s: key_ready never fell while results were held", name));
+    result_pattern = ready_high();
+    wait_until_idle();
+  endtask
+
+  // result_ready low for longer than every queue takes to fill: the key path
+  // stops at the result queue's size, and the results come out in order and
+  // back to back after the release
+  task automatic long_hold(input int round);
+    int hold;
+    int first_after;
+
+    hold = $urandom_range(400, 4 * RESULT_QUEUE + 2 * LATENCY_MAX);
+    trace_results = 1'b1;
+    result_trace.delete();
+    queue_keys(RESULT_QUEUE + 24 + $urandom_range(40));
+    result_pattern = ready_low();
+    release_keys();
+    wait_clk(hold);
+    if (keys_in_flight.size() != RESULT_QUEUE || key_ready || !key_valid || !result_valid)
+      fail($sformatf("hold %0d of %0d cycles: %0d keys accepted and not delivered, expected %0d, key_ready %0d, key offered %0d, result_valid %0d",
+                     round, hold, keys_in_flight.size(), RESULT_QUEUE, key_ready, key_valid, result_valid));
+    first_after = result_trace.size();
+    result_pattern = ready_high();
+    wait_until_idle();
+    trace_results = 1'b0;
+    if (first_after != 0)
+      fail($sformatf("hold %0d: %0d results taken with result_ready low", round, first_after));
+    if (transfer_gaps() != 0)
+      fail($sformatf("hold %0d: %0d gaps between results after result_ready rose, with keys waiting", round,
+                     transfer_gaps()));
+    result_trace.delete();
+  endtask
+
+  // ==========================================================================
+  // rst_n alone with results in the pipeline, the result link and the queue
+  // ==========================================================================
+
+  logic [255:0] reset_keys [4];
+
+  // One tuple with a full mask and four entries, rebuilt after each rst_n
+  task automatic reset_tables();
+    configure_tuple(0, ALL_ONES, 1'b1);
+    foreach (reset_keys[i])
+      send_command(OP_INSERT, 0, reset_keys[i], 8'(i), {1'b0, 17'($urandom), 5'(i + 3)});
+    wait_until_idle();
+  endtask
+
+  task automatic queue_reset_keys(input int count);
+    hold_keys = 1'b1;
+    repeat (count)
+      send_key($urandom_range(3) ? reset_keys[$urandom_range(3)] : random_key());
+  endtask
+
+  // Pass 3k holds result_ready low, 3k+1 toggles it and 3k+2 raises it a few
+  // cycles before the reset, so that takes and their credits are in flight.
+  // The reset falls a swept number of cycles after the first key is accepted.
+  // Even passes take their key off before the release and offer it again in
+  // the first cycle after, odd passes keep it offered through the reset.
+  task automatic reset_in_flight(input int pass);
+    longint  start;
+    longint  accepted_before;
+    realtime length;
+    logic    fresh_key;
+
+    fresh_key = (pass % 2) == 0;
+    queue_reset_keys(24);
+    case (pass % 3)
+      0: result_pattern = ready_low();
+      1: result_pattern = ready_toggle();
+      default: result_pattern = ready_low();
+    endcase
+    accepted_before = keys_accepted;
+    release_keys();
+    while (keys_accepted == accepted_before)
+      @(negedge clk);
+    start = clk_edge;
+    while (clk_edge < start + pass) begin
+      if (pass % 3 == 2 && clk_edge == start + pass - 3 - pass % 4)
+        result_pattern = ready_high();
+      @(negedge clk);
+    end
+
+    // The reset lands anywhere in the cycle and lasts 16 to 24 ns
+    #($urandom_range(940) / 1000.0);
+    rst_n = 1'b0;
+    hold_keys = 1'b1;
+    source.keys.delete();
+    if (keys_in_flight.size() > 0)
+      $display("rst_n pass %0d: %0d keys undelivered, accepted %0d to %0d edges before the reset, result_valid %0d",
+               pass, keys_in_flight.size(), clk_edge - keys_in_flight[keys_in_flight.size() - 1].accept_edge,
+               clk_edge - keys_in_flight[0].accept_edge, result_valid);
+    else
+      $display("rst_n pass %0d: no key undelivered", pass);
+    length = 16.0 + $urandom_range(8000) / 1000.0;
+    #(length / 2.0);
+    if (fresh_key) begin
+      key_valid = 1'b0;
+      key_data  = '0;
+      key_tag   = '0;
+    end
+    result_pattern = $urandom_range(1) ? ready_high() : ready_low();
+    #(length / 2.0);
+
+    // Released while clk is high, with a key and a ring read offered at once
+    @(posedge clk);
+    #(clk_high / 2.0 + 0.001);
+    rst_n = 1'b1;
+    if (fresh_key) begin
+      key_valid = 1'b1;
+      key_data  = reset_keys[pass % 4];
+      key_tag   = source.next_tag;
+      source.next_tag++;
+    end
+    void'(ring_post(RING_READ, {8'h00, REG_DEST0 + 8'(pass % DEST_LISTS)}, 32'd0));
+    result_pattern = ready_high();
+    wait_ready();
+    wait_until_idle();
+    reset_tables();
+
+    // The credits survive the reset: the queue fills to its size and no
+    // further, then drains back to back
+    long_hold(pass);
+    trace_results = 1'b1;
+    result_trace.delete();
+    queue_reset_keys(3 * RESULT_QUEUE);
+    release_keys();
+    wait_until_idle();
+    trace_results = 1'b0;
+    if (transfer_gaps() != 0)
+      fail($sformatf("reset pass %0d: %0d gaps between results at the full rate after the reset", pass,
+                     transfer_gaps()));
+    result_trace.delete();
+  endtask
+
+  // ring_rst_n alone, released with a key and a ring write offered in the
+  // first cycle after
+  task automatic ring_reset_access(input int pass);
+    int id;
+    queue_reset_keys(8);
+    release_keys();
+    wait_clk($urandom_range(12));
+    #($urandom_range(940) / 1000.0);
+    ring_rst_n = 1'b0;
+    #(48.0 + $urandom_range(4000) / 1000.0);
+    while (key_valid || source.keys.size() != 0)
+      @(negedge clk);
+    hold_keys = 1'b1;
+    @(posedge clk);
+    #(clk_high / 2.0 + 0.001);
+    ring_rst_n = 1'b1;
+    key_valid  = 1'b1;
+    key_data   = reset_keys[pass % 4];
+    key_tag    = source.next_tag;
+    source.next_tag++;
+    id = ring_post(RING_WRITE, {8'h00, REG_DEST0 + 8'(pass % DEST_LISTS)}, $urandom);
+    ring_wait(id);
+    wait_until_idle();
+  endtask
+
+  task automatic test_result_ready();
+    watchdog_cycles = 400000;
     power_up();
     setup_traffic();
 
+    // One result per cycle
+    full_rate_burst(2000, "full_rate", 1'b1);
+
+    // Ready toggling, random at several densities, and in long runs
+    pattern_window(ready_toggle(), 1000, "toggle", 1'b1);
+    pattern_window(ready_random(25, 1), 1000, "random_25", 1'b0);
+    pattern_window(ready_random(50, 1), 1000, "random_50", 1'b0);
+    pattern_window(ready_random(75, 1), 1000, "random_75", 1'b0);
+    pattern_window(ready_random(90, 1), 1000, "random_90", 1'b0);
+    pattern_window(ready_random(50, 20), 2000, "runs_50", 1'b0);
+    for (int round = 0; round < 4; round++)
+      long_hold(round);
+
+    backpressure_phases();
+
+    // rst_n alone over the whole span of results in flight, then ring_rst_n
+    foreach (reset_keys[i])
+      reset_keys[i] = random_key();
+    reset_tables();
+    for (int pass = 0; pass < 2 * LATENCY_MAX + RESULT_QUEUE; pass++)
+      reset_in_flight(pass);
+    for (int pass = 0; pass < 4; pass++)
+      ring_reset_access(pass);
+    full_rate_burst(200, "after_resets", 1'b0);
+  endtask
+
+  // Random result_ready and status_ready patterns with keys and commands
+  task automatic backpressure_phases();
     // With result_ready and status_ready held low the queues fill to their
     // sizes, 16 results and 4 statuses, and no further, whether the keys and
     // commands come back to back or with gaps
@@ -797,6 +1119,8 @@
     status_pattern = '{mode: 0, high_percent: 100, longest_run: 1, run_left: 0, level: 1'b1};
     wait_until_idle();
     report_statuses();
+    key_offer_percent     = 100;
+    command_offer_percent = 100;
   endtask
 
   // ==========================================================================
@@ -1121,9 +1445,9 @@
       foreach (result_trace[i]) begin
         longint slot;
         longint next_slot;
-        slot = result_trace[i].first_edge - 10;
+        slot = slot_of(result_trace[i].first_edge);
         if (i > 0) begin
-          next_slot = result_trace[i - 1].first_edge - 9;
+          next_slot = slot_of(result_trace[i - 1].first_edge) + 1;
           if (check_slot < 0 && next_slot > accepted && slot != next_slot)
             check_slot = next_slot;
         end
@@ -1773,7 +2097,7 @@
       "latency":        test_latency();
       "commands":       test_commands();
       "priorities":     test_priorities();
-      "backpressure":   test_backpressure();
+      "result_ready":   test_result_ready();
       "ring":           test_ring();
       "ring_live":      test_ring_live();
       "resets":         test_resets();

@@ -52,10 +52,13 @@ module megaflow_cache
   output logic [RING_DATA_BITS-1:0] ring_out_data
 );
 
-  localparam int RESULT_DEPTH = 16;
-  localparam int STATUS_DEPTH = 4;
-  localparam int ROWS         = 2;
-  localparam int RESULT_BITS  = TAG_BITS + 1 + ACTION_BITS + PORT_BITS;
+  localparam int RESULT_DEPTH  = 16;
+  localparam int RECEIVE_DEPTH = 5;
+  localparam int QUEUE_DEPTH   = RESULT_DEPTH - RECEIVE_DEPTH;
+  localparam int STATUS_DEPTH  = 4;
+  localparam int ROWS          = 2;
+  localparam int RESULT_BITS   = TAG_BITS + 1 + ACTION_BITS + PORT_BITS;
+  localparam int CREDIT_BITS   = $clog2(RECEIVE_DEPTH + 1);
 
   logic                                   reset_n;
   logic                                   both_resets_n;
@@ -107,6 +110,17 @@ module megaflow_cache
   logic                                   resolved_hit;
   logic [ACTION_BITS-1:0]                 resolved_action;
   logic [PORT_BITS-1:0]                   resolved_dest;
+
+  logic [RESULT_BITS-1:0]                 resolved_data;
+  logic                                   queue_push;
+  logic                                   queue_valid;
+  logic [RESULT_BITS-1:0]                 queue_data;
+  logic [CREDIT_BITS-1:0]                 link_credits;
+  logic                                   credit_held;
+  logic                                   link_send;
+  logic                                   link_valid;
+  logic [RESULT_BITS-1:0]                 link_data;
+  logic                                   result_credit;
 
   logic                                   result_taken;
   logic                                   status_taken;
@@ -480,7 +494,7 @@ module megaflow_cache
   /* verilator lint_on UNUSEDSIGNAL */
 
   // --------------------------------------------------------------------------
-  // Merge, destination and queues
+  // Merge and destination
   // --------------------------------------------------------------------------
 
   priority_merge #(
@@ -535,19 +549,73 @@ module megaflow_cache
     .ring_data     (dest_read_data)
   );
 
+  // --------------------------------------------------------------------------
+  // Result queue and link
+  // --------------------------------------------------------------------------
+
+  assign resolved_data = {resolved_tag, resolved_hit, resolved_action, resolved_dest};
+
+  // A result goes straight to the link when the queue is empty and a credit
+  // is held. Otherwise it waits in the queue, whose oldest item leaves at each
+  // edge with a credit. The queue holds nothing while its port register is
+  // empty, so a result passing it never overtakes one inside.
+  assign credit_held = link_credits != '0;
+  assign link_send   = credit_held & (queue_valid | resolved_valid);
+  assign queue_push  = resolved_valid & (queue_valid | ~credit_held);
+
   output_queue #(
     .WIDTH (RESULT_BITS),
-    .DEPTH (RESULT_DEPTH)
+    .DEPTH (QUEUE_DEPTH)
   ) u_result_queue (
     .clk       (clk),
     .reset_n   (reset_n),
     .scan_en   (scan_en),
-    .push      (resolved_valid),
-    .push_data ({resolved_tag, resolved_hit, resolved_action, resolved_dest}),
-    .out_valid (result_valid),
-    .out_ready (result_ready),
-    .out_data  ({result_tag, result_hit, result_action, result_dest})
+    .push      (queue_push),
+    .push_data (resolved_data),
+    .out_valid (queue_valid),
+    .out_ready (credit_held),
+    .out_data  (queue_data)
   );
+
+  // Link launch registers. The credit wire from the east edge enters the
+  // count directly, so a credit is spent again five cycles after it was.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      link_credits <= CREDIT_BITS'(RECEIVE_DEPTH);
+      link_valid   <= 1'b0;
+    end else begin
+      link_credits <= link_credits - CREDIT_BITS'(link_send) + CREDIT_BITS'(result_credit);
+      link_valid   <= link_send;
+    end
+  end
+
+  // The data holds between sends, so the wires across the die toggle only
+  // with results.
+  always_ff @(posedge clk) begin
+    if (link_send) begin
+      link_data <= queue_valid ? queue_data : resolved_data;
+    end
+  end
+
+  result_port #(
+    .WIDTH (RESULT_BITS),
+    .DEPTH (RECEIVE_DEPTH)
+  ) u_result_port (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .link_valid   (link_valid),
+    .link_data    (link_data),
+    .credit       (result_credit),
+    .result_valid (result_valid),
+    .result_ready (result_ready),
+    .result_data  ({result_tag, result_hit, result_action, result_dest})
+  );
+
+  assign result_taken = result_credit;
+
+  // --------------------------------------------------------------------------
+  // Status queue
+  // --------------------------------------------------------------------------
 
   output_queue #(
     .WIDTH (STATUS_BITS),
@@ -562,17 +630,6 @@ module megaflow_cache
     .out_ready (status_ready),
     .out_data  (status_code)
   );
-
-  // result_ready crosses the die from the east edge, so the credit it returns
-  // is registered. A credit then comes back one cycle late, which the 16
-  // places of the result queue still cover at one key per cycle.
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      result_taken <= 1'b0;
-    end else begin
-      result_taken <= result_valid & result_ready;
-    end
-  end
 
   assign status_taken = status_valid & status_ready;
 
