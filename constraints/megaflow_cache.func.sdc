@@ -94,10 +94,13 @@ set_output_delay {*}$ring_outside -max 2500 $ring_scan_out
 set_output_delay {*}$ring_outside -min 0    $ring_scan_out
 
 # The chain ends cross the die with no register on the way, and their data counts only with scan_en
-# at 1, where both clocks run at 10 ns. Every scan flop takes SI only with SE high, and every SE pin is
-# on scan_en, which this mode holds at 0, so no functional edge samples these paths. They are bounded
-# here by the shift period, so that no endpoint is left open: eleven clk cycles (10.35 ns) or three
-# ring_clk cycles (12 ns), with hold on the launch edge.
+# at 1, where both clocks run at 10 ns. Every load of a scan_in port is the SI pin of a scan flop, which
+# takes SI only with SE high. Every SE pin is on scan_en through buffers and inverter pairs, and this
+# mode holds scan_en at 0, so no functional edge samples a path from scan_in. Every scan_out port is
+# the output of a scan flop and carries data only in shift mode. The check-scan-exceptions target
+# proves these on the routed netlists of both levels. The paths are bounded here by the shift period,
+# so that no endpoint is left open: eleven clk cycles (10.35 ns) or three ring_clk cycles (12 ns),
+# with hold on the launch edge.
 set_multicycle_path -setup 11 -from $clk_scan_in
 set_multicycle_path -hold  10 -from $clk_scan_in
 set_multicycle_path -setup 3  -from $ring_scan_in

@@ -613,13 +613,85 @@ if {$stage eq "place"} {
 # ------------------------------------------------------------------------------
 # West column of the top
 # ------------------------------------------------------------------------------
-if {$design eq "megaflow_cache"} {
-  set column ""
-  foreach region [$block getRegions] {
-    if {[$region getName] eq "west_column"} {
-      set column [lindex [$region getBoundaries] 0]
+# Every cell of the netlist stands in the west column, except the result port
+# stage, which stands in its own region at the east edge. Cells that the flow
+# adds later join no group: the trunk repeaters at the floorplan, and
+# buffers from placement on.
+proc region_of {inst} {
+  set group [$inst getGroup]
+  if {$group eq "NULL"} {
+    return ""
+  }
+  return [$group getName]
+}
+
+# A cell of the stage is one of its registers, which keep the module's name,
+# or logic whose loads are none in the west column.
+proc stage_member {inst} {
+  if {[is_flop $inst]} {
+    return [string match $::result_stage.* [$inst getName]]
+  }
+  if {[region_of $inst] ne "result_port"} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isInputSignal] && [region_of [$load getInst]] eq "west_column"} {
+        return 0
+      }
     }
   }
+  return 1
+}
+
+proc in_own_region {inst} {
+  set wanted [expr {[stage_member $inst] ? "result_port" : "west_column"}]
+  if {[region_of $inst] ne $wanted || ![dict exists $::region_boxes $wanted]} {
+    return 0
+  }
+  if {$::stage eq "floorplan"} {
+    return 1
+  }
+  set box    [$inst getBBox]
+  set region [dict get $::region_boxes $wanted]
+  return [expr {[$box xMin] >= [$region xMin] && [$box xMax] <= [$region xMax] &&
+                [$box yMin] >= [$region yMin] && [$box yMax] <= [$region yMax]}]
+}
+
+if {$design eq "megaflow_cache"} {
+  set region_boxes [dict create]
+  foreach region [$block getRegions] {
+    dict set region_boxes [$region getName] [lindex [$region getBoundaries] 0]
+  }
+  set column ""
+  if {[dict exists $region_boxes west_column]} {
+    set column [dict get $region_boxes west_column]
+  }
+  set strays {}
+  set stage_count 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [is_tap $inst] || [string match FILLER* [$master getName]]} {
+      continue
+    }
+    set name [$inst getName]
+    if {[stage_member $inst]} {
+      incr stage_count
+    }
+    if {[region_of $inst] eq ""} {
+      if {([is_flop $inst] && [string match $result_stage.* $name]) ||
+          ($stage eq "floorplan" && ![regexp {^(slot|result|link|credit)_repeater} $name])} {
+        lappend strays $name
+      }
+    } elseif {![in_own_region $inst]} {
+      lappend strays $name
+    }
+  }
+  expect column:top_cells {[llength $strays] == 0 && $stage_count > 0} \
+    [expr {[llength $strays] == 0 ? "$stage_count cells of $result_stage at the east edge, the rest in the west column" : "[llength $strays] away from their region: [lrange $strays 0 3]"}]
   if {$column eq ""} {
     fail column:region "no west_column region"
   } else {
@@ -650,14 +722,7 @@ if {$design eq "megaflow_cache"} {
           }
           if {[is_flop $inst]} {
             incr port_registers
-            set box [$inst getBBox]
-            if {$stage eq "floorplan"} {
-              set group [$inst getGroup]
-              if {$group eq "NULL" || [$group getName] ne "west_column"} {
-                lappend outside [$inst getName]
-              }
-            } elseif {[$box xMin] < [$column xMin] || [$box xMax] > [$column xMax] ||
-                      [$box yMin] < [$column yMin] || [$box yMax] > [$column yMax]} {
+            if {![in_own_region $inst]} {
               lappend outside [$inst getName]
             }
             continue
@@ -671,7 +736,7 @@ if {$design eq "megaflow_cache"} {
       }
     }
     expect column:port_registers {[llength $outside] == 0} \
-      [expr {[llength $outside] == 0 ? "$port_registers port register pins, all in the west column" : "outside: [lrange $outside 0 3]"}]
+      [expr {[llength $outside] == 0 ? "$port_registers port register pins, all in their regions" : "outside: [lrange $outside 0 3]"}]
   }
 }
 

@@ -167,16 +167,44 @@ set_propagated_clock [all_clocks]
 # The SDC's output loads are timed wrongly until the SPEF is read again.
 read_parasitics
 
-# Nets that the partition's extraction left open (loads without a resistor
-# to their driver) are counted but do not fail the run.
-tee -variable annotation -quiet {report_parasitic_annotation}
+# A driver without parasitics fails the run if its net has a load. Outputs
+# that drive nothing, such as a full adder's unused carry (148 in each
+# partition, 4 at the top), have no net in the SPEF and time nothing.
+tee -variable annotation -quiet {report_parasitic_annotation -report_unannotated}
 set unannotated 0
+set dangling 0
 set partial 0
-regexp {(\d+) unannotated drivers} $annotation -> unannotated
-regexp {(\d+) partially unannotated drivers} $annotation -> partial
-puts "flat: parasitics missing on $unannotated drivers, partly missing on $partial"
+set listed 0
+set section ""
+foreach line [split $annotation "\n"] {
+  if {[regexp {Found (\d+) unannotated drivers} $line -> count]} {
+    set listed $count
+    set section unannotated
+  } elseif {[regexp {Found (\d+) partially unannotated drivers} $line -> partial]} {
+    set section partial
+  } elseif {$section eq "unannotated" && [regexp {^\s+(\S+)$} $line -> pin_name]} {
+    set net [get_nets -quiet -of_objects [get_pins $pin_name]]
+    set loads 0
+    if {$net ne ""} {
+      set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+      incr loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
+    }
+    if {$loads > 0} {
+      incr unannotated
+    } else {
+      incr dangling
+    }
+  }
+}
+if {$unannotated + $dangling != $listed} {
+  fail "parasitic annotation report: $listed drivers listed, [expr {$unannotated + $dangling}] read"
+}
+puts "flat: parasitics missing on $unannotated drivers with loads, $dangling without, partly missing on $partial"
 if {$unannotated > 0} {
   fail "$unannotated drivers without parasitics"
+}
+if {$partial > 0} {
+  fail "$partial drivers with parasitics in part"
 }
 
 # ------------------------------------------------------------------------------

@@ -19,10 +19,16 @@ if {[info exists ::env(FLOW_PARTITION_VIEWS)]} {
 # The partition's hash stage keeps the specification's 150 ps of setup slack
 # for the late change. Repair holds every path of the partition to it, which
 # touches only the hash and compare paths. Hold inside a partition reads a few
-# ps worse in flat timing than alone, so every stage keeps 10 ps of hold.
-set setup_margins {tuple_engine 150 megaflow_cache 0}
-set setup_margin  [dict get $setup_margins $design]
-set hold_margin   10
+# ps worse in flat timing than alone, so every stage keeps 10 ps of hold. The
+# top's repair on extracted wires keeps 16 ps, since sign-off read one slot
+# input 11 ps worse at FF than that repair did (-1.4 ps into u_tuple4, run
+# top-route-13). A margin of 20 ps from the tree on took 3,400 more buffers
+# and overflowed the global route.
+set setup_margins       {tuple_engine 150 megaflow_cache 0}
+set setup_margin        [dict get $setup_margins $design]
+set hold_margin         10
+set routed_hold_margins {tuple_engine 10 megaflow_cache 16}
+set routed_hold_margin  [dict get $routed_hold_margins $design]
 
 # The partition's slot and result ports have only their share of each
 # crossing, which the hash stage's margin would put out of reach, and repair

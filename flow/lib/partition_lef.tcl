@@ -9,10 +9,13 @@
 # that the top's router can reach the pins without touching them. A closed
 # strip left the router no room at the pins (run top-route-03, 6,748 markers
 # at the pin edges), and an empty one let the top's wires run into the
-# partition's (two LVS shorts in run top-route-01). Shapes that touch a pin
-# belong to its net and stay open. M6 and V5 are closed above the top level's
-# band; in the band only the M6 supply straps stand, which the top sees as
-# pins and routes between.
+# partition's (two LVS shorts in run top-route-01). Shapes of a pin's net that
+# reach the pin, directly or through other shapes of that net, stay open. A
+# via pad that began 1 nm past the end of its pin was written as an
+# obstruction, and the end-of-line keep-out of every top wire ending on that
+# pin reached it (112 M5 markers in the sign-off of run top-route-13). M6 and
+# V5 are closed above the top level's band; in the band only the M6 supply
+# straps stand, which the top sees as pins and routes between.
 set edge_strip 1.0
 
 proc lef_rect {box} {
@@ -26,10 +29,12 @@ proc overlaps {a b} {
   return [expr {$ax0 <= $bx1 && $bx0 <= $ax1 && $ay0 <= $by1 && $by0 <= $ay1}]
 }
 
-# Boxes of the partition's wires and vias on one layer, in database units
+# Boxes of the partition's wires and vias on one layer, in database units,
+# each with the name of its net
 proc layer_shapes {layer_name} {
   set shapes {}
   foreach net [[block] getNets] {
+    set net_name [$net getName]
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       set iterator [odb::dbWireShapeItr]
@@ -44,12 +49,12 @@ proc layer_shapes {layer_name} {
           lassign [$shape getViaXY] x y
           foreach box [$via getBoxes] {
             if {[[$box getTechLayer] getName] eq $layer_name} {
-              lappend shapes [list [expr {[$box xMin] + $x}] [expr {[$box yMin] + $y}] \
-                                   [expr {[$box xMax] + $x}] [expr {[$box yMax] + $y}]]
+              lappend shapes [list $net_name [list [expr {[$box xMin] + $x}] [expr {[$box yMin] + $y}] \
+                                                  [expr {[$box xMax] + $x}] [expr {[$box yMax] + $y}]]]
             }
           }
         } elseif {[[$shape getTechLayer] getName] eq $layer_name} {
-          lappend shapes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+          lappend shapes [list $net_name [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]]
         }
       }
     }
@@ -58,7 +63,7 @@ proc layer_shapes {layer_name} {
         set boxes [expr {[$sbox isVia] ? [$sbox getViaBoxes] : [list $sbox]}]
         foreach box $boxes {
           if {[[$box getTechLayer] getName] eq $layer_name} {
-            lappend shapes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            lappend shapes [list $net_name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
           }
         }
       }
@@ -79,7 +84,7 @@ proc obstruction_rects {layer_name} {
         if {[[$box getTechLayer] getName] ne $layer_name} {
           continue
         }
-        lappend pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        lappend pins [list [[$bterm getNet] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
         if {[$box yMin] == [$die yMin]} {
           lset inner 1 [expr {[$die yMin] + $strip}]
         } elseif {[$box yMax] == [$die yMax]} {
@@ -98,22 +103,48 @@ proc obstruction_rects {layer_name} {
   if {[llength $pins] == 0} {
     return $rects
   }
+  # Shapes in the strip, by net
   lassign $inner x0 y0 x1 y1
+  set strip_shapes [dict create]
   foreach shape [layer_shapes $layer_name] {
-    lassign $shape sx0 sy0 sx1 sy1
+    lassign $shape net_name box
+    lassign $box sx0 sy0 sx1 sy1
     if {$sx0 >= $x0 && $sx1 <= $x1 && $sy0 >= $y0 && $sy1 <= $y1} {
       continue
     }
-    set on_pin 0
-    foreach pin $pins {
-      if {[overlaps $shape $pin]} {
-        set on_pin 1
-        break
+    dict lappend strip_shapes $net_name $box
+  }
+
+  # Open shapes grow from the pins through overlapping shapes of each net
+  set open [dict create]
+  foreach pin $pins {
+    dict lappend open {*}$pin
+  }
+  dict for {net_name boxes} $strip_shapes {
+    set reached [expr {[dict exists $open $net_name] ? [dict get $open $net_name] : {}}]
+    set left $boxes
+    set grown 1
+    while {$grown && [llength $left] > 0} {
+      set grown 0
+      set still {}
+      foreach box $left {
+        set touches 0
+        foreach other $reached {
+          if {[overlaps $box $other]} {
+            set touches 1
+            break
+          }
+        }
+        if {$touches} {
+          lappend reached $box
+          set grown 1
+        } else {
+          lappend still $box
+        }
       }
+      set left $still
     }
-    if {!$on_pin} {
-      lappend rects $shape
-    }
+    lappend rects {*}$left
   }
   return $rects
 }

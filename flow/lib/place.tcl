@@ -30,6 +30,43 @@ buffer_ports -inputs -outputs
 set_max_fanout $max_fanout [current_design]
 repair_design
 
+# Inputs that got a port buffer, with the buffer's master
+proc port_buffer {net} {
+  set loads [$net getITerms]
+  if {[llength $loads] != 1} {
+    return ""
+  }
+  set master [[[lindex $loads 0] getInst] getMaster]
+  if {[$master isBlock] || ![string match BUF* [$master getName]]} {
+    return ""
+  }
+  return [$master getName]
+}
+
+set port_buffers {}
+foreach bterm [[block] getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] eq "INPUT" && $net ne "NULL" && [port_buffer $net] ne ""} {
+    lappend port_buffers [list [$bterm getName] [port_buffer $net]]
+  }
+}
+
+# Setup repair may take a port buffer out as a gain in delay, and the port
+# then meets logic directly, so a lost one is put back after each repair.
+proc restore_port_buffers {} {
+  set restored 0
+  foreach entry $::port_buffers {
+    lassign $entry port master
+    set net [[[block] findBTerm $port] getNet]
+    if {[port_buffer $net] ne ""} {
+      continue
+    }
+    insert_buffer -net [$net getName] -buffer_cell $master
+    incr restored
+  }
+  puts "place: $restored port buffers put back"
+}
+
 # ------------------------------------------------------------------------------
 # Setup repair
 # ------------------------------------------------------------------------------
@@ -38,6 +75,7 @@ repair_design
 # the clock tree.
 repair_timing -setup -setup_margin 0 -skip_vt_swap
 release_added_cells
+restore_port_buffers
 
 # ------------------------------------------------------------------------------
 # Legalization
@@ -49,6 +87,7 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0 -skip_vt_swap
 release_added_cells
+restore_port_buffers
 detailed_placement
 check_placement -verbose
 

@@ -24,6 +24,24 @@ foreach inst [[block] getInsts] {
   }
 }
 
+# The result port stage at the east edge gets its clock from the partitions'
+# trunk rather than the west column's tree, so its registers are taken off
+# the clock as well and get a tree of their own.
+set stage_clock_pins {}
+foreach inst [[block] getInsts] {
+  if {![string match $result_stage.* [$inst getName]]} {
+    continue
+  }
+  set pin [$inst findITerm CLK]
+  if {$pin ne "NULL" && [$pin getNet] ne "NULL"} {
+    lappend stage_clock_pins [list $pin [[$pin getNet] getName]]
+    $pin disconnect
+  }
+}
+if {[llength $stage_clock_pins] == 0} {
+  error "no clocked cells in $result_stage"
+}
+
 # ------------------------------------------------------------------------------
 # Register trees
 # ------------------------------------------------------------------------------
@@ -35,6 +53,25 @@ set clock_cluster_span 30
 clock_tree_synthesis {*}[flow_hook tree_options $clock_max_skew] \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_span
 
+# Result port stage: a root buffer at the stage's middle and a tree below it.
+# The root joins the trunk further down.
+set stage_box    [lindex [[[block] findRegion result_port] getBoundaries] 0]
+set stage_x      [to_um [expr {([$stage_box xMin] + [$stage_box xMax]) / 2}]]
+set stage_y      [to_um [expr {([$stage_box yMin] + [$stage_box yMax]) / 2}]]
+set stage_loads  {}
+foreach entry $stage_clock_pins {
+  lassign $entry pin net_name
+  $pin connect [[block] findNet $net_name]
+  lappend stage_loads [get_pins [string map {[ \\[ ] \\]} [[$pin getInst] getName]]/CLK]
+}
+insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $stage_loads -location [list $stage_x $stage_y] \
+  -buffer_name clk_result_root -net_name clk_result_root
+set stage_root [lindex [lsearch -all -inline [lmap inst [[block] getInsts] {$inst getName}] clk_result_root*] 0]
+set stage_net  [[[[block] findInst $stage_root] findITerm Y] getNet]
+clock_tree_synthesis {*}[flow_hook tree_options $clock_max_skew] -clk_nets [$stage_net getName] \
+  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_span
+[[[block] findInst $stage_root] findITerm A] disconnect
+
 # ------------------------------------------------------------------------------
 # Scan chains by leaf
 # ------------------------------------------------------------------------------
@@ -43,15 +80,19 @@ clock_tree_synthesis {*}[flow_hook tree_options $clock_max_skew] \
 # their scan inputs. Each chain of the top is stitched again on the built
 # tree: the leaves in a serpentine over the column, the flops of a leaf from
 # the one nearest the chain's last flop, so that only the steps between
-# leaves see the skew of the tree. Buffers left driving nothing go.
+# leaves see the skew of the tree. Buffers and inverters left driving
+# nothing go. Repair put an inverter pair on the chain where a launch
+# register of the result link also drives its own hold logic.
 proc buffer_loads {net} {
   set found {}
   set nets [list $net]
   while {[llength $nets] > 0} {
     set net [lindex $nets 0]
     set nets [lrange $nets 1 end]
+    # Only a scan output ends a chain. A result port register drives its
+    # output pin and the next flop on the chain from one net.
     foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "OUTPUT"} {
+      if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
         lappend found $bterm
       }
     }
@@ -60,7 +101,7 @@ proc buffer_loads {net} {
         continue
       }
       set inst [$iterm getInst]
-      if {[string match BUF* [[$inst getMaster] getName]]} {
+      if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
         set output [[$inst findITerm Y] getNet]
         if {$output ne "NULL"} {
           lappend nets $output
@@ -112,7 +153,7 @@ proc remove_dead_buffers {nets} {
         incr loads
       }
     }
-    if {$loads > 0 || $driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+    if {$loads > 0 || $driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
       continue
     }
     set input [[$driver findITerm A] getNet]
@@ -126,7 +167,7 @@ proc remove_dead_buffers {nets} {
 }
 
 foreach {chain clock} $scan_chains {
-  # Chain as stitched, followed through the buffers on it
+  # Chain as stitched, followed through the buffers and inverter pairs on it
   set flops {}
   set found [buffer_loads [[[block] findBTerm "scan_in\[$chain\]"] getNet]]
   set head_net [[lindex $found 0] getNet]
@@ -308,6 +349,19 @@ foreach clock $trunk_clocks {
   }
 }
 
+# The stage's root hangs on the trunk of the partitions at the east end of
+# the north row, beside the leaf of u_tuple7, whose pin is closest to it.
+set east_leaf ""
+foreach iterm [[[[[block] findInst u_tuple7] findITerm clk] getNet] getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set east_leaf [$iterm getInst]
+  }
+}
+if {$east_leaf eq ""} {
+  error "no trunk leaf drives u_tuple7/clk"
+}
+[[[block] findInst $stage_root] findITerm A] connect [[$east_leaf findITerm A] getNet]
+
 # ------------------------------------------------------------------------------
 # Balance
 # ------------------------------------------------------------------------------
@@ -348,7 +402,7 @@ proc balance_clock {clock} {
   for {set step 0} {$step < 40} {incr step} {
     estimate_parasitics -placement
     set pins [lindex [mean_arrival [lmap entry [pin_arrivals $clock] {get_pins [lindex $entry 0]}] slow $clock] 0]
-    set registers [lindex [mean_arrival [flop_clock_pins $clock] slow $clock] 0]
+    set registers [lindex [mean_arrival [column_clock_pins $clock] slow $clock] 0]
     set gap [expr {$pins + $insertion - $registers}]
     if {abs($gap) <= $::tolerance || $gap * $last_gap < 0} {
       break
@@ -371,6 +425,48 @@ proc balance_clock {clock} {
   return $inserted
 }
 
+# Clock pins of the west column's flops
+proc column_clock_pins {clock} {
+  set pins {}
+  foreach pin [flop_clock_pins $clock] {
+    if {![string match $::result_stage.* [get_full_name [get_cells -of_objects $pin]]]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+# Delay buffers ahead of the stage's root, until the stage's registers see
+# clk with the west column's at the slow corner, to within one delay buffer.
+# Both branches end in buffers, so they follow each other over the corners.
+proc balance_stage {} {
+  set stage_pins [lmap entry $::stage_clock_pins {
+    get_pins [string map {[ \\[ ] \\]} [[[lindex $entry 0] getInst] getName]]/CLK
+  }]
+  set root_pin [get_pins $::stage_root/A]
+  set inserted 0
+  set last_gap 0.0
+  for {set step 0} {$step < 40} {incr step} {
+    estimate_parasitics -placement
+    set stage    [lindex [mean_arrival $stage_pins slow clk] 0]
+    set registers [lindex [mean_arrival [column_clock_pins clk] slow clk] 0]
+    set gap [expr {$registers - $stage}]
+    if {$gap <= $::tolerance || ($step > 0 && $gap >= $last_gap)} {
+      break
+    }
+    set last_gap $gap
+    insert_buffer -buffer_cell $::delay_buffer -load_pins $root_pin \
+      -buffer_name clk_result_delay -net_name clk_result_delay
+    incr inserted
+  }
+  puts [format "clock: result port stage %.1f ps, west column %.1f ps at the slow corner, %d delay buffers" \
+    $stage $registers $inserted]
+  if {$gap < -$::tolerance} {
+    error [format "clk: the result port stage is %.1f ps later than the west column" [expr {-$gap}]]
+  }
+  return $inserted
+}
+
 # Repair after the tree moved the west column's register mean by about 48 ps
 # at SS while the trunks were held (runs/clock-levels.rst), so the clocks
 # are balanced again on the repaired placement. The new delay buffers are held
@@ -381,6 +477,7 @@ proc clock_after_repair {} {
   foreach clock $::trunk_clocks {
     incr inserted [balance_clock $clock]
   }
+  incr inserted [balance_stage]
   puts "clock: $inserted delay buffers after repair"
   hold_trunk_cells
 }
@@ -388,7 +485,7 @@ proc clock_after_repair {} {
 proc trunk_cell_names {} {
   set trunk_cells {}
   foreach inst [[block] getInsts] {
-    if {[regexp {^(clk|ring_clk)_(trunk|register_root|balance)} [$inst getName]]} {
+    if {[regexp {^(clk|ring_clk)_(trunk|register_root|balance)|^clk_result_(root|delay)} [$inst getName]]} {
       lappend trunk_cells [$inst getName]
     }
   }
@@ -428,6 +525,8 @@ foreach clock $trunk_clocks {
   trunk_buffer $register_loads {*}[dict get $roots $clock] ${clock}_register_root
   incr delays [balance_clock $clock]
 }
+
+incr delays [balance_stage]
 
 puts "clock: $delays delay buffers on the trunks"
 

@@ -37,7 +37,7 @@ set cell_area    [scan_cell_area]
 set west_width   [expr {max($min_west_column, $cell_area / ($west_utilization * $core_height))}]
 set column0_x    [snap_up [expr {$m + $west_width + $west_channel}] $x_step]
 set column_pitch [snap_up [expr {$partition_width + $column_channel}] $x_step]
-set core_right   [expr {$column0_x + 3 * $column_pitch + $partition_width}]
+set core_right   [expr {$column0_x + 3 * $column_pitch + $partition_width + $east_strip}]
 set core_width   [snap_up [expr {$core_right - $m}] $site_width]
 set die_width    [expr {$core_width + 2.0 * $m}]
 set die_height   [expr {$core_height + 2.0 * $m}]
@@ -78,14 +78,102 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
 set region [odb::dbRegion_create [block] west_column]
 odb::dbBox_create $region [to_dbu $m] [to_dbu $m] [to_dbu $west_right] [to_dbu $core_top]
 $region setRegionType INCLUSIVE
+# The result port stage is its registers, which keep the module's name, and
+# the logic in front of their inputs back to other registers and the ports,
+# since synthesis gives that logic names of its own.
+proc is_register {inst} {
+  return [[$inst getMaster] isSequential]
+}
+set stage_set [dict create]
+set frontier {}
+foreach inst [[block] getInsts] {
+  if {[string match $result_stage.* [$inst getName]] && [is_register $inst]} {
+    dict set stage_set $inst 1
+    lappend frontier $inst
+  }
+}
+while {[llength $frontier] > 0} {
+  set inst [lindex $frontier end]
+  set frontier [lrange $frontier 0 end-1]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set driver [$other getInst]
+      if {[$other isOutputSignal] && ![dict exists $stage_set $driver] && ![is_register $driver] &&
+          ![[$driver getMaster] isBlock] && ![string match TIE* [[$driver getMaster] getName]]} {
+        dict set stage_set $driver 1
+        lappend frontier $driver
+      }
+    }
+  }
+}
+
+# Logic in front of the stage that also feeds the west column would pull the
+# two ends together, so the stage must not share any.
+foreach inst [dict keys $stage_set] {
+  if {[is_register $inst]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isInputSignal] && ![dict exists $stage_set [$load getInst]]} {
+        error "[$inst getName] in front of $result_stage also drives [[$load getInst] getName]"
+      }
+    }
+  }
+}
+
 set group [odb::dbGroup_create $region west_column]
 set top_cells 0
+set stage_cells {}
 foreach inst [[block] getInsts] {
   set master [$inst getMaster]
-  if {![$master isBlock] && [$master getType] ne "CORE_WELLTAP"} {
+  if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
+    continue
+  }
+  if {[dict exists $stage_set $inst]} {
+    lappend stage_cells $inst
+  } else {
     $group addInst $inst
     incr top_cells
   }
+}
+
+# ------------------------------------------------------------------------------
+# Result port stage
+# ------------------------------------------------------------------------------
+# The result port's registers and receive queue stand in the east strip beside
+# the result pins, in the channel's height and as far above and below it as
+# their scan-inserted area needs at the stage's utilization.
+if {[llength $stage_cells] == 0} {
+  error "no cells of $result_stage in the netlist"
+}
+set stage_area 0.0
+foreach inst $stage_cells {
+  set master [$inst getMaster]
+  set twin [scan_twin [$master getName]]
+  if {$twin ne ""} {
+    set master [[ord::get_db] findMaster $twin]
+  }
+  set stage_area [expr {$stage_area + [master_area $master]}]
+}
+set stage_height [snap_up [expr {max($row_channel, $stage_area / ($stage_utilization * $east_strip))}] $row_height]
+set stage_middle [expr {$row0_y + $partition_height + ($row1_y - $row0_y - $partition_height) / 2.0}]
+set stage_bottom [snap_down [expr {$stage_middle - $stage_height / 2.0}] $row_height]
+set stage_left   [expr {$core_right - $east_strip}]
+set stage_region [odb::dbRegion_create [block] result_port]
+odb::dbBox_create $stage_region [to_dbu $stage_left] [to_dbu $stage_bottom] \
+  [to_dbu $core_right] [to_dbu [expr {$stage_bottom + $stage_height}]]
+$stage_region setRegionType INCLUSIVE
+set stage_group [odb::dbGroup_create $stage_region result_port]
+foreach inst $stage_cells {
+  $stage_group addInst $inst
 }
 
 set data_inputs  [get_ports {key_* cmd_* status_ready result_ready ring_in_*}]
@@ -141,6 +229,14 @@ place_edge_pins $north_pins north $pin_layer_ns $m $column0_x
 # every partition and no band over a partition loses a track to them. The
 # script stops if one reaches further into a partition than its halo.
 # The cut pitches keep the V6 and V8 via arrays at the rule deck's spacing.
+#
+# The static drop analysis takes a partition's whole current at the middle of
+# its M6 pins. With the M7 straps at 10.8 um, the nearest V6 stack stood up to
+# 5.4 um from there, and that piece of 0.288 um M6 alone cost 17.6 mV (3.24% in
+# the sign-off of run top-route-13). The M7 pitch is therefore a sixteenth of
+# the partition pitch, which keeps it on the 1 nm grid, and a VSS and VDD pair
+# stands on the middle of every partition. M8 and M9 carry no signals and
+# run at 10.8 um, which halves the length of M8 to the nearest M9 strap.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -185,14 +281,19 @@ if {$vss_y eq "" || $vss_y - $vdd_y >= $m6_pitch} {
 set m6_offset  [expr {fmod($row0_y + $vdd_y - $m, $m6_pitch)}]
 set m6_spacing [expr {$vss_y - $vdd_y - $m6_width}]
 
+set m7_width   0.544
+set m7_spacing 0.256
+set m7_pitch   [expr {$column_pitch / 16}]
+set m7_offset  [expr {fmod($column0_x + $partition_width / 2 - ($m7_width + $m7_spacing) / 2 - $m, $m7_pitch)}]
+
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset $m6_offset
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.6   -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.6   -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset $m7_offset
+add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.6   -pitch 10.8 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.6   -pitch 10.8 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -237,6 +338,25 @@ set site_dbu        [$site_object getWidth]
 set repeater_margin [expr {$column_pitch / 8.0}]
 set trunk_nets      {}
 set repeaters       {}
+
+# Repeaters per partition pitch on the slot bus and the partitions' results.
+# A pitch's routed length is the pitch times the detour plus the drop to the
+# pin, and its edge at SS is taken as 2.2 times the wire's own RC delay and
+# that of the wire into the load, so the pitch is split until that meets the
+# target below the library's limit.
+proc trunk_slew {length} {
+  set r $::trunk_wire_r
+  set c $::trunk_wire_c
+  set load $::trunk_load_c
+  return [expr {2.2e3 * ($r * $c * $length * $length / 2.0 + $r * $length * $load)}]
+}
+set trunk_segments 1
+while {[trunk_slew [expr {$column_pitch * $trunk_detour / $trunk_segments + $trunk_pin_drop}]] > $trunk_slew_target} {
+  incr trunk_segments
+}
+set trunk_step [expr {$column_pitch / $trunk_segments}]
+puts [format "floorplan: trunk pitch split in %d, %.1f ps a segment against %.0f ps" $trunk_segments \
+  [trunk_slew [expr {$column_pitch * $trunk_detour / $trunk_segments + $trunk_pin_drop}]] $trunk_slew_target]
 
 proc iterm_x {iterm} {
   return [to_um [expr {([[$iterm getBBox] xMin] + [[$iterm getBBox] xMax]) / 2}]]
@@ -393,7 +513,9 @@ proc band_of {y} {
   return [expr {$y < $::middle_y ? "south" : "middle"}]
 }
 
-# Slot bus: below the pins of each column that has columns beyond it
+# Slot bus: from the column's edge, one segment apart below the pins. Started
+# at the first pin instead, the wire from the column took 380 ps of weak
+# buffers from repair (flat timing of top-route-14).
 set slot_nets [dict create]
 foreach partition $partitions {
   foreach iterm [$partition getITerms] {
@@ -408,7 +530,7 @@ dict for {net_name iterms} $slot_nets {
   lappend trunk_nets $net_name
   set sinks [lsort -real -index 0 [lmap iterm $iterms {list [iterm_x $iterm] $iterm}]]
   set band [band_of [iterm_y [lindex $sinks 0 1]]]
-  set x [lindex $sinks 0 0]
+  set x [expr {$west_right + $repeater_margin / 4.0}]
   while {1} {
     set beyond {}
     foreach sink $sinks {
@@ -421,11 +543,11 @@ dict for {net_name iterms} $slot_nets {
       break
     }
     set net [add_repeater slot_repeater $net $beyond $x $band]
-    set x [expr {$x + $column_pitch}]
+    set x [expr {$x + $trunk_step}]
   }
 }
 
-# Partition results: one pitch apart on the way to the column
+# Partition results: one segment apart on the way to the column
 foreach partition $partitions {
   foreach iterm [$partition getITerms] {
     set net [$iterm getNet]
@@ -434,45 +556,84 @@ foreach partition $partitions {
     }
     lappend trunk_nets [$net getName]
     set band [band_of [iterm_y $iterm]]
-    set x [expr {[iterm_x $iterm] - $column_pitch}]
+    set x [expr {[iterm_x $iterm] - $trunk_step}]
     while {$x > $west_right + $repeater_margin} {
       set net [add_repeater result_repeater $net {} $x $band]
-      set x [expr {$x - $column_pitch}]
+      set x [expr {$x - $trunk_step}]
     }
   }
 }
 
-# Result bus: one pitch apart from the column's edge to the east edge, each
-# bit a little further east than the one before, so that the repeaters of one
-# pitch spread along the channel. An input there has its first repeater at
-# the pin, as its port buffer, and its last at the column's edge. These
-# repeaters are SLVT, because the bus crosses the whole die within the share
-# of the period that the port budgets leave inside.
+# Result link: the wires between the west column and the result port stage
+# at the east edge, one repeater a partition pitch, the link eastward from
+# the column's edge and the credit westward from the stage. Each bit starts a
+# little further east than the one before, so that the repeaters of one pitch
+# spread along the channel. The link takes a whole cycle, so its repeaters
+# are of the trunks' own kind.
+proc stage_pin {iterm} {
+  return [dict exists $::stage_set [$iterm getInst]]
+}
+set link_nets   {}
+set credit_nets {}
+foreach net [[block] getNets] {
+  if {[$net isSpecial] || [llength [$net getBTerms]] > 0} {
+    continue
+  }
+  set driver ""
+  set stage_loads {}
+  set other_loads {}
+  foreach iterm [$net getITerms] {
+    # Brackets in the flat cell names are escaped for get_pins
+    set pin_name [string map {[ \\[ ] \\]} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[stage_pin $iterm]} {
+      lappend stage_loads $pin_name
+    } else {
+      lappend other_loads $pin_name
+    }
+  }
+  if {$driver eq "" || [[[$driver getInst] getMaster] isBlock] ||
+      [string match TIE* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  # A launch register's own hold logic stays on its side of the wire.
+  if {![stage_pin $driver] && [llength $stage_loads] > 0} {
+    lappend link_nets [list $net $stage_loads]
+  } elseif {[stage_pin $driver] && [llength $other_loads] > 0} {
+    lappend credit_nets [list $net $other_loads]
+  }
+}
+if {[llength $link_nets] == 0 || [llength $credit_nets] == 0} {
+  error "no result link or credit wire found"
+}
+
+set band [band_of $stage_middle]
 set bus_repeaters {}
-foreach name $east_pins {
-  set bterm [[block] findBTerm $name]
-  set net [$bterm getNet]
+set index 0
+foreach entry $link_nets {
+  lassign $entry net loads
   lappend trunk_nets [$net getName]
-  set port_x [to_um [[$bterm getBBox] xMin]]
-  set band [band_of [to_um [[$bterm getBBox] yMin]]]
-  set stagger [expr {$column_pitch / 2 * [lsearch $east_pins $name] / [llength $east_pins]}]
+  set stagger [expr {$column_pitch / 2 * $index / [llength $link_nets]}]
   set chain_start [llength $repeaters]
-  if {[$bterm getIoType] eq "INPUT"} {
-    set x $port_x
-    while {$x > $west_right} {
-      set net [add_repeater input_repeater $net {} $x $band $bus_repeater_cell]
-      set x [expr {$x - $column_pitch}]
-    }
-  } else {
-    set x [expr {$west_right + $stagger}]
-    while {$x < $port_x - $repeater_margin} {
-      set loads {}
-      if {[llength [$net getITerms]] > 1} {
-        set loads [list $name]
-      }
-      set net [add_repeater output_repeater $net $loads $x $band $bus_repeater_cell]
-      set x [expr {$x + $column_pitch}]
-    }
+  set x [expr {$west_right + $stagger}]
+  while {$x < $stage_left - $repeater_margin} {
+    set net [add_repeater link_repeater $net $loads $x $band]
+    set loads {}
+    set x [expr {$x + $column_pitch}]
+  }
+  lappend bus_repeaters {*}[lrange $repeaters $chain_start end]
+  incr index
+}
+foreach entry $credit_nets {
+  lassign $entry net loads
+  lappend trunk_nets [$net getName]
+  set chain_start [llength $repeaters]
+  set x $stage_left
+  while {$x > $west_right + $repeater_margin} {
+    set net [add_repeater credit_repeater $net $loads $x $band]
+    set loads {}
+    set x [expr {$x - $column_pitch}]
   }
   lappend bus_repeaters {*}[lrange $repeaters $chain_start end]
 }
@@ -510,7 +671,7 @@ foreach name $trunk_nets {
 set_dont_touch $repeaters
 set_dont_touch $held_nets
 
-# The result bus between its repeaters keeps to the upper layers. The slot
+# The result link between its repeaters keeps to the upper layers. The slot
 # bus and the partitions' results stay free: bound to M6 and M7 in their
 # hundreds they left the router more shorts than it started to clear (run
 # top-place-17), and bound to M4 to M7 they left 14,246 router markers in the
@@ -528,24 +689,6 @@ foreach name $bus_repeaters {
 set bus_nets [lsort -unique $bus_nets]
 flow_hook net_layers $result_bus_layers $bus_nets
 
-# result_ready crosses the die into the port and skid registers within the
-# share that its port budget leaves inside, and its pitches cost 74 to 90 ps
-# each at SS (run top-route-04). Its held nets therefore take twice the width
-# and spacing, which halves their resistance.
-create_ndr -name double_width -width *2 -spacing *2
-set ready_nets {}
-foreach net_name $bus_nets {
-  foreach iterm [[[block] findNet $net_name] getITerms] {
-    if {[string match input_repeater* [[$iterm getInst] getName]]} {
-      lappend ready_nets $net_name
-      break
-    }
-  }
-}
-foreach net_name $ready_nets {
-  assign_ndr -ndr double_width -net $net_name
-}
-
 # ------------------------------------------------------------------------------
 # Summary
 # ------------------------------------------------------------------------------
@@ -557,7 +700,11 @@ puts [format "floorplan: south strip %.2f um, row channel %.2f um, column channe
   [expr {$row0_y - $m}] [expr {$row1_y - $row0_y - $partition_height}] [expr {$column_pitch - $partition_width}]]
 puts [format "floorplan: %d trunk repeaters (%s) on %d nets, %d held, one a %.3f um pitch" \
   [llength $repeaters] $repeater_cell [llength $trunk_nets] [llength $held_nets] $column_pitch]
-puts [format "floorplan: %d result bus nets on %s, %d of them at double width" \
-  [llength $bus_nets] $result_bus_layers [llength $ready_nets]]
+puts [format "floorplan: %d result link nets on %s, %d link and %d credit wires" \
+  [llength $bus_nets] $result_bus_layers [llength $link_nets] [llength $credit_nets]]
+puts [format "floorplan: result port stage %d cells, %.1f um2, in %.2f x %.2f um at (%.2f, %.2f) um" \
+  [llength $stage_cells] $stage_area $east_strip $stage_height $stage_left $stage_bottom]
 puts [format "floorplan: M6 straps %.3f um wide at %.3f um and %.3f um above it, every %.2f um" \
   $m6_width [expr {$m + $m6_offset}] [expr {$m6_width + $m6_spacing}] $m6_pitch]
+puts [format "floorplan: M7 straps every %.3f um from %.3f um, a pair on the middle of each partition" \
+  $m7_pitch [expr {$m + $m7_offset}]]

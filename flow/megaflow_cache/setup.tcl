@@ -49,6 +49,9 @@ set row_channel        10.0
 set south_strip        20.0
 set north_strip        20.0
 set west_utilization   0.25
+set east_strip         20.0
+set stage_utilization  0.40
+set result_stage       u_result_port
 set min_west_column    30.0
 set tap_distance       25.0
 set macro_halo         1.0
@@ -60,6 +63,17 @@ set macro_halo         1.0
 set repeater_cell       BUFx12f_ASAP7_75t_L
 set bus_repeater_cell   BUFx12f_ASAP7_75t_SL
 set repeater_keepout    3.0
+
+# Wire of the slot bus and the partitions' results as routed in top-route-13:
+# mostly M2 and M4, 36 ohm and 0.22 fF an um with coupling (kohm, pF, um; target in ps).
+# The router took 1.27 times the pitch and 10 um more down to the pins. The
+# target leaves a quarter of the library's 320 ps for routes that differ.
+set trunk_wire_r        0.036
+set trunk_wire_c        0.00022
+set trunk_load_c        0.0035
+set trunk_detour        1.27
+set trunk_pin_drop      10.0
+set trunk_slew_target   240.0
 set result_bus_layers   M6-M7
 
 # Held trunk nets whose loads see an edge over this (ps) after routing are
