@@ -76,10 +76,13 @@ After each ``rst_n`` the configuration is lost and must be loaded again.
 ==============
 
 The chip must meet the external delays in section 9.2 of the specification,
-counted from the mean clock arrival at the block's port registers. All port
-registers stand in the west column of the block, and ``key_ready`` and
-``cmd_ready`` are register outputs (interface, section 1). The ring ports are timed against ``ring_clk`` and the scan ports
-in shift mode.
+counted from the mean clock arrival at the block's port registers. The key,
+command and status port registers stand in the west column and the result
+port registers at the east edge, each beside its pins (specification,
+sections 8.3 and 9.2). ``key_ready`` and ``cmd_ready`` are register outputs
+(interface, section 1).
+The ring ports are timed against ``ring_clk`` and the scan ports in shift
+mode.
 
 6. Clear Walk and READY
 =======================
@@ -88,8 +91,8 @@ After the release of ``rst_n`` and after a write of 1 to CONTROL.CLEAR the
 block runs a clear walk (interface, section 7.2). It starts within 8 cycles of
 the internal release and lasts 256 cycles. READY therefore rises about 264
 ``clk`` cycles (0.25 us) after the internal release. ``key_ready`` and
-``cmd_ready`` stay low during the walk. A clear walk in mid-traffic holds keys back for
-about 0.24 us, some 143 packets at the full packet rate, and the parser must
+``cmd_ready`` stay low during the walk. A clear walk in mid-traffic holds
+keys back for about 0.24 us, some 143 packets at the full packet rate, and the parser must
 buffer or drop them.
 
 7. Ring Master
@@ -149,23 +152,223 @@ length are taken from the delivered netlist, and test patterns are generated
 from that netlist. The scan port budget is given in section 9.2 of the
 specification.
 
-10. Hand-off Views
+10. Partition Abstract
+======================
+
+10.1 Outline and pins
+---------------------
+
+The block places eight copies of the hardened partition (``u_tuple0`` to
+``u_tuple7``) as a macro of class BLOCK, all in R0. The partition's die is
+147.366 x 98.280 um, the outline frozen in section 7.1 of the
+specification. Every signal pin sits on the die edge, as the table below
+lists.
+
+=====  =====  =========  ========================================================
+edge   layer  direction  pins
+=====  =====  =========  ========================================================
+south  M5     input      ``slot_*`` (294), ``clk``, ``ring_clk``, ``rst_n``,
+                         ``ring_rst_n``, ``scan_en``, ``scan_in[1:0]``,
+                         ``tuple_id[2:0]``, 304 in all
+south  M5     output     ``lookup_*`` (32), ``check_status[2:0]``,
+                         ``scan_out[1:0]``, 37 in all
+west   M4     input      ``ring_in_*`` (51)
+east   M4     output     ``ring_out_*`` (51)
+=====  =====  =========  ========================================================
+
+The clock pins are marked as signal pins in the abstract. The assembly
+identifies them by name.
+
+10.2 Routing layers and M6 band
+-------------------------------
+
+The partition routes on M1 to M6. Its abstract closes M1 to M3 and V1 to V4
+over the whole die. M4 and M5 are closed too, except for a strip
+1.0 um wide along each edge that carries pins on that layer. In the strip
+the abstract holds the partition's own wires, so that the top's router can
+reach the pins without running into them. V5 and M6 are closed above
+38.13 um from the south edge. Below that line lies the band of section 7.4
+of the specification, in which the top runs its trunks directly above the
+south pins. In the band only the partition's M6 supply straps stand, which
+the top sees as pins and routes between.
+
+10.3 Supply pins and IR drop
+----------------------------
+
+``VDD`` and ``VSS`` are pins on M6, 18 horizontal straps each across the
+width of the partition, 5.4 um apart over its full height and through the
+band. The top reaches them with M7 straps from its M8 and M9 mesh. Section
+10 of the specification gives the partition 1.0% of static drop from its M6
+pins, the top 2.0% to those pins, and 3% in all. The whole sign-off of the frozen partition (run te-route-06)
+found 0.89%. The whole sign-off of the frozen assembly (run top-route-13)
+found 3.24% on ``VDD`` and 3.18% on ``VSS`` inside ``u_tuple5`` and
+``u_tuple4``, which fails the 3% limit. Its cause is not yet traced.
+
+10.4 Port budgets
+-----------------
+
+Each crossing between a top register and a partition register is split
+between the two levels (specification, section 9.3). The partition's
+constraints and its sign-off configuration state the top's share as an
+external delay. The partition keeps the rest of the period, from which its
+clock uncertainty and the register's setup are taken. The budgets hold at
+every corner, and hold is checked against a least external delay of 0. The
+table below gives them by port group, with the partition's share that flat
+timing measured on the frozen assembly (run top-route-13) over the eight
+instances.
+
+================  ====  ============  =======  ======  ============  ============  ============
+ports             dir   clock         outside  inside  setup, SS     setup, FF     hold, FF
+================  ====  ============  =======  ======  ============  ============  ============
+``slot_*``        in    ``clk``       700 ps   241 ps  119 to 144    73 to 95      28 to 38
+``lookup_*``      out   ``clk``       700 ps   241 ps  96 to 121     49 to 61      43 to 55
+``check_status``  out   ``clk``       700 ps   241 ps  83 to 97      46 to 51      39 to 44
+``ring_in_*``     in    ``ring_clk``  3.0 ns   1.0 ns  464           302           36
+``ring_out_*``    out   ``ring_clk``  3.0 ns   1.0 ns  286           150           63
+``scan_*[0]``     both  ``clk``       550 ps   391 ps  not measured  not measured  not measured
+``scan_*[1]``     both  ``ring_clk``  3.0 ns   1.0 ns  not measured  not measured  not measured
+================  ====  ============  =======  ======  ============  ============  ============
+
+The measured figures are in ps. The ring figures come from ``u_tuple0``
+(input) and ``u_tuple7`` (output), the only ones whose far side is a top
+register. The other ring hops and the scan chain ends run from partition to
+partition or to a port. The scan budgets are those of the functional mode. In
+shift mode every scan port takes 5.0 ns outside.
+
+Three inputs carry a bound instead of a budget, with no hold check.
+``rst_n`` and ``ring_rst_n`` must reach every synchronizer within 391 ps of
+the partition pin, because the top takes 550 ps of the ``clk`` period to the
+pin. ``tuple_id`` is bounded by 941 ps. ``scan_en`` is held by case analysis,
+0 in the functional mode and 1 in shift mode.
+
+10.5 Clock insertion and balance point
+--------------------------------------
+
+The timing views carry the partition's own clock insertion from its pins to
+the registers. At SS a rising edge on ``clk`` reaches the latest register
+236 to 267 ps after the pin, over the range of input slews. The earliest
+sinks are the SRAM clock pins on their own branch, 103 to 135 ps after the
+pin (specification, section 5.3).
+
+The top must drive each partition's ``clk`` pin so that the partition's
+register mean lands on the mean of the top's registers. The project holds
+the difference to 50 ps at each corner. The figures of the routed frozen
+assembly (run top-route-13) are given in the table below (ps, from the
+``clk`` and ``ring_clk`` ports).
+
+======  ============  =================  ===============  ==============
+corner  clock         top register mean  partition means  crossing skew
+======  ============  =================  ===============  ==============
+SS      ``clk``       574.8              553.4 to 567.4   -13.2 to +22.6
+TT      ``clk``       422.2              421.8 to 433.8   -18.1 to +25.0
+FF      ``clk``       334.6              347.3 to 358.1   -30.2 to +36.3
+SS      ``ring_clk``  448.0              449.8 to 464.7
+TT      ``ring_clk``  328.8              348.4 to 359.1
+FF      ``ring_clk``  259.3              289.7 to 299.9
+======  ============  =================  ===============  ==============
+
+The skew ranges cover all 32 crossings of a corner, ``ring_clk`` included.
+The top's tree is balanced at SS only, so the FF figures lie closest to the
+bound.
+
+10.6 Resets, scan and tuple index
+---------------------------------
+
+The assembly connects each partition as listed below.
+
+==================  ==================================================================
+pin                 connection in the assembly
+==================  ==================================================================
+``rst_n``           the block's raw ``rst_n``, synchronized inside each partition
+``ring_rst_n``      the block's raw ``ring_rst_n``, synchronized inside each partition
+``clk``             the top's ``clk`` tree, one branch for each partition
+``ring_clk``        the top's ``ring_clk`` tree
+``scan_en``         the block's ``scan_en``
+``scan_in[1:0]``    block ports ``scan_in[2t+1:2t]`` for partition *t*
+``scan_out[1:0]``   block ports ``scan_out[2t+1:2t]``
+``tuple_id[2:0]``   tied to *t*
+``ring_in_*``       ring output of the previous node (top node for ``u_tuple0``)
+``ring_out_*``      ring input of the next node (ring output register after ``u_tuple7``)
+==================  ==================================================================
+
+Chain 0 of a partition holds 2,393 ``clk`` flops and chain 1 holds 130
+``ring_clk`` flops. The top's chains 16 and 17 hold 5,257 and 232 flops. The
+synchronizer first stages are off every chain.
+
+11. Flat Timing of the Frozen Assembly
+======================================
+
+The frozen assembly is the top of run top-route-13 on the partition of run
+te-route-06. It was timed flat with both extracted netlists, one corner and
+mode a session (*Flat Timing Across the Hierarchy*, section 8). Every session
+failed, as the table below shows.
+
+========  ============  ===========  ========  ==================================
+session   setup WNS     hold WNS     findings  worst crossing
+========  ============  ===========  ========  ==================================
+SS func   -134.6 ps     +21.7 ps     9         slot bus to ``u_tuple7``, -13.2 ps
+SS shift  +348.6 ps     +21.7 ps     8         the same shares over budget
+FF func   -14.5 ps      +1.5 ps      4         slot bus into ``u_tuple4``, hold
+                                               share -15.1 ps
+FF shift  +847.3 ps     +1.5 ps      3         the same
+========  ============  ===========  ========  ==================================
+
+The worst setup path of the block is ``result_ready``. The top's part of the
+slot and result crossings is 318 to 833 ps at SS against its 700 ps. It is
+over that share into ``u_tuple3``, ``u_tuple6`` and ``u_tuple7`` and on the
+results of ``u_tuple5`` and ``u_tuple7``. The partition stays inside its
+241 ps everywhere. The frozen assembly therefore does not meet its timing,
+and its views are handed off as they are.
+
+12. ECO Assembly
+================
+
+The late change of section 13 of the specification is applied to the frozen
+layout as an engineering change. Its partition and assembly are built as
+the levels ``tuple_engine_eco`` and ``megaflow_cache_eco``. Neither level has
+been built yet, so this section holds no figures for them. Their hand-off
+views are built from the same rules as those of the frozen levels
+(section 13).
+
+13. Hand-off Views
 ==================
 
-The views below are delivered for the block and for the partition.
-``make handoff`` builds them from a clean checkout into ``build/handoff/``,
-one folder for each level.
+The views are built from the routed databases and never committed.
+``make handoff`` builds those of the partition and of the frozen assembly
+into ``build/handoff/LEVEL/``. ``make handoff HANDOFF_ECO=1`` adds the ECO
+levels, and ``make handoff-LEVEL`` builds one level. A level fails when any
+of its views is missing or empty. The files of each level are given in the
+table below. ``DESIGN`` is ``tuple_engine`` or ``megaflow_cache``,
+``CORNER`` is ``ss``, ``tt`` or ``ff`` and ``MODE`` is ``func`` or ``shift``.
 
-=========  ==============================================================
-view       contents
-=========  ==============================================================
-GDS        merged layout with the macros and standard cells
-LEF        abstract with pins, blockages and supply pins
-Liberty    timing views at the slow, typical and fast corners
-netlist    final Verilog netlist with the scan chains stitched
-SPEF       extracted parasitics at each corner
-SDC        constraints of the ``func`` and ``shift`` modes
-=========  ==============================================================
+=========================  ======  ==============  ============================================
+file                       levels  corner or mode  contents and how it is built
+=========================  ======  ==============  ============================================
+``DESIGN.gds``             all     none            the streamed final layout, copied
+``DESIGN.lef``             all     none            abstract written from the routed database.
+                                                   The partition's is the one of section 10,
+                                                   the same file that the assembly was built
+                                                   on. The assembly's closes every layer that
+                                                   it uses over the die, except for its pins.
+``DESIGN_CORNER.lib``      all     SS, TT, FF      timing model of the routed database on its
+                                                   extracted wires, one corner a session, from
+                                                   the ``func`` constraints without driving
+                                                   cells and derates
+``DESIGN.v``               all     none            netlist of the routed database without taps
+                                                   and fill, as the final stage wrote it
+``DESIGN_CORNER.spef``     all     SS, TT, FF      the final stage's extraction, copied for
+                                                   each corner
+``DESIGN.MODE.sdc``        all     func, shift     constraints that the level was signed off
+                                                   with, unchanged
+=========================  ======  ==============  ============================================
+
+The kit has one set of extraction rules, so the three SPEF files of a level
+are the same extraction. The SDC files place their port delays at the
+register of mean clock arrival, which they find in the routed layout with
+its propagated clocks. They must therefore be read with the layout, as in
+sign-off. The timing models leave out path exceptions that use ``-to`` or
+``-through``, such as the multicycle paths to the scan outputs, so they are
+tighter than the SDC on those paths.
 
 Because the macros have a typical view only, the Liberty views and all timing
 figures through a macro are estimates (specification, section 11).
