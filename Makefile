@@ -8,6 +8,10 @@ THREADS      ?= 4
 CPUS         ?= 0-3
 SEED         ?= 1
 
+# Layout and synthesis results follow the thread count, so every stage runs
+# with this many whatever THREADS says, and CPUS only picks the cores.
+STAGE_THREADS := 8
+
 include tools/tools.mk
 
 all: place-tuple_engine place-megaflow_cache
@@ -26,7 +30,6 @@ RTL_megaflow_cache := $(RTL_tuple_engine) $(sort $(wildcard rtl/megaflow_cache/*
 
 SDC_tuple_engine         := constraints/tuple_engine.func.sdc
 SDC_megaflow_cache       := constraints/megaflow_cache.func.sdc
-SYNTH_SDC_megaflow_cache := constraints/megaflow_cache.synth.sdc
 
 # The top takes the partition as a hardened macro. Synthesis needs only its
 # timing, from the placed partition. Layout takes the views of the routed
@@ -47,8 +50,8 @@ VIEWS_tuple_engine      :=
 VIEWS_megaflow_cache    := $(FINAL_VIEWS)
 
 FLOW_COMMON  = flow/lib/common.tcl flow/$(1)/setup.tcl tools/layout_hooks.tcl tools/tools.mk $(SDC_$(1))
-SYNTH_CONFIG = PLATFORM_DIR=$(PLATFORM_DIR)
-STAGE_CONFIG = PLATFORM_DIR=$(PLATFORM_DIR) SEED=$(SEED)
+SYNTH_CONFIG = PLATFORM_DIR=$(PLATFORM_DIR) STAGE_THREADS=$(STAGE_THREADS)
+STAGE_CONFIG = PLATFORM_DIR=$(PLATFORM_DIR) SEED=$(SEED) STAGE_THREADS=$(STAGE_THREADS)
 
 # ------------------------------------------------------------------------------
 # Stages of one level
@@ -169,6 +172,7 @@ check-floorplan: $(BUILD)/tuple_engine/reports/place/figures.txt
 check-floorplan-megaflow_cache: $(BUILD)/megaflow_cache/reports/place/figures.txt
 	$(call check_floorplan,megaflow_cache,floorplan,$(BUILD)/megaflow_cache/scan.def,$(BUILD)/megaflow_cache/logs/check_floorplan.log)
 	$(call check_floorplan,megaflow_cache,place,$(BUILD)/megaflow_cache/place.def,$(BUILD)/megaflow_cache/logs/check_place.log)
+	$(call check_floorplan_case,megaflow_cache,place,$(BUILD)/megaflow_cache/place.def,$(BUILD)/megaflow_cache/logs/check_case.log,tests/cases/floorplan_stray_cell.tcl)
 
 EQUIV := $(BUILD)/tuple_engine/equivalence
 
@@ -214,6 +218,7 @@ include flow/backend.mk
 # Own checks: scan shift, reset in four states, threshold share
 # ------------------------------------------------------------------------------
 include tools/checks.mk
+include scripts/scan_exceptions.mk
 
 # ------------------------------------------------------------------------------
 # Flat timing across both levels
@@ -224,6 +229,12 @@ include tools/flat_timing.mk
 # Clock insertion and skew across both levels
 # ------------------------------------------------------------------------------
 include tools/clock_levels.mk
+
+# ------------------------------------------------------------------------------
+# Hand-off views and the late change
+# ------------------------------------------------------------------------------
+include flow/handoff.mk
+include eco/eco.mk
 
 # ------------------------------------------------------------------------------
 # Sign-off of every level
