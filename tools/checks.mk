@@ -141,8 +141,9 @@ check-slvt-case:
 # ------------------------------------------------------------------------------
 # All
 # ------------------------------------------------------------------------------
-checks: check-scan check-reset-x-case check-reset-x check-slvt-case check-slvt
-	@echo "PASS checks: scan shift, reset X and SLVT share, each also failing on its case"
+checks: check-scan check-reset-x-case check-reset-x check-slvt-case check-slvt \
+        check-scan-exceptions-case check-scan-exceptions
+	@echo "PASS checks: scan shift, reset X, SLVT share and scan exceptions, each also failing on its case"
 
 .PHONY: checks
 

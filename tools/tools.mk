@@ -24,7 +24,7 @@ define synthesize
 	@echo "synthesis: $(1)"
 	@rm -rf $(6) && mkdir -p $(6)
 	@SYNTH_TOP=$(1) SYNTH_RTL="$(2)" SYNTH_SDC=$(3) SYNTH_BLACKBOX="$(4)" \
-	SYNTH_BOX_LIBS="$(5)" SYNTH_OUT=$(6) SYNTH_THREADS=$(THREADS) SYNTH_EXTRA_SDC="$(7)" \
+	SYNTH_BOX_LIBS="$(5)" SYNTH_OUT=$(6) SYNTH_THREADS=$(STAGE_THREADS) SYNTH_EXTRA_SDC="$(7)" \
 	PLATFORM_DIR=$(PLATFORM_DIR) \
 	$(PIN) $(SYNTH_TOOL) tools/synth.tcl > $(6)/synth.log 2>&1 \
 	  || { tail -30 $(6)/synth.log; exit 1; }
@@ -39,9 +39,9 @@ define layout
 	@echo "layout: $(1) $(notdir $(2)) $(4)"
 	@mkdir -p $(dir $(3))
 	@FLOW_DESIGN=$(1) FLOW_ROOT=$(CURDIR) FLOW_BUILD=$(BUILD)/$(1) FLOW_BUILD_ROOT=$(BUILD) \
-	FLOW_SDC=$(SDC_$(1)) FLOW_THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) $(4) \
+	FLOW_SDC=$(SDC_$(1)) FLOW_THREADS=$(STAGE_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) $(4) \
 	FLOW_SEED=$(SEED) FLOW_HOOKS=tools/layout_hooks.tcl \
-	$(PIN) $(LAYOUT_TOOL) -no_splash -exit -threads $(THREADS) $(2) > $(3) 2>&1 \
+	$(PIN) $(LAYOUT_TOOL) -no_splash -exit -threads $(STAGE_THREADS) $(2) > $(3) 2>&1 \
 	  || { grep -E 'ERROR|Error|check failed' $(3) | tail -30; exit 1; }
 	@grep -E '^(floorplan|scan|figure|checks|abstract):' $(3) || true
 endef
