@@ -53,3 +53,6 @@ top-route-11,megaflow_cache,final,-69.8,-5332.3,9.7,,0,4092.9,22581,5.0,2026-12-
 te-route-06,tuple_engine,final,29.4,0.0,,,0,,7597,,2026-12-24,3a8203d,te-backend.rst,outline frozen one site wider (145.206 um core) so the channels come out equal; SIGNOFF PASS
 top-route-12,megaflow_cache,route,-136.4,-9482.6,10.1,,7171,,,,2026-12-24,332a852,top-route-11.rst,on the frozen partition; reroute of 95 held nets left 7171 router markers
 top-route-13,megaflow_cache,final,-136.4,-9472.4,10.1,,0,4063.8,21817,5.3,2026-12-24,2bc6c0b,top-route-11.rst,on the frozen partition; the held-net reroute left violations and was taken back
+top-route-14,megaflow_cache,final,-46.2,-3139.9,7.2,,0,4754.1,25370,5.8,2026-12-24,d65416a,README.md,trunks split per pitch from a slew estimate; old result interface; flat timing SS -57.3 on the slot bus (weak buffers before the first column)
+top-route-15,megaflow_cache,final,6.3,0.0,9.0,,0,5049.3,26400,5.0,2026-12-24,d65416a,README.md,result port stage at the east edge; slot bus from the column's edge; sign-off LVS 3 shorts between top trunk nets
+top-route-16,megaflow_cache,final,1.7,0.0,10.7,,0,,,,2026-12-24,d65416a,README.md,top-route-15 with M7 straps on each partition's middle and M8/M9 at 10.8 um; not judged by sign-off

@@ -24,7 +24,7 @@ typical-only timing view or on the stated macro power is an estimate.
 | target | limit | measured | run |
 |---|---|---|---|
 | lookup rate with 200 M commands/s | at least 595 M/s | 595.1 M/s, with 200.0 M commands/s | bench `+test=workload` |
-| latency, key accepted to result valid | at most 15 cycles | 11 cycles | bench `+test=latency` |
+| latency, key accepted to result valid | at most 15 cycles | 13 cycles (11 before the result port stage) | bench `+test=latency` |
 | RTL line and branch coverage | at least 90% each | 100%, 100% partition; 99.8%, 99.4% top | sign-off coverage |
 | mutants caught, partition (all, control) | 85%, 70% | 93%, 90% | sign-off mutants |
 | mutants caught, top (all, control) | 85%, 70% | 97%, 95% | sign-off mutants |
@@ -55,31 +55,48 @@ site narrower, had the better top slack and is described in
 
 ## State
 
-The RTL is frozen (specification, section 16), and the partition outline is
-fixed at 147.366 x 98.280 um (specification, section 7.1).
+The RTL was frozen (specification, section 16) and then changed once, at the
+result interface: the result port stage now stands at the east edge beside
+the result pins, fed over a registered link with credits (specification,
+section 8.3), and the latency is 13 cycles. The partition outline is fixed at
+147.366 x 98.280 um (specification, section 7.1) and is a locked goal.
 
-Closed: the specification, interface, review table and verification notes
-(doc/), the protocol models (`make model`), the RTL of both levels, the
-self-checking testbench with its reference model and directed cases,
-constraints for both modes, the flow of both levels to GDS, the partition's
-whole sign-off (SIGNOFF PASS), the top's LVS and rule deck, the skew across
-the levels, the floorplan, scan shift, four-state reset, SLVT, flat-timing
-and clock-across-levels scripts, `make signoff`, and CI with coverage.
+The table above gives the figures of the last whole sign-off of each level
+(te-route-06 and top-route-13, before the result port stage). Runs after it,
+on the present commit's sources, give these figures:
 
-Open: the top level's whole sign-off (top-route-13) fails on setup of the
-result interface (`result_ready` -157.1 ps and result outputs -31.1 ps at
-SS), on 1.4 ps of hold at FF, on slew of held trunk nets and a port without
-a buffer, on IR drop inside two partitions (cause not traced), and on 112
-end-of-line markers at partition pins. It passes the rule deck, LVS,
-equivalence, gate-level simulation, crossings, clocks and levels (24 checks).
-The result bus crosses the die both ways within the 486 ps that its port
-budget leaves inside, and the plan keeps every port register in the west
-column; closing it needs a change of the plan (the port
-and skid registers at the east edge, or the result ports on the west edge),
-see `runs/top-route-11.rst`. Flat timing fails on the same paths and on the
-top's share of the slot and result crossings into the far columns. The late
-change has not been made. Every open sign-off item stands in
-`signoff/pending` with its figure and cause. The design is not signed off.
+| run | what changed | result |
+|---|---|---|
+| top-route-14 (old result interface) | trunk repeaters split per pitch from a slew estimate, port buffers restored, hold margin 16 ps after routing | flow's final setup -46.2 ps (result_ready only), no held net over 300 ps; flat timing SS: slot bus into u_tuple3 and u_tuple7 -57.3 and -52.3 ps, 380 ps of it in weak buffers before the first column |
+| top-route-15 (result port stage, slot bus from the column's edge) | east stage, link and credit wires, stage clock from the trunk beside u_tuple7 | flow's final setup +6.3 ps, hold +14.0 / +9.0 ps (SS / FF); whole sign-off started: design, bench, coverage, equivalence, RTL, crossings, power and grid pass; LVS finds 3 shorts between top trunk nets (see below); the rest of that run had not ended at this commit |
+| top-route-16 (top-route-15 with the new power grid) | M7 straps at a sixteenth of the partition pitch, a pair on each partition's middle; M8 and M9 at 10.8 um | flow's final setup +1.7 ps, hold +22.4 / +10.7 ps; not yet judged by sign-off |
+
+Closed: the specification, interface, review table (R1 to R17) and
+verification notes, the protocol models, the RTL of both levels with the
+result port stage, the testbench (12 runs; 595.1 M lookups/s with 200.0 M
+commands/s, latency 13), constraints for both modes, the flow of both levels
+to GDS, the partition's whole sign-off (SIGNOFF PASS, te-route-06), the scan
+shift, four-state reset, SLVT, flat-timing, clock-across-levels, floorplan
+and scan-exception checks, hand-off views (`make handoff`), the late change's
+RTL, model, case and bench patches in `eco/` with their own sign-off
+configurations (lock, design and bench pass; mutants and coverage of the
+patched partition pass), and CI.
+
+Open, each in `signoff/pending` with its figure and cause:
+
+- The top's whole sign-off has not passed. top-route-13 failed on setup of
+  the old result interface, slew, IR drop and end-of-line markers;
+  top-route-15 and -16 carry the fixes, and top-route-15's LVS found three
+  shorts between top trunk nets. The partition abstract now leaves open the
+  partition's own shapes that reach a pin through others of its net (the
+  cause of the 112 markers); the top's router does not see those shapes, and
+  the shorts are likely top wires laid over them. They belong in the pin's
+  own geometry of the abstract instead; that change has not been made.
+- Flat timing has not been run on top-route-15 or -16.
+- The late change's layout ECO (partition and assembly scripts) is being
+  written and has not landed; no ECO database, ECO flat timing or ECO
+  sign-off exists.
+- Release 1.0 has not been made. The design is not signed off.
 
 ## Use
 
@@ -95,7 +112,9 @@ tools named in [tools/README.rst](tools/README.rst).
 | `make place-B`, `make final-B` (B is `tuple_engine` or `megaflow_cache`) | synthesis, floorplan, scan and placement of one level; then clock tree, routing, fill and GDS |
 | `make views-tuple_engine` | the partition's LEF and Liberty views for the top |
 | `make flat-timing` | flat timing of both levels with their parasitics |
-| `make checks` | scan shift through every chain, four-state reset, SLVT share |
+| `make checks` | scan shift through every chain, four-state reset, SLVT share, scan exception proof |
+| `make handoff` | hand-off views of each level: GDS, LEF, Liberty by corner, netlist, SPEF, SDC |
+| `make eco-source`, `make eco-bench` | the late change's patches applied to a copy, and its bench |
 | `make model` | the Murphi models of the slot pipeline (outside CI) |
 
 `build/` is a link, made by hand, to a folder under `/var/cache`.
