@@ -738,26 +738,31 @@ rule of that section for mask changes applies to seed changes too.
 14. Cell Counts
 ===============
 
-The first synthesis of each level is counted in the table below against the
-estimates, with the placed counts of runs te-place-04 and top-place-15 (cells
-without taps and fill). The partition is synthesized on its own and the top
-with the partitions as hardened blocks.
+The first estimate was 19,000 cells for each partition and 17,000 for the
+top's logic, about 169,000 in all. The table below gives the present RTL's
+counts at synthesis and after routing, and the plan corrected from them
+(standard cells without taps, fill and macros). The partition is synthesized
+on its own and the top with the partitions as hardened blocks. The routed
+counts are from runs te-route-07 and top-route-17.
 
-=========================  ==========  =================  ============  ==========
-level                      estimate    first synthesis    placed        SLVT
-=========================  ==========  =================  ============  ==========
-``tuple_engine``, each     19,000      5,428              6,191         7.6%
-``megaflow_cache`` logic   17,000      10,509             19,606        5.0%
-all levels                 169,000     53,933             69,134        6.8%
-=========================  ==========  =================  ============  ==========
+=========================  ==========  ===========  ==========  ===============  ========
+level                      estimate    synthesis    routed      corrected plan   SLVT
+=========================  ==========  ===========  ==========  ===============  ========
+``tuple_engine``, each     19,000      5,430        7,700       7,700            1.2%
+``megaflow_cache`` logic   17,000      12,431       26,910      27,000           2.5%
+all levels                 169,000     55,871       88,510      88,600           1.6%
+=========================  ==========  ===========  ==========  ===============  ========
 
-The design holds 41% of the estimated cells. The partition's wide functions
-map to few cells (the two 256-bit compares and the hash build on XOR and
-full-adder cells), and the macros hold the table. The top is above its
-estimate after placement, because repair adds repeaters on the wires that
-cross the die. ``TUPLES`` stays 8, as section 12 requires: only 8 gives the 40
-macros and the eight placements. The count is recorded against the estimate,
-and the design is neither padded nor cut to meet it.
+The corrected plan follows the growth from synthesis to routing, 1.42 times
+in the partition (repair, hold buffers and the clock tree) and 2.16 times at
+the top, where the floorplan's 5,679 trunk repeaters carry the slot bus, the
+results and the result link across the die. The design holds about half of
+the first estimate. The partition's wide functions map to few cells (the two
+256-bit compares and the hash build on XOR and full-adder cells), and the
+macros hold the table. ``TUPLES`` stays 8, its maximum, as section 12
+requires: only 8 gives the 40 macros and the eight placements. The count is
+recorded against the estimate, and the design is neither padded nor cut to
+meet it.
 
 15. Protocol Models
 ===================

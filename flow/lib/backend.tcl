@@ -23,9 +23,15 @@ if {[info exists ::env(FLOW_PARTITION_VIEWS)]} {
 # top's repair on extracted wires keeps 16 ps, since sign-off read one slot
 # input 11 ps worse at FF than that repair did (-1.4 ps into u_tuple4, run
 # top-route-13). A margin of 20 ps from the tree on took 3,400 more buffers
-# and overflowed the global route.
-set setup_margins       {tuple_engine 150 megaflow_cache 0}
-set setup_margin        [dict get $setup_margins $design]
+# and overflowed the global route. The top's repair on extracted wires keeps
+# 25 ps of setup, since sign-off read the top-route-16 layout up to 26 ps
+# worse than the flow's last report (the credit into the slot arbiter's
+# counter at -24.2 ps against the flow's worst slack of +1.7 ps); that repair
+# touches only the paths that miss it and routes them again.
+set setup_margins        {tuple_engine 150 megaflow_cache 0}
+set setup_margin         [dict get $setup_margins $design]
+set routed_setup_margins {tuple_engine 150 megaflow_cache 25}
+set routed_setup_margin  [dict get $routed_setup_margins $design]
 set hold_margin         10
 set routed_hold_margins {tuple_engine 10 megaflow_cache 16}
 set routed_hold_margin  [dict get $routed_hold_margins $design]

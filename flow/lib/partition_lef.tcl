@@ -13,7 +13,11 @@
 # reach the pin, directly or through other shapes of that net, stay open. A
 # via pad that began 1 nm past the end of its pin was written as an
 # obstruction, and the end-of-line keep-out of every top wire ending on that
-# pin reached it (112 M5 markers in the sign-off of run top-route-13). M6 and
+# pin reached it (112 M5 markers in the sign-off of run top-route-13). Left
+# open but undrawn, those shapes let the top's wires of other nets run over
+# them (three LVS shorts in the sign-off of run top-route-15), so they are
+# written as further geometry of their pin, which the router keeps its
+# spacing to and may connect to on the pin's own net. M6 and
 # V5 are closed above the top level's band; in the band only the M6 supply
 # straps stand, which the top sees as pins and routes between.
 set edge_strip 1.0
@@ -72,7 +76,9 @@ proc layer_shapes {layer_name} {
   return $shapes
 }
 
-# Rectangles (in database units) that close one layer but for the pins
+# Rectangles (in database units) that close one layer but for the pins. The
+# shapes that stay open, beyond the pins themselves, are kept in
+# ::pin_shapes by layer and net for the pins' geometry.
 proc obstruction_rects {layer_name} {
   set die   [[block] getDieArea]
   set strip [to_dbu $::edge_strip]
@@ -122,6 +128,7 @@ proc obstruction_rects {layer_name} {
   }
   dict for {net_name boxes} $strip_shapes {
     set reached [expr {[dict exists $open $net_name] ? [dict get $open $net_name] : {}}]
+    set pin_count [llength $reached]
     set left $boxes
     set grown 1
     while {$grown && [llength $left] > 0} {
@@ -145,6 +152,9 @@ proc obstruction_rects {layer_name} {
       set left $still
     }
     lappend rects {*}$left
+    if {[llength $reached] > $pin_count} {
+      dict set ::pin_shapes $layer_name $net_name [lrange $reached $pin_count end]
+    }
   }
   return $rects
 }
@@ -163,6 +173,13 @@ proc write_partition_lef {file_name} {
   }
   if {$band_top == 0.0} {
     error "the M6 band of the top level is missing"
+  }
+
+  set ::pin_shapes [dict create]
+  set ::pin_shape_count 0
+  set obstructions [dict create]
+  foreach layer {M4 M5} {
+    dict set obstructions $layer [obstruction_rects $layer]
   }
 
   set lef [open $file_name w]
@@ -192,11 +209,26 @@ proc write_partition_lef {file_name} {
     puts $lef "  PIN $name"
     puts $lef "    DIRECTION $direction ;"
     puts $lef "    USE $use ;"
+    set net_name [[$bterm getNet] getName]
+    set first 1
     foreach bpin [$bterm getBPins] {
       puts $lef "    PORT"
       foreach box [$bpin getBoxes] {
         puts $lef "      LAYER [[$box getTechLayer] getName] ;"
         puts $lef "        [lef_rect $box]"
+      }
+      # The pin's open shapes, once, in its first port
+      if {$first} {
+        foreach layer {M4 M5} {
+          if {[dict exists $::pin_shapes $layer $net_name]} {
+            puts $lef "      LAYER $layer ;"
+            foreach rect [dict get $::pin_shapes $layer $net_name] {
+              puts $lef [format "        RECT %.3f %.3f %.3f %.3f ;" {*}[lmap v $rect {to_um $v}]]
+            }
+            incr ::pin_shape_count [llength [dict get $::pin_shapes $layer $net_name]]
+          }
+        }
+        set first 0
       }
       puts $lef "    END"
     }
@@ -210,7 +242,7 @@ proc write_partition_lef {file_name} {
   }
   foreach layer {M4 M5} {
     puts $lef "    LAYER $layer ;"
-    foreach rect [obstruction_rects $layer] {
+    foreach rect [dict get $obstructions $layer] {
       puts $lef [format "      RECT %.3f %.3f %.3f %.3f ;" {*}[lmap v $rect {to_um $v}]]
     }
   }
@@ -222,5 +254,15 @@ proc write_partition_lef {file_name} {
   puts $lef "END $::top_module"
   puts $lef "END LIBRARY"
   close $lef
-  puts [format "abstract: %s.lef, %.3f x %.3f um, M6 open below %.2f um" $::top_module $die_ux $die_uy $band_top]
+  set open_count 0
+  dict for {layer nets} $::pin_shapes {
+    dict for {net_name rects} $nets {
+      incr open_count [llength $rects]
+    }
+  }
+  if {$open_count != $::pin_shape_count} {
+    error "abstract: [expr {$open_count - $::pin_shape_count}] open shapes belong to no pin"
+  }
+  puts [format "abstract: %s.lef, %.3f x %.3f um, M6 open below %.2f um, %d open shapes drawn with their pins" \
+    $::top_module $die_ux $die_uy $band_top $open_count]
 }

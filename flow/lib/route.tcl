@@ -56,7 +56,7 @@ detailed_route -output_drc $build_dir/reports/route/drc.rpt -verbose 1
 # Repair on extracted wires
 # ------------------------------------------------------------------------------
 set released [port_paths released]
-if {[flow_hook routed_repair $rcx_rules $setup_margin $routed_hold_margin] eq ""} {
+if {[flow_hook routed_repair $rcx_rules $routed_setup_margin $routed_hold_margin] eq ""} {
   puts "route: no repair on extracted wires"
 }
 if {$released} {

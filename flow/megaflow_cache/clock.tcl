@@ -480,6 +480,70 @@ proc clock_after_repair {} {
   incr inserted [balance_stage]
   puts "clock: $inserted delay buffers after repair"
   hold_trunk_cells
+  size_clock_leaves
+}
+
+# Clock-pin slew. The tree stood at 45 ps at the slow corner, but repair and
+# legalisation spread some gated leaves to 44 um, and the routed top read
+# 77 ps at SS (top-route-16) and 62.5 ps at TT against the limit of 60 ps at
+# TT (sign-off of top-route-15). TT edges are about 0.83 of SS ones, and
+# routing added about 5 ps to the estimate, so each buffer that drives clock
+# pins over the target at SS on the placement's estimate is made one size
+# larger, round by round. The trunks and their delay buffers stay as built.
+set clock_slew_target 55.0
+set clock_leaf_sizes  {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f}
+
+proc size_clock_leaves {} {
+  set trunk_cells [dict create]
+  foreach name [trunk_cell_names] {
+    dict set trunk_cells $name 1
+  }
+  set resized 0
+  for {set round 0} {$round < 4} {incr round} {
+    estimate_parasitics -placement
+    set drivers [dict create]
+    foreach pin [all_registers -clock_pins] {
+      if {[get_property $pin slew_max] <= $::clock_slew_target} {
+        continue
+      }
+      set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+      set inst [[block] findInst [get_full_name [get_cells -of_objects $driver]]]
+      if {$inst ne "NULL" && ![dict exists $trunk_cells [$inst getName]]} {
+        dict set drivers [$inst getName] $inst
+      }
+    }
+    if {[dict size $drivers] == 0} {
+      break
+    }
+    set changed 0
+    dict for {name inst} $drivers {
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(BUFx[0-9]+f?)(_ASAP7_75t_\w+)$} $master -> size flavour]} {
+        continue
+      }
+      set index [lsearch -exact $::clock_leaf_sizes $size]
+      if {$index < 0 || $index + 1 >= [llength $::clock_leaf_sizes]} {
+        continue
+      }
+      set larger [[ord::get_db] findMaster [lindex $::clock_leaf_sizes $index+1]$flavour]
+      if {$larger eq "NULL"} {
+        continue
+      }
+      $inst swapMaster $larger
+      incr changed
+    }
+    if {$changed == 0} {
+      break
+    }
+    incr resized $changed
+  }
+  estimate_parasitics -placement
+  set worst 0.0
+  foreach pin [all_registers -clock_pins] {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  puts [format "clock: %d clock buffers made larger, clock-pin slew %.1f ps at the slow corner (target %.1f)" \
+    $resized $worst $::clock_slew_target]
 }
 
 proc trunk_cell_names {} {

@@ -420,7 +420,8 @@ proc sites_free {row first} {
 # Repeaters that stand close together crowd the lower layers with the vias
 # up to the trunk layers. Each one therefore keeps half its width free on
 # both sides, and repeaters in turn aim at rows spread over the band's height.
-proc place_repeater {inst band x} {
+# A side of -1 or 1 keeps the repeater at or west, or at or east, of x.
+proc place_repeater {inst band x {side 0}} {
   set rows $::band_rows($band)
   set count [llength $rows]
   set stride [expr {$count / 3 + 1}]
@@ -446,12 +447,12 @@ proc place_repeater {inst band x} {
         if {$step > [$row getSiteCount]} {
           break
         }
-        if {[sites_free $row [expr {$centre + $step}]]} {
+        if {$side >= 0 && [sites_free $row [expr {$centre + $step}]]} {
           set best_cost [expr {$step * $::site_dbu + $dy}]
           set best [list $row [expr {$centre + $step}]]
           break
         }
-        if {[sites_free $row [expr {$centre - $step}]]} {
+        if {$side <= 0 && [sites_free $row [expr {$centre - $step}]]} {
           set best_cost [expr {$step * $::site_dbu + $dy}]
           set best [list $row [expr {$centre - $step}]]
           break
@@ -473,6 +474,11 @@ proc place_repeater {inst band x} {
   mark_sites $row $x_low [expr {$x_low + [[$inst getMaster] getWidth]}] [expr {$::repeater_sites / 2}]
 }
 
+proc repeater_centre {name} {
+  set inst [[block] findInst $name]
+  return [to_um [expr {[lindex [$inst getLocation] 0] + [[$inst getMaster] getWidth] / 2}]]
+}
+
 proc gcd {a b} {
   while {$b != 0} {
     lassign [list $b [expr {$a % $b}]] a b
@@ -481,7 +487,7 @@ proc gcd {a b} {
 }
 
 # One repeater in front of the given loads (all loads of the net without any)
-proc add_repeater {name net loads x band {cell ""}} {
+proc add_repeater {name net loads x band {cell ""} {side 0}} {
   if {$cell eq ""} {
     set cell $::repeater_cell
   }
@@ -499,7 +505,7 @@ proc add_repeater {name net loads x band {cell ""}} {
   if {$group ne "NULL"} {
     $group removeInst $inst
   }
-  place_repeater $inst $band $x
+  place_repeater $inst $band $x $side
   lappend ::repeaters $inst_name
   return [[$inst findITerm Y] getNet]
 }
@@ -568,7 +574,10 @@ foreach partition $partitions {
 # at the east edge, one repeater a partition pitch, the link eastward from
 # the column's edge and the credit westward from the stage. Each bit starts a
 # little further east than the one before, so that the repeaters of one pitch
-# spread along the channel. The link takes a whole cycle, so its repeaters
+# spread along the channel. Crowded rows pushed a repeater up to 36 um past
+# its aim, and a 189 um segment gave 340 to 368 ps edges (link_repeater5384
+# in top-route-15 and -17), so each repeater stands at or short of its aim
+# toward the source and the next aims one pitch from where it stands. The link takes a whole cycle, so its repeaters
 # are of the trunks' own kind.
 proc stage_pin {iterm} {
   return [dict exists $::stage_set [$iterm getInst]]
@@ -618,22 +627,33 @@ foreach entry $link_nets {
   set chain_start [llength $repeaters]
   set x [expr {$west_right + $stagger}]
   while {$x < $stage_left - $repeater_margin} {
-    set net [add_repeater link_repeater $net $loads $x $band]
+    set net [add_repeater link_repeater $net $loads $x $band "" -1]
     set loads {}
-    set x [expr {$x + $column_pitch}]
+    set x [expr {[repeater_centre [lindex $repeaters end]] + $column_pitch}]
   }
   lappend bus_repeaters {*}[lrange $repeaters $chain_start end]
   incr index
 }
+# The credit has the same cycle as the link but ends in the west column's
+# counters, so its repeaters are of the bus's faster kind, and the last one
+# stands at the column's edge: ended up to a pitch short of it, the wire into
+# the column took 168 ps of weak buffers from repair and missed by 24 ps at
+# SS (sign-off slack of top-route-16).
+set column_edge [expr {$west_right + $repeater_margin / 4.0}]
 foreach entry $credit_nets {
   lassign $entry net loads
   lappend trunk_nets [$net getName]
   set chain_start [llength $repeaters]
-  set x $stage_left
+  set x    $stage_left
+  set side 0
   while {$x > $west_right + $repeater_margin} {
-    set net [add_repeater credit_repeater $net $loads $x $band]
+    set net [add_repeater credit_repeater $net $loads $x $band $bus_repeater_cell $side]
+    set side 1
     set loads {}
-    set x [expr {$x - $column_pitch}]
+    set x [expr {[repeater_centre [lindex $repeaters end]] - $column_pitch}]
+  }
+  if {$x + $column_pitch - $column_edge > $column_pitch / 4.0} {
+    set net [add_repeater credit_repeater $net $loads $column_edge $band $bus_repeater_cell 1]
   }
   lappend bus_repeaters {*}[lrange $repeaters $chain_start end]
 }
