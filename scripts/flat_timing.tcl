@@ -251,7 +251,9 @@ foreach register [all_registers] {
 
 # Splits a path at the partition's edge. The crossing net counts to the top,
 # so the edge is the first pin inside the partition on the way in and the
-# last one on the way out. Returns {slack edge_time launch_latency
+# last one on the way out. The paths list input pins: with output pins only,
+# the first pin inside was the partition's input buffer's output, and the
+# buffer's delay (84 ps into u_tuple7, top-route-17) went to the top. Returns {slack edge_time launch_latency
 # capture_edge capture_latency startpoint endpoint}, or an empty list.
 proc path_points {text partition direction} {
   set clock_edges {}
@@ -317,7 +319,7 @@ foreach name $partition_names {
     }
     foreach {kind side} {setup max hold min} {
       tee -variable text -quiet [list report_checks -path_delay $side -from $from -through $pins -to $to \
-        -format full -digits 1]
+        -format full -fields {input_pins} -digits 1]
       if {![regexp {Startpoint:} $text]} {
         puts $crossing_file "$name $pattern $kind: no path from a register on the other side"
         puts [format "flat: %-8s %-16s %-6s %-5s %s" $name $pattern $direction $kind "no register path"]

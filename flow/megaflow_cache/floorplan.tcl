@@ -521,7 +521,10 @@ proc band_of {y} {
 
 # Slot bus: from the column's edge, one segment apart below the pins. Started
 # at the first pin instead, the wire from the column took 380 ps of weak
-# buffers from repair (flat timing of top-route-14).
+# buffers from repair (flat timing of top-route-14). The slot bus and the
+# results take the bus's SLVT repeaters: with LVT ones, a half pitch cost 85
+# to 92 ps at SS, and the top's part of the slot crossing into u_tuple7 came
+# to about 720 ps against its 700 (flat timing of top-route-17).
 set slot_nets [dict create]
 foreach partition $partitions {
   foreach iterm [$partition getITerms] {
@@ -548,7 +551,7 @@ dict for {net_name iterms} $slot_nets {
     if {[llength $beyond] == 0} {
       break
     }
-    set net [add_repeater slot_repeater $net $beyond $x $band]
+    set net [add_repeater slot_repeater $net $beyond $x $band $bus_repeater_cell]
     set x [expr {$x + $trunk_step}]
   }
 }
@@ -564,7 +567,7 @@ foreach partition $partitions {
     set band [band_of [iterm_y $iterm]]
     set x [expr {[iterm_x $iterm] - $trunk_step}]
     while {$x > $west_right + $repeater_margin} {
-      set net [add_repeater result_repeater $net {} $x $band]
+      set net [add_repeater result_repeater $net {} $x $band $bus_repeater_cell]
       set x [expr {$x - $trunk_step}]
     }
   }
