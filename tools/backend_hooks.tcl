@@ -44,12 +44,17 @@ proc hook_groute_setup_repair {margin} {
 # repair_routed_timing extracts, repairs, routes again and undoes a round that
 # loses. Estimates price the clock trees some 40 ps slower than extraction,
 # so hold repaired on global routes does not hold on the extracted tree.
+# A level's routed_slew_margin (percent) goes to repair_design inside it.
 proc hook_routed_repair {rules setup_margin hold_margin} {
   if {[info exists ::hold_cells]} {
     unset_dont_use $::hold_cells
   }
-  repair_routed_timing -extract_args [list -ext_model_file $rules] \
-    -setup_margin $setup_margin -hold_margin $hold_margin -hold_args {-hold_missed_only}
+  set options [list -extract_args [list -ext_model_file $rules] \
+    -setup_margin $setup_margin -hold_margin $hold_margin -hold_args {-hold_missed_only}]
+  if {[info exists ::routed_slew_margin]} {
+    lappend options -design_args [list -slew_margin $::routed_slew_margin]
+  }
+  repair_routed_timing {*}$options
   if {[info exists ::hold_cells]} {
     set_dont_use $::hold_cells
   }
