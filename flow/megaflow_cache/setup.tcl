@@ -81,11 +81,6 @@ set result_bus_layers   M6-M7
 set held_slew_limit     300
 set held_slew_layers    M4-M7
 
-# Repair on extracted wires keeps a tenth of the slew limit in hand. A delay
-# cell that it used as a fanout buffer drove 79 um to 326 ps against the
-# 320 ps limit at SS (sign-off of top-route-17).
-set routed_slew_margin  10
-
 # ------------------------------------------------------------------------------
 # Placement and scan
 # ------------------------------------------------------------------------------
