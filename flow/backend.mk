@@ -54,11 +54,15 @@ $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.def flow/lib/stream.py $(GDS_$(1))
 	  --out $$@ > $(BUILD)/$(1)/logs/stream.log 2>&1 || { tail -5 $(BUILD)/$(1)/logs/stream.log; exit 1; }
 	@tail -1 $(BUILD)/$(1)/logs/stream.log
 
+$(BUILD)/$(1)/final.png: $(BUILD)/$(1)/final.def flow/lib/image.tcl
+	$$(call layout_image,$$(LEFS_FINAL_$(1)),$(BUILD)/$(1)/final.def,$$@,$$(IMAGE_WIDTH_$(1)))
+
 cts-$(1): $(BUILD)/$(1)/cts.odb
 route-$(1): $(BUILD)/$(1)/route.odb
+final-image-$(1): $(BUILD)/$(1)/final.png
 final-$(1): $(BUILD)/$(1)/final.gds
 
-.PHONY: cts-$(1) route-$(1) final-$(1)
+.PHONY: cts-$(1) route-$(1) final-$(1) final-image-$(1)
 endef
 
 $(foreach level,tuple_engine megaflow_cache,$(eval $(call backend_rules,$(level))))

@@ -442,11 +442,11 @@ proc column_clock_pins {clock} {
 # routed stage came 12 ps (top-route-16) and 48 ps (top-route-17) after the
 # mean of the port registers at SS and 26 and 60 ps at FF, against a window
 # of 47 ps: its long branch is slower routed than estimated, and shrinks
-# less from SS to FF. Aimed 45 ps early, it came 46 ps early at SS
-# (top-route-18). Over the three runs the routed stage moved by -2 to +50 ps
-# from its aim at SS and by 12 to 33 ps more at FF, and an aim of 40 ps
-# keeps all three inside the window at both corners.
-set stage_lead 40.0
+# less from SS to FF. Aimed 45 ps early, it ended 44 ps ahead after repair
+# and came 46 ps early at SS (top-route-18). A delay buffer is about 18 ps at
+# SS and 10 ps at FF, and an aim of 30 ps puts one more buffer ahead of the
+# stage than that run had.
+set stage_lead 30.0
 
 proc balance_stage {} {
   set stage_pins [lmap entry $::stage_clock_pins {
