@@ -33,6 +33,7 @@ set setup_margin         [dict get $setup_margins $design]
 set routed_setup_margins {tuple_engine 150 megaflow_cache 25}
 set routed_setup_margin  [dict get $routed_setup_margins $design]
 set hold_margin         10
+set hold_uncertainty    8.0
 set routed_hold_margins {tuple_engine 10 megaflow_cache 16}
 set routed_hold_margin  [dict get $routed_hold_margins $design]
 
@@ -58,6 +59,65 @@ proc port_paths {setting} {
     $command -setup -to [get_ports $outputs]
   }
   return 1
+}
+
+# ------------------------------------------------------------------------------
+# Hold of the crossings at the partitions' budgets
+# ------------------------------------------------------------------------------
+# The partition holds its side of each crossing and the top must hold its own
+# with no help from the partition's delays. The top's repair sees only whole
+# paths through the partition's timing view, so a level that lists
+# budget_hold gets extra hold uncertainty on the clock pins that capture
+# those crossings while hold is repaired: the top's registers behind the
+# listed partition outputs, and the partitions' own clock pins for inputs.
+proc budget_hold_pins {} {
+  set pins {}
+  foreach {kind patterns clock extra} $::budget_hold {
+    set ports [get_pins -quiet [lmap pattern $patterns {string cat * / $pattern}]]
+    if {[llength $ports] == 0} {
+      error "budget hold: no pin matches $patterns"
+    }
+    set clock_pins {}
+    if {$kind eq "outputs"} {
+      foreach end [get_fanout -from $ports -endpoints_only -flat] {
+        if {[llength [get_cells -quiet -of_objects $end]] == 0} {
+          continue
+        }
+        set cell_name [string map {[ \\[ ] \\]} [get_full_name [get_cells -of_objects $end]]]
+        set clock_pin [get_pins -quiet $cell_name/$clock]
+        if {$clock_pin ne ""} {
+          lappend clock_pins $clock_pin
+        }
+      }
+    } else {
+      foreach cell [lsort -unique [lmap port $ports {get_full_name [get_cells -of_objects $port]}]] {
+        lappend clock_pins [get_pins $cell/$clock]
+      }
+    }
+    if {[llength $clock_pins] == 0} {
+      error "budget hold: no clock pin captures $patterns"
+    }
+    lappend pins [list $clock_pins $extra]
+  }
+  return $pins
+}
+
+proc budget_hold {setting} {
+  if {![info exists ::budget_hold]} {
+    return
+  }
+  if {$setting eq "on"} {
+    set ::budget_hold_set [budget_hold_pins]
+    foreach entry $::budget_hold_set {
+      lassign $entry clock_pins extra
+      set_clock_uncertainty -hold [expr {$::hold_uncertainty + $extra}] $clock_pins
+    }
+    puts "budget hold: [join [lmap entry $::budget_hold_set {format "%d clock pins +%.0f ps" [llength [lindex $entry 0]] [lindex $entry 1]}] {, }]"
+  } else {
+    foreach entry $::budget_hold_set {
+      unset_clock_uncertainty -hold [lindex $entry 0]
+    }
+  }
 }
 
 proc repair_setup {{stage ""}} {

@@ -31,9 +31,11 @@ flow_hook place_settings
 set_max_fanout $max_fanout [current_design]
 repair_design {*}[flow_hook design_repair_options]
 repair_setup
+budget_hold on
 if {[flow_hook hold_repair $hold_margin] eq ""} {
   repair_timing -hold -hold_margin $hold_margin
 }
+budget_hold off
 release_added_cells
 
 detailed_placement

@@ -35,9 +35,11 @@ if {![info exists groute_design_repair] || $groute_design_repair} {
 if {![info exists groute_setup_repair] || $groute_setup_repair} {
   repair_setup groute
 }
+budget_hold on
 if {[flow_hook hold_repair $hold_margin] eq ""} {
   repair_timing -hold -hold_margin $hold_margin
 }
+budget_hold off
 release_added_cells
 detailed_placement
 check_placement -verbose
@@ -56,6 +58,7 @@ detailed_route -output_drc $build_dir/reports/route/drc.rpt -verbose 1
 # Repair on extracted wires
 # ------------------------------------------------------------------------------
 set released [port_paths released]
+budget_hold on
 if {[flow_hook routed_repair $rcx_rules $routed_setup_margin $routed_hold_margin] eq ""} {
   puts "route: no repair on extracted wires"
 }
@@ -63,6 +66,7 @@ if {$released} {
   port_paths restored
   flow_hook routed_repair $rcx_rules 0 $routed_hold_margin
 }
+budget_hold off
 
 # ------------------------------------------------------------------------------
 # Held nets over the slew limit

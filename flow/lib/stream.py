@@ -77,7 +77,10 @@ def main():
                 top.shapes(drawn).insert(shape)
                 copied += 1
 
-    layout.write(args.out)
+    # No timestamps, so the same layout gives the same file
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(args.out, options)
     print(f"stream: {args.out}, {sum(1 for _ in layout.each_cell())} cells, "
           f"{len(empty)} without layout, {copied} pin shapes drawn")
 

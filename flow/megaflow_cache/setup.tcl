@@ -81,6 +81,19 @@ set result_bus_layers   M6-M7
 set held_slew_limit     300
 set held_slew_layers    M4-M7
 
+# Hold of the crossings with the partitions, on the top's side alone: extra
+# hold uncertainty (ps) on the clock pins that capture them, while hold is
+# repaired. Flat timing of top-route-18 read the top's part of the result
+# crossings of u_tuple0 and u_tuple1 at down to -29.3 ps at SS and -17.7 ps
+# at FF (top-route-17), and of the slot and ring inputs of u_tuple4 and
+# u_tuple0 at -6.9 and -12.2 ps at FF. A ps of hold padding at FF is about
+# two at SS.
+set budget_hold {
+  outputs {lookup_* check_status} CLK      50
+  inputs  {slot_*}                clk      20
+  inputs  {ring_in_*}             ring_clk 20
+}
+
 # ------------------------------------------------------------------------------
 # Placement and scan
 # ------------------------------------------------------------------------------
