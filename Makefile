@@ -235,6 +235,7 @@ include tools/clock_levels.mk
 # ------------------------------------------------------------------------------
 include flow/handoff.mk
 include eco/eco.mk
+include flow/eco.mk
 
 # ------------------------------------------------------------------------------
 # Sign-off of every level

@@ -14,12 +14,37 @@ gds   = "build/tuple_engine_eco/final.gds"
 # Change against the signed-off partition
 # ============================================================================
 
-# The seed register and its clock gate are the only added sequential cells
+# The seed register, its clock gate and leaf buffers are the added
+# sequential cells. The netlist patch removes gates and repeaters of the old
+# hash cones, named here as the patch of the present synthesis leaves them.
+# The layout database of the flow is read from its DEF.
 [frozen]
-start  = "build/tuple_engine/final.odb"
+start  = "build/tuple_engine/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_registers.seed*", "u_registers.u_seed_gate*"]
-reason = "the late change adds the seed register and its clock gate"
+except = ["u_registers.seed*", "u_registers.u_seed_gate*",
+          "_07320_", "_07321_", "_07322_", "_07336_", "_07337_", "_07341_", "_07355_", "_07356_",
+          "_07365_", "_07366_", "_07379_", "_07384_", "_07385_", "_07392_", "_07393_", "_07401_",
+          "_07409_", "_07414_", "_07415_", "_07416_", "_07419_", "_07427_", "_07433_", "_07434_",
+          "_07435_", "_07442_", "_07446_", "_07453_", "_07454_", "_07466_", "_07467_", "_07505_",
+          "_07508_", "_07509_", "_07521_", "_07533_", "_07534_", "_07538_", "_07539_", "_07554_",
+          "_07555_", "_07565_", "_07578_", "_07579_", "_07580_", "_07581_", "_07588_", "_07589_",
+          "_07595_", "_07612_", "_07613_", "_07623_", "_07624_", "_07631_", "_07632_", "_07638_",
+          "_07645_", "_07654_", "_07655_", "_07656_", "_07657_", "_07658_", "_07659_", "_07665_",
+          "_07684_", "_07687_", "_07706_", "_07709_", "_07713_", "_07714_", "_07715_", "_07721_",
+          "_07727_", "_07728_", "_07734_", "_07735_", "_07736_", "_07738_", "_07739_", "_07740_",
+          "_07747_", "_07751_", "_07752_", "_07754_", "_07764_", "_07765_", "_07766_", "_07769_",
+          "_07771_", "_07772_", "_07774_", "_07776_", "_07777_", "_07778_", "_07781_", "_07784_",
+          "_07785_", "_07789_", "_07790_", "_07791_", "_07795_", "_07798_", "_07799_", "_07800_",
+          "_07801_", "_07804_", "_07805_", "_07806_", "_07809_", "_07810_", "_07811_", "_07815_",
+          "_07816_", "_07820_", "_07821_", "_07822_", "_07823_", "_07824_", "_07825_", "_07830_",
+          "_07832_", "_07833_", "_07834_", "_07840_", "_07841_", "_07842_", "_07843_", "_07846_",
+          "_07847_", "_07848_", "_07849_", "_07850_", "_07851_", "_07852_", "_07853_", "_07854_",
+          "_07855_", "_07856_", "_07857_", "_07859_", "_07860_", "_07861_", "_07862_", "_07863_",
+          "_07866_", "_07868_", "_07869_", "_07870_", "_07871_", "_07872_", "_07873_", "_07874_",
+          "_07875_", "_07876_", "_07877_", "_07878_", "_07879_", "_07880_", "_07881_", "_08180_",
+          "_08181_", "_08182_", "_08183_", "rebuffer1165", "rebuffer1171", "rebuffer1172", "rebuffer1173", "rebuffer1181",
+          "rebuffer1182", "rebuffer1184", "rebuffer1190", "rebuffer1193", "rebuffer1194", "rebuffer451", "rebuffer555"]
+reason = "the late change adds the seed register, its clock gate and leaf buffers, and its netlist patch removes 175 gates and repeaters of the old hash cones"
 
 # ============================================================================
 # Macros

@@ -1,0 +1,334 @@
+################################################################################
+# eco_layout.tcl : placement, routing and figures of a layout change
+################################################################################
+
+# ------------------------------------------------------------------------------
+# Frozen state
+# ------------------------------------------------------------------------------
+# Pins of every net by name, so that the nets whose pins change can be found
+proc eco_net_pins {} {
+  set pins [dict create]
+  foreach net [[block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set names {}
+    foreach iterm [$net getITerms] {
+      lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend names [$bterm getName]
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+
+proc eco_cell_places {} {
+  set places [dict create]
+  foreach inst [[block] getInsts] {
+    dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $places
+}
+
+# Cells of the frozen layout that are still there with their own master. A
+# new gate can take the name of a removed one, and counts as new.
+proc eco_is_frozen {places inst} {
+  set name [$inst getName]
+  return [expr {[dict exists $places $name] && [lindex [dict get $places $name] 0] eq [[$inst getMaster] getName]}]
+}
+
+proc eco_frozen_cells {places} {
+  set cells {}
+  foreach inst [[block] getInsts] {
+    if {[eco_is_frozen $places $inst]} {
+      lappend cells $inst
+    }
+  }
+  return $cells
+}
+
+proc eco_removed_cells {places} {
+  set removed {}
+  dict for {name place} $places {
+    set inst [[block] findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ne [lindex $place 0]} {
+      lappend removed $name
+    }
+  }
+  return $removed
+}
+
+proc eco_write_names {file names} {
+  set out [open $file w]
+  puts $out [join [lsort $names] "\n"]
+  close $out
+}
+
+proc eco_new_cells {places} {
+  set cells {}
+  foreach inst [[block] getInsts] {
+    if {![eco_is_frozen $places $inst]} {
+      lappend cells $inst
+    }
+  }
+  return $cells
+}
+
+# ------------------------------------------------------------------------------
+# Free area
+# ------------------------------------------------------------------------------
+# Bounding box of the cells whose names match any of the patterns
+proc eco_cells_box {patterns} {
+  set box {}
+  foreach inst [[block] getInsts] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        set bbox [$inst getBBox]
+        set corners [list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]]
+        if {$box eq ""} {
+          set box $corners
+        } else {
+          lassign $box x0 y0 x1 y1
+          set box [list [expr {min($x0, [$bbox xMin])}] [expr {min($y0, [$bbox yMin])}] \
+                        [expr {max($x1, [$bbox xMax])}] [expr {max($y1, [$bbox yMax])}]]
+        }
+        break
+      }
+    }
+  }
+  if {$box eq ""} {
+    error "eco: no cell matches $patterns"
+  }
+  return $box
+}
+
+proc eco_overlap {box x0 y0 x1 y1} {
+  lassign $box bx0 by0 bx1 by1
+  set width  [expr {min($bx1, $x1) - max($bx0, $x0)}]
+  set height [expr {min($by1, $y1) - max($by0, $y0)}]
+  if {$width <= 0 || $height <= 0} {
+    return 0.0
+  }
+  return [expr {double($width) * $height}]
+}
+
+# Row area inside the box less the cells standing in it, in um2
+proc eco_free_area {box} {
+  set free 0.0
+  foreach row [[block] getRows] {
+    set bbox [$row getBBox]
+    set free [expr {$free + [eco_overlap $box [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]]}]
+  }
+  foreach inst [[block] getInsts] {
+    if {![$inst isPlaced] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set bbox [$inst getBBox]
+    set free [expr {$free - [eco_overlap $box [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]]}]
+  }
+  return [expr {$free / [dbu] / [dbu]}]
+}
+
+proc eco_box_um {box} {
+  return [format "(%.1f %.1f) to (%.1f %.1f) um" {*}[lmap value $box {to_um $value}]]
+}
+
+proc eco_inside {inst box} {
+  lassign [$inst getLocation] x y
+  lassign $box x0 y0 x1 y1
+  return [expr {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1}]
+}
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+# Frozen cells are locked while the new ones are spread and legalized, and
+# placed again after, so that later steps see the status they had. The new
+# cells are spread with room for their wires, with the netlist left as it is
+# and a site of room on each side. With the south band closed to them they
+# took the channels, and the hash stage missed setup by 623 ps after repair,
+# so they stay in the band beside the gates they replace.
+proc eco_lock {frozen} {
+  set locked {}
+  foreach inst $frozen {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  return $locked
+}
+
+proc eco_unlock {locked} {
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+proc eco_place {frozen density} {
+  set locked [eco_lock $frozen]
+  global_placement -incremental -density $density -routability_driven \
+    -keep_resize_below_overflow 0 -pad_left 1 -pad_right 1 -random_seed $::seed
+  detailed_placement
+  eco_unlock $locked
+  check_placement -verbose
+}
+
+proc eco_legalize {frozen} {
+  set locked [eco_lock $frozen]
+  detailed_placement
+  eco_unlock $locked
+  check_placement -verbose
+}
+
+# Repair after the route may neither move nor change a frozen cell. Cells
+# that the flow had already set dont_touch stay so.
+proc eco_hold_frozen {frozen} {
+  set touched {}
+  foreach inst $frozen {
+    if {![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend touched $inst
+    }
+  }
+  return [list [eco_lock $frozen] $touched]
+}
+
+proc eco_release_frozen {held} {
+  lassign $held locked touched
+  foreach inst $touched {
+    $inst setDoNotTouch 0
+  }
+  eco_unlock $locked
+}
+
+# Frozen cells that left their place
+proc eco_moved_cells {places frozen} {
+  set moved {}
+  foreach inst $frozen {
+    if {[lrange [dict get $places [$inst getName]] 1 end] ne [list {*}[$inst getLocation] [$inst getOrient]]} {
+      lappend moved [$inst getName]
+    }
+  }
+  return $moved
+}
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+# Nets that are new, that lost or gained pins, or that reach a cell of the
+# change lose their wires and are routed again.
+proc eco_touched_nets {frozen_pins places} {
+  set touched {}
+  foreach net [[block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set name [$net getName]
+    set pins {}
+    set moved 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [$inst getName]/[[$iterm getMTerm] getName]
+      if {![eco_is_frozen $places $inst]} {
+        set moved 1
+      } elseif {[lrange [dict get $places [$inst getName]] 1 end] ne [list {*}[$inst getLocation] [$inst getOrient]]} {
+        set moved 1
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [$bterm getName]
+    }
+    if {$moved || ![dict exists $frozen_pins $name] || [dict get $frozen_pins $name] ne [lsort $pins]} {
+      lappend touched $net
+    }
+  }
+  return $touched
+}
+
+proc eco_destroy_wires {nets} {
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+
+proc eco_signal_nets {} {
+  set nets {}
+  foreach net [[block] getNets] {
+    if {![$net isSpecial]} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+proc eco_detailed_route {drc_file} {
+  file delete -force $drc_file
+  detailed_route -output_drc $drc_file -verbose 1
+  return [eco_router_markers $drc_file]
+}
+
+proc eco_router_markers {drc_file} {
+  if {![file exists $drc_file]} {
+    error "eco: the router wrote no report $drc_file"
+  }
+  set report [open $drc_file]
+  set markers [regexp -all -line {^\s*violation type} [read $report]]
+  close $report
+  return $markers
+}
+
+# ------------------------------------------------------------------------------
+# Figures
+# ------------------------------------------------------------------------------
+# Worst setup slack at the slow corner into the data pins of the named registers
+proc eco_worst_setup {patterns} {
+  set worst ""
+  foreach pattern $patterns {
+    foreach pin [get_pins -quiet $pattern] {
+      set slack [get_property $pin slack_max]
+      if {$slack eq "" || $slack eq "INF"} {
+        continue
+      }
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  if {$worst eq ""} {
+    error "eco: no timed pin matches $patterns"
+  }
+  return $worst
+}
+
+# Setup at the slow corner, the hash stage's and hold at both corners, on wires
+# extracted, written and read back
+proc eco_extracted_timing {rules spef patterns} {
+  extract_parasitics -ext_model_file $rules
+  write_spef $spef
+  read_spef $spef
+  return [list [worst_slack -scene slow -max] [eco_worst_setup $patterns] \
+    [expr {min([worst_slack -scene slow -min], [worst_slack -scene fast -min])}]]
+}
+
+proc eco_hash_report {patterns file} {
+  set pins {}
+  foreach pattern $patterns {
+    lappend pins {*}[get_pins $pattern]
+  }
+  report_checks -scene slow -path_delay max -to $pins -group_path_count 5 -endpoint_path_count 1 \
+    -fields {slew cap fanout} -digits 1 > $file
+}
+
+proc eco_figures {file figures} {
+  set out [open $file a]
+  foreach {name value} $figures {
+    puts $out [format "%-24s %s" $name $value]
+    puts [format "eco: %-24s %s" $name $value]
+  }
+  close $out
+}
