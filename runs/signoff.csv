@@ -20,11 +20,15 @@ megaflow_cache,synth_cells,10725
 megaflow_cache,timed_endpoints,28000
 megaflow_cache,wire_length_um,956897
 tuple_engine,bench_command_mps,200
-tuple_engine,bench_cycles,17283
-tuple_engine,bench_latency_cycles,11
+tuple_engine,bench_cycles,17302
+tuple_engine,bench_full_rate_result_mps,1062.7
+tuple_engine,bench_full_rate_results_per_cycle,1
+tuple_engine,bench_latency_cycles,13
 tuple_engine,bench_lookup_mps,595.1
-tuple_engine,bench_workload_end_ns,15843.6
-tuple_engine,bench_workload_start_ns,6245.4
+tuple_engine,bench_result_ready_toggle_taken_per_cycle,0.5
+tuple_engine,bench_workload_end_ns,15859.6
+tuple_engine,bench_workload_latency_max_cycles,15
+tuple_engine,bench_workload_start_ns,6261.4
 tuple_engine,cell_area_um2,1428.18
 tuple_engine,core_area_um2,13957.2
 tuple_engine,die_area_um2,14483.1
@@ -33,7 +37,7 @@ tuple_engine,exceptions,18
 tuple_engine,hold_slack_ns,0.009235
 tuple_engine,max_delays_ns,1.332
 tuple_engine,period_ns,0.941
-tuple_engine,power_mw,44.1825
+tuple_engine,power_mw,44.1792
 tuple_engine,setup_slack_ns,0.025681
 tuple_engine,synth_cells,5425
 tuple_engine,timed_endpoints,11564
