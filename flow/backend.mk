@@ -20,6 +20,10 @@ STAGE_VIEWS_tuple_engine   :=
 STAGE_VIEWS_megaflow_cache  = $(FINAL_VIEWS)
 STAGE_VARS_tuple_engine   := $(BACKEND_VARS)
 STAGE_VARS_megaflow_cache := $(BACKEND_VARS)
+# The top's routed database takes the last fixes of a scripted stage; the
+# partition is finished as routed.
+FINAL_FROM_tuple_engine   := route
+FINAL_FROM_megaflow_cache := fix
 
 # ------------------------------------------------------------------------------
 # Stages after placement
@@ -40,12 +44,20 @@ $(BUILD)/$(1)/sig/route.sig: FORCE $(BUILD)/$(1)/cts.odb
 $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/sig/route.sig
 	$$(call layout,$(1),flow/lib/route.tcl,$(BUILD)/$(1)/logs/route.log,$(STAGE_VARS_$(1)))
 
-$(BUILD)/$(1)/sig/final.sig: FORCE $(BUILD)/$(1)/route.odb
+$(BUILD)/$(1)/sig/fix.sig: FORCE $(BUILD)/$(1)/route.odb
 	@scripts/signature.sh $$@ "$(STAGE_CONFIG)" $(BUILD)/$(1)/route.odb \
+	  flow/lib/fix.tcl $(call BACKEND_COMMON,$(1))
+
+$(BUILD)/$(1)/fix.odb: $(BUILD)/$(1)/sig/fix.sig
+	$$(call layout,$(1),flow/lib/fix.tcl,$(BUILD)/$(1)/logs/fix.log,$(STAGE_VARS_$(1)))
+	@grep '^fix:' $(BUILD)/$(1)/logs/fix.log
+
+$(BUILD)/$(1)/sig/final.sig: FORCE $(BUILD)/$(1)/$(FINAL_FROM_$(1)).odb
+	@scripts/signature.sh $$@ "$(STAGE_CONFIG)" $(BUILD)/$(1)/$(FINAL_FROM_$(1)).odb \
 	  flow/lib/finish.tcl $(call BACKEND_COMMON,$(1))
 
 $(BUILD)/$(1)/final.def: $(BUILD)/$(1)/sig/final.sig
-	$$(call layout,$(1),flow/lib/finish.tcl,$(BUILD)/$(1)/logs/final.log,$(STAGE_VARS_$(1)))
+	$$(call layout,$(1),flow/lib/finish.tcl,$(BUILD)/$(1)/logs/final.log,$(STAGE_VARS_$(1)) FLOW_FINAL_FROM=$(FINAL_FROM_$(1)))
 
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.def flow/lib/stream.py $(GDS_$(1))
 	@echo "stream: $(1)"

@@ -5,7 +5,9 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] backend.tcl]
 
-open_corner_stage route
+# A level with a fix stage finishes its database
+set final_from [expr {[info exists ::env(FLOW_FINAL_FROM)] ? $::env(FLOW_FINAL_FROM) : "route"}]
+open_corner_stage $final_from
 read_constraints_after_tree
 
 set report_dir $build_dir/reports/final
