@@ -261,6 +261,7 @@ signoff:
 # Clean
 # ------------------------------------------------------------------------------
 clean:
-	rm -rf $(BUILD)/tuple_engine $(BUILD)/megaflow_cache $(BUILD)/bench $(BUILD)/model $(BUILD)/checks
+	rm -rf $(BUILD)/tuple_engine $(BUILD)/megaflow_cache $(BUILD)/tuple_engine_eco $(BUILD)/megaflow_cache_eco \
+	  $(BUILD)/eco $(BUILD)/bench $(BUILD)/model $(BUILD)/checks
 
 .PHONY: clean

@@ -21,7 +21,7 @@ gds   = "build/megaflow_cache_eco/final.gds"
 # The partition keeps its outline and pins, so the top's own cells, wires and
 # tree stay as they were.
 [frozen]
-start  = "build/megaflow_cache/final.odb"
+start  = "build/megaflow_cache/final.def"
 keep   = ["ports", "netlist", "placement", "clock_tree", "pins", "pin_order", "outline"]
 reason = "the late change is inside the partition, which keeps its abstract's pins and outline"
 

@@ -1,5 +1,355 @@
 ################################################################################
-# eco.tcl : engineering changes of the top level
+# eco.tcl : routed top on the changed partition's views
 ################################################################################
 
-# No change is pending at the top level.
+source [file join $::env(FLOW_ROOT) flow lib common.tcl]
+source [file join $::env(FLOW_ROOT) flow lib backend.tcl]
+
+set frozen_dir     $::env(FLOW_FROZEN)
+set frozen_views   $::env(FLOW_FROZEN_VIEWS)
+set eco_views      $::env(FLOW_PARTITION_VIEWS)
+set report_dir     $build_dir/reports/eco
+file mkdir $report_dir
+
+# ------------------------------------------------------------------------------
+# Held nets
+# ------------------------------------------------------------------------------
+# DEF carries no dont-touch marks, so a first session lists the held trunk
+# nets of the routed database, and the change holds them again after it has
+# read the DEF. Repair would else buffer the trunks (two credit trunk nets
+# in a trial).
+if {[info exists ::env(FLOW_ECO_HELD_OUT)]} {
+  read_db $frozen_dir/route.odb
+  set held {}
+  foreach net [[block] getNets] {
+    if {[$net isDoNotTouch]} {
+      lappend held [$net getName]
+    }
+  }
+  set handle [open $::env(FLOW_ECO_HELD_OUT) w]
+  puts $handle [join $held "\n"]
+  close $handle
+  puts "eco: [llength $held] held nets listed"
+  if {[llength $held] == 0} {
+    error "the routed top holds no net"
+  }
+  exit 0
+}
+
+# ------------------------------------------------------------------------------
+# Partition outline and pins
+# ------------------------------------------------------------------------------
+# The top's wires end on the frozen abstract's pin shapes, so every one of
+# them must still be pin geometry of the same pin in the new abstract, and
+# the size must be equal. The new abstract may draw more shapes in a pin,
+# such as the partition's own wires in the edge strip.
+proc lef_macro {file_name} {
+  set handle [open $file_name]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  set size ""
+  set pins [dict create]
+  set pin ""
+  set layer ""
+  foreach line $lines {
+    set words [regexp -all -inline {\S+} $line]
+    switch -- [lindex $words 0] {
+      SIZE {
+        set size [list [lindex $words 1] [lindex $words 3]]
+      }
+      PIN {
+        set pin [lindex $words 1]
+        dict set pins $pin {}
+      }
+      LAYER {
+        set layer [lindex $words 1]
+      }
+      RECT {
+        if {$pin ne ""} {
+          dict lappend pins $pin [list $layer {*}[lrange $words 1 4]]
+        }
+      }
+      END {
+        if {$pin ne "" && [lindex $words 1] eq $pin} {
+          set pin ""
+        }
+      }
+      OBS {
+        set pin ""
+      }
+    }
+  }
+  if {$size eq "" || [dict size $pins] == 0} {
+    error "$file_name holds no macro with a size and pins"
+  }
+  return [dict create size $size pins $pins]
+}
+
+set frozen_macro [lef_macro $frozen_views/$partition.lef]
+set eco_macro    [lef_macro $eco_views/$partition.lef]
+
+# A spoiled case of the pins edits the new abstract here and must fail.
+if {[info exists ::env(FLOW_ECO_PIN_CASE)]} {
+  source $::env(FLOW_ECO_PIN_CASE)
+}
+
+set faulty_pins [dict create]
+if {[dict get $frozen_macro size] ne [dict get $eco_macro size]} {
+  puts "fail: partition size [dict get $eco_macro size], frozen [dict get $frozen_macro size]"
+  dict set faulty_pins SIZE 1
+}
+dict for {pin shapes} [dict get $frozen_macro pins] {
+  if {![dict exists $eco_macro pins $pin]} {
+    puts "fail: pin $pin is missing from the new abstract"
+    dict set faulty_pins $pin 1
+    continue
+  }
+  set eco_shapes [dict get $eco_macro pins $pin]
+  foreach shape $shapes {
+    if {[lsearch -exact $eco_shapes $shape] < 0} {
+      puts "fail: pin $pin has lost its shape $shape"
+      dict set faulty_pins $pin 1
+    }
+  }
+}
+dict for {pin shapes} [dict get $eco_macro pins] {
+  if {![dict exists $frozen_macro pins $pin]} {
+    puts "fail: pin $pin is new in the new abstract"
+    dict set faulty_pins $pin 1
+  }
+}
+set pin_count [dict size [dict get $frozen_macro pins]]
+if {[dict size $faulty_pins] > 0} {
+  puts "eco: partition pin check failed on [dict size $faulty_pins] of $pin_count pins"
+  error "the new partition abstract does not keep the frozen outline and pins"
+}
+puts "eco: partition pin check passed, $pin_count pins and the outline kept"
+if {[info exists ::env(FLOW_ECO_PIN_CASE)]} {
+  exit 0
+}
+
+# ------------------------------------------------------------------------------
+# Routed top on the new views
+# ------------------------------------------------------------------------------
+# A database holds the abstract that its floorplan read, so the routed top
+# is read from its DEF onto the new abstract.
+read_corner_libraries
+read_def $frozen_dir/route.def
+read_constraints_after_tree
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set handle [open $::env(FLOW_ECO_HELD_NETS)]
+set held [split [string trim [read $handle]] "\n"]
+close $handle
+foreach name $held {
+  set net [[block] findNet $name]
+  if {$net eq "NULL"} {
+    error "held net $name is not in the DEF"
+  }
+  $net setDoNotTouch 1
+}
+puts "eco: [llength $held] held nets held again"
+
+# A timing case tightens the constraints of this session only.
+if {[info exists ::env(FLOW_ECO_TIMING_CASE)]} {
+  source $::env(FLOW_ECO_TIMING_CASE)
+}
+
+set partition_master [[ord::get_db] findMaster $partition]
+set placed_copies 0
+foreach inst [[block] getInsts] {
+  if {[$inst getMaster] eq $partition_master} {
+    incr placed_copies
+  }
+}
+puts "eco: $placed_copies partition copies on [file tail $eco_views/$partition.lef]"
+if {$placed_copies != 8} {
+  error "the routed top holds $placed_copies partition copies, 8 expected"
+}
+
+# ------------------------------------------------------------------------------
+# Wires on the new abstract
+# ------------------------------------------------------------------------------
+# The new abstract can draw shapes that the frozen one left open, such as
+# the partition's own wires in the edge strip as pin geometry, and a top
+# wire over one of them is a short. Every net of a router marker is routed
+# again, since extraction refuses a layout with a short.
+proc marker_nets {report_file} {
+  set handle [open $report_file]
+  set text [read $handle]
+  close $handle
+  set names [dict create]
+  foreach {line sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
+    foreach word $sources {
+      if {[string match net:* $word]} {
+        dict set names [string range $word 4 end] 1
+      }
+    }
+  }
+  return [list [regexp -all -line {^\s*violation type} $text] [dict keys $names]]
+}
+
+proc reroute_nets {names drc_file} {
+  global_route -start_incremental
+  foreach name $names {
+    set net [[block] findNet $name]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      error "router marker on $name, which is no signal net of the top"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $drc_file -verbose 1
+}
+
+drt::check_drc -output_file $report_dir/drc_start.rpt
+lassign [marker_nets $report_dir/drc_start.rpt] start_markers marked_nets
+puts "eco: $start_markers router markers on the new abstract"
+set rerouted_nets [llength $marked_nets]
+if {$start_markers > 0} {
+  if {[llength $marked_nets] == 0} {
+    error "router markers on the new abstract name no net"
+  }
+  puts "eco: [llength $marked_nets] nets of the markers routed again: [join $marked_nets { }]"
+  reroute_nets $marked_nets $report_dir/drc_rerouted.rpt
+  drt::check_drc -output_file $report_dir/drc_start.rpt
+  lassign [marker_nets $report_dir/drc_start.rpt] start_markers marked_nets
+  puts "eco: $start_markers router markers after the nets were routed again"
+  if {$start_markers > 0} {
+    error "$start_markers router markers stay on the new abstract"
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Timing on extracted wires
+# ------------------------------------------------------------------------------
+proc time_extracted {name} {
+  extract_parasitics -ext_model_file $::rcx_rules
+  write_spef $::report_dir/$name.spef
+  read_spef $::report_dir/$name.spef
+  report_stage $name
+  file delete $::report_dir/$name.spef
+}
+
+proc misses {} {
+  set missed {}
+  foreach scene {slow fast} {
+    foreach {check kind} {max setup min hold} {
+      set slack [worst_slack -scene $scene -$check]
+      if {$slack < 0} {
+        lappend missed [format "%s %s %.1f ps" $kind $scene $slack]
+      }
+    }
+  }
+  return $missed
+}
+
+time_extracted eco_start
+set missed [misses]
+puts "eco: misses on the new views: [expr {[llength $missed] ? [join $missed {, }] : {none}}]"
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+# Only ends that miss are mended. The cells that stand are locked while the
+# new ones are legalized, and only the nets whose pins changed are routed
+# again.
+set added_cells 0
+set repair [expr {[info exists ::env(FLOW_ECO_REPAIR)] ? $::env(FLOW_ECO_REPAIR) : 1}]
+if {[llength $missed] > 0 && !$repair} {
+  error "the top misses on the new views and repair is off: [join $missed {, }]"
+}
+if {[llength $missed] > 0} {
+  set before [dict create]
+  foreach inst [[block] getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
+  }
+  set nets_before [dict create]
+  foreach net [[block] getNets] {
+    dict set nets_before [$net getName] 1
+  }
+
+  # The top's own cells keep their sizes, so repair can only add buffers.
+  set_dont_touch [get_cells *]
+
+  global_route -start_incremental
+  if {[worst_slack -scene slow -max] < 0} {
+    repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning
+  }
+  if {[worst_slack -scene slow -min] < 0 || [worst_slack -scene fast -min] < 0} {
+    if {[flow_hook hold_repair 0] eq ""} {
+      repair_timing -hold -hold_margin 0
+    }
+  }
+
+  unset_dont_touch [get_cells *]
+
+  # New cells and nets are named so that the frozen comparison can list them.
+  foreach inst [[block] getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+      $inst rename eco_[$inst getName]
+    }
+  }
+  foreach net [[block] getNets] {
+    if {![dict exists $nets_before [$net getName]]} {
+      $net rename eco_[$net getName]
+    }
+  }
+
+  set added {}
+  foreach inst [[block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+      lappend added $inst
+      continue
+    }
+    if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+      error "repair changed the size of $name"
+    }
+    if {![[$inst getMaster] isBlock]} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst [[block] getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus [lindex [dict get $before [$inst getName]] 1]
+    }
+  }
+  check_placement -verbose
+
+  set added_cells [llength $added]
+  set nets [dict create]
+  foreach inst $added {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  incr rerouted_nets [dict size $nets]
+  global_route -end_incremental
+  detailed_route -output_drc $report_dir/drc_repaired.rpt -verbose 1
+  puts "eco: $added_cells cells added, [dict size $nets] nets routed again"
+
+  time_extracted eco_repaired
+  set missed [misses]
+  if {[llength $missed] > 0} {
+    error "the repaired top still misses: [join $missed {, }]"
+  }
+}
+
+set eco_figures [open $report_dir/figures.txt w]
+puts $eco_figures "cells_added        $added_cells"
+puts $eco_figures "nets_rerouted      $rerouted_nets"
+close $eco_figures
+
+save_stage route

@@ -1,0 +1,275 @@
+.. ----------------------------------------------------------------------------
+.. eco-assembly.rst : routed top on the seeded partition's views
+.. ----------------------------------------------------------------------------
+
+=========================================
+ECO Assembly: Top on the Seeded Partition
+=========================================
+
+1. Change
+=========
+
+The late change (hash seed register and seeded bucket hash, specification
+section 13) lies inside ``tuple_engine``. The top takes it as new views of
+the partition in all eight placements. The start is the routed top of run
+``top-route-16`` (flow's final setup +1.7 ps, hold +22.4 / +10.7 ps at SS /
+FF).
+
+A database keeps the abstract that its floorplan read. A LEF read ahead of
+``read_db`` is dropped, and the instances still point at the stored master
+(seen with an extra M7 obstruction in a test LEF). The change therefore
+reads the top's route-stage DEF onto the new abstract, with the new timing
+views at both corners. DEF carries no dont-touch marks, so a first session
+lists the 5,604 held trunk nets of the routed database, and they are held
+again once the DEF is read. The steps are listed below.
+
+1. The new abstract must keep the frozen size, every pin and every shape of
+   each frozen pin. It may draw more shapes in a pin.
+2. The router's DRC on the read layout finds top wires that break the rules
+   against the new abstract. Each net of a marker is routed again
+   incrementally.
+3. The top is extracted, the SPEF written and read back, and setup and hold
+   are reported at SS and FF.
+4. Only an end that misses is repaired (hold or setup buffers, the top's
+   cells held at their size, new cells legalized with the others locked,
+   their nets routed again). The new cells and nets take the prefix
+   ``eco_``.
+5. The flow's final stage fills, checks and extracts the result, and the GDS
+   is streamed with the changed partition's GDS.
+
+The top's RTL is not changed by the patches. The patched sources, synthesized
+with the frozen top's script, recipe and partition timing, give a netlist
+identical to the frozen top's (12,431 cells, 5,653 registers, worst slack
++56.2 ps).
+
+2. Runs
+=======
+
+The runs are listed in the table below. Each ECO snapshot is the views and
+final layout of one run of the ECO partition's build, taken at the time
+given (UTC). The snapshot of 16:33 is the change as delivered.
+
+==================  ======================================  ==============================
+run                 partition views                         purpose
+==================  ======================================  ==============================
+stand-in            frozen partition                        must give the frozen timing
+abstract writer     frozen partition, views written again   the present writer draws the
+                    by the present abstract writer          open strip shapes as pins
+ECO 15:44           ECO partition, own setup -208.9 ps      first snapshot
+ECO 16:15           ECO partition, own setup -3.5 ps        second snapshot
+ECO 16:33           ECO partition, own setup +9.3 ps        the change
+ECO 16:33, drawn    the same layout, views written again    as the abstract writer run
+                    by the present abstract writer
+hold case           frozen partition, hold uncertainty      exercises hold repair
+                    20 ps (``eco_assembly_hold_miss``)
+==================  ======================================  ==============================
+
+The stand-in reproduces the frozen top. The final netlist holds the same
+instances and connections (only the order of the wire declarations differs),
+the DEF's components, nets, pins and special wiring are identical, and the
+special nets list their connections by instance in place of ``( * VDD )``.
+Flat timing and sign-off's slack gave the same figures as the frozen top.
+The views of the present abstract writer differ from the partition build's
+only in the open strip shapes drawn as pin geometry (1,281 for the frozen
+partition, 1,269 for ECO 16:33). Their Liberty files are identical.
+
+Every new abstract put top wires in conflict with partition shapes, as the
+router's DRC on the read layout shows below.
+
+=================  =======  ======  ===========================================
+run                markers  nets    kinds
+=================  =======  ======  ===========================================
+abstract writer    1        2       Short on M5 at (148.99, 130.04) um,
+                                    ``result_repeater_net4845`` and
+                                    ``slot_repeater_net3073``
+ECO 15:44          85       54      Short, Metal Spacing at the pin strips
+ECO 16:15          85       59      Short, Metal Spacing at the pin strips
+ECO 16:33          121      66      Short, Metal Spacing at the pin strips
+ECO 16:33, drawn   121      66      the same nets
+=================  =======  ======  ===========================================
+
+The short of the abstract writer run is the LVS short that sign-off finds in
+the frozen top. The ECO partition's signal wires were routed again in full,
+so its own wires in the 1 um edge strips moved, and the top's wires to the
+pins ran into them. In every run one incremental route left 0 markers.
+
+3. Slack
+========
+
+The flow's figures on extracted wires are given in the table below (ps,
+worst over all reported groups), at the start of the change (the new views,
+after the marker nets were routed again) and after the final stage. Where
+nothing missed, the two are equal and one row is given.
+
+=================  ==========  ==========  =========  =========  ======  ========
+run                setup, SS   setup, FF   hold, SS   hold, FF   cells   rerouted
+=================  ==========  ==========  =========  =========  ======  ========
+frozen top         +1.7        +183.1      +22.4      +10.7      26,163
+stand-in           +1.7        +183.1      +22.4      +10.7      26,163  0
+abstract writer    +1.7        +183.1      +22.4      +10.7      26,163  2
+ECO 15:44          +2.3        +183.4      +24.5      +9.3       26,163  54
+ECO 16:15, start   -0.7        +183.3      +24.3      +10.8      26,163  59
+ECO 16:15, final   +2.0        +183.3      +24.3      +10.8      26,166  65
+ECO 16:33          +1.4        +183.6      +23.9      +7.1       26,163  66
+ECO 16:33, drawn   +1.5        +183.2      +23.2      +9.3       26,163  66
+hold case, start   +1.7                    +10.4      -1.3       26,163  0
+hold case, final   +1.7                    +22.3      +12.0      26,175  24
+=================  ==========  ==========  =========  =========  ======  ========
+
+Nothing missed in the ECO 16:33 run, so no cell was added. Its worst hold
+at FF lies inside the top (``u_slot_arbiter.g_command_entry[0]`` to
+``u_key_broadcast.g_row[0].action_register[2]``), 3.6 ps below the frozen
+top's. The ``clk`` register mean moved from 590.8 to 587.5 ps at SS and from
+345.4 to 343.5 ps at FF with the new views. The drawn run was made before
+the held nets were held again. A run of the same snapshot without them read
++1.5 ps of setup, so the incremental route differs by a few ps between
+runs.
+
+In the ECO 16:15 run, made before the held nets were held again, one end
+missed setup at SS, the credit into ``u_slot_arbiter.results_owed[4]``
+(-0.7 ps), which sign-off reads at -24.2 ps in the frozen top. Setup repair
+added three buffers (``eco_rebuffer1`` to ``eco_rebuffer3``), two of them on
+the held credit trunk (``credit_repeater_net5676`` and ``5677``), and six
+nets were routed again with 0 markers. With the held nets held, the same
+snapshot routed its 59 marker nets differently and met setup at the start
+(+1.7 / +22.9 / +10.1 ps), so no repair ran. In the hold case, also with the
+held nets held, 12 ends missed by up to 1.3 ps, 12 hold buffers were added
+and 24 nets routed again with 0 markers. The hold case's final figures are
+under the usual 8 ps uncertainty.
+
+4. Flat Timing
+==============
+
+``make eco-flat-timing`` runs the four flat sessions on both ECO netlists and
+SPEF files against the budgets of the ECO partition's configuration. The
+table compares it with the frozen assembly, whose lines the stand-in gave
+exactly (setup / hold WNS in ps).
+
+========  ================  ================  ================
+session   frozen top        ECO 15:44         ECO 16:33
+========  ================  ================  ================
+SS func   -6.4 / +22.3      -208.9 / +24.2    -9.1 / +24.3
+SS shift  +426.0 / +22.3    +422.1 / +24.2    +430.4 / +24.3
+FF func   +164.7 / +6.7     +162.4 / +4.4     +161.6 / +3.7
+FF shift  +872.3 / +6.7     +872.3 / +4.4     +872.3 / +3.7
+========  ================  ================  ================
+
+The -208.9 ps of the first snapshot lay inside every partition, from
+``u_registers.g_mask[2]``. The ECO 16:33 run has the findings of the frozen
+assembly, a few ps apart, and one more at FF, as listed below.
+
+- SS func, 8 findings: the slot bus into ``u_tuple7`` at -9.1 ps (-6.4 ps
+  frozen, -4.7 ps in the run without held nets). The top's share of the
+  slot crossing is 708.1 ps into ``u_tuple2`` and 786.7 ps into
+  ``u_tuple3``, and of the results of ``u_tuple7`` 837.4 ps, against
+  700 ps. The top's hold shares are under 0 on ``u_tuple0`` ``lookup_*``
+  (-55.4 ps) and ``check_status`` (-14.3 ps) and on ``u_tuple4``
+  ``lookup_*`` (-32.2 ps).
+- SS shift, 7 findings: the same shares, and the slot share into
+  ``u_tuple7`` (813.9 ps).
+- FF func and FF shift, 3 findings each: the top's hold shares of
+  ``u_tuple0`` ``lookup_*`` (-5.8 ps) and ``ring_in_*`` (-14.6 ps), and of
+  the slot bus into ``u_tuple4`` (-1.9 ps), which the frozen assembly met.
+
+Flat timing ran with the flat timing script of commit ``ba4713e``, before
+it split crossings at the partition's input pin.
+
+5. Sign-off Trial
+=================
+
+``signoff run signoff/megaflow_cache_eco.toml --only frozen,slack,clocks,lvs``
+gave the lines below on the ECO 16:33 run.
+
+::
+
+   ERROR frozen       0 of 1 items passed, 89 s
+           error run: openroad exited with 1: Error: incompatible database schema revision 0.139 > 0.129
+   PASS  lvs          7 of 7 items passed, 426 s
+   FAIL  slack        35 of 36 items passed, 533 s
+           fail setup/func/SS: -0.029206 ns (at least 0), u_result_port.credit$_SDFF_PP0_/QN to u_slot_arbiter.results_owed[4]$_SDFF_PP0_/D; 9 of 14164 endpoints miss, by 0.1053 ns in all
+   PASS  clocks       16 of 16 items passed, 805 s
+   figures: period_ns=0.941 setup_slack_ns=-0.029206 hold_slack_ns=0.007242
+
+The setup miss is the frozen top's path, which sign-off reads at -24.17 ps
+in the frozen top (7 endpoints) and which the flow reads at +1.4 ps. Hold
+passed at every corner, +7.2 ps at FF. The earlier runs gave the results in
+the table below.
+
+====================  ===========  ========  ===========================================
+run                   slack        hold, FF  lvs
+====================  ===========  ========  ===========================================
+stand-in              -24.17 ps    +6.0 ps   1 short, ``result_repeater_net4845`` to
+                                             ``slot_repeater_net3073`` (the frozen top's)
+ECO 15:44             -28.22 ps    +9.3 ps   the same short
+ECO 16:15             -29.68 ps    +9.5 ps   1 short, ``slot_repeater_net2451`` to
+                                             ``slot_repeater_net3954``
+ECO 16:33, unheld     -29.81 ps    +7.2 ps   pass
+ECO 16:33             -29.21 ps    +7.2 ps   pass
+====================  ===========  ========  ===========================================
+
+The runs marked unheld, and those of 15:44 and 16:15, were made before the
+held nets were held again. The ECO 15:44 run also failed ``min_period`` at
+``u_tuple0/clk`` by 148.4 ps, the partition's own miss as its timing view
+carries it. In the
+ECO 16:15 run the flow's repair had raised the credit path to +2.0 ps, and
+sign-off still read -29.7 ps. Its short lies between nets that were not
+among the marker nets: the incremental router moves neighbours too, and the
+abstract as built leaves the partition's strip wires open, so a moved top
+wire can run over one unseen. ``clocks`` passed in every run.
+
+``frozen`` cannot run as configured: its start is the layout tool's
+``.odb``, which sign-off's reader refuses (schema revision 0.139 > 0.129).
+The runs below took ``start = "build/megaflow_cache/final.def"``.
+
+=================  ===============================  ==========================================
+run                keep                             result
+=================  ===============================  ==========================================
+abstract writer    as configured                    7 of 7, 0 cells changed, 61 nets
+                                                    rerouted; ``lvs`` 7 of 7
+ECO 15:44          as configured                    7 of 7, 0 cells changed, 2,617 nets
+                                                    rerouted
+ECO 16:33          as configured                    7 of 7, 0 cells changed, 2,842 nets
+                                                    rerouted
+ECO 16:33, drawn   as configured                    7 of 7, 0 cells changed, 2,765 nets
+                                                    rerouted; ``lvs`` 7 of 7
+hold case          as configured,                   ``netlist`` fails on the 12 registers
+                   ``except = ["eco_*"]``           that the new buffers drive
+hold case          ``logic`` for ``netlist``,       7 of 7 (``except`` fails as matching no
+                   no ``except``                    change)
+=================  ===============================  ==========================================
+
+The nets rerouted count every net whose wires differ, and the incremental
+router moved far more nets than it was given. The [frozen] table keeps
+``netlist``, ``placement`` and ``clock_tree`` as long as nothing misses. If a repair adds cells, ``netlist`` cannot be kept, because
+the cells that the new buffers drive change their connections. ``logic``
+allows added buffers and needs no except list, and ``placement`` and
+``clock_tree`` still hold.
+
+6. Open Items
+=============
+
+- The ECO partition is still being built. Each snapshot so far put 85 to 121
+  markers on the top's wires, and a later one must go through ``make
+  eco-megaflow_cache`` again.
+- The partition's views as built leave its strip wires undrawn, so a top
+  wire that the router moves can short to one without a marker. The views
+  of the present abstract writer close that gap (section 2).
+- Sign-off reads the credit path into ``u_slot_arbiter.results_owed`` 25 to
+  30 ps worse than the flow, in the frozen top too. The change repairs only
+  ends that miss in the flow, at 0 ps of margin, so it cannot close that
+  path. Hold is repaired to 0 ps too, against the 16 ps that the frozen
+  flow keeps for sign-off.
+- ``make eco-source`` fails on ``eco/doc-seed.patch``, whose hunk of the
+  verification document no longer applies. The patched copy of these runs
+  was made with the other five patches, which applied without fuzz.
+- The held nets are held again from a list of the routed database. Only
+  the hold case has run repair since.
+- The runs took the partition's files as they were (``ECO_PARTITION_DEPS``
+  empty), because the build folder held only the partition's final files
+  and views.
+- Setup repair ran once (ECO 16:15, without held nets), and hold repair
+  only in the hold case. The error when ends still miss after repair, and
+  the one when markers stay after the routing again, were never seen to
+  fire.
+- Equivalence, routing, DRC, antenna, IR and the other sign-off checks were
+  not run on the ECO top.
