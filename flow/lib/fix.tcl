@@ -42,6 +42,13 @@ set larger_cells {
   INVx1 INVx3  INVx2 INVx3  INVx3 INVx5  INVx4 INVx6  INVx5 INVx8  INVx6 INVx8
 }
 
+# Sign-off counts the edges of nets held by case analysis too (the scan_en
+# tree read 367 ps behind a delay cell in top-route-19, 39 ps with the case
+# set), so the constants are lifted while the edges are read.
+set case_ports [get_ports -quiet scan_en]
+if {[llength $case_ports] > 0} {
+  unset_case_analysis $case_ports
+}
 set slow_pins 0
 set drivers [dict create]
 foreach net [[block] getNets] {
@@ -82,6 +89,10 @@ dict for {name inst} $drivers {
   }
 }
 puts [format "fix: %d nets with a pin over %.0f ps, %d drivers made larger" $slow_pins $fix_slew_limit $resized]
+if {[llength $case_ports] > 0} {
+  read_constraints_after_tree
+  read_spef $report_dir/route.spef
+}
 
 # ------------------------------------------------------------------------------
 # Hold
@@ -103,6 +114,7 @@ release_added_cells
 # ------------------------------------------------------------------------------
 # Cells that kept their master stay where they are.
 set changed_nets [dict create]
+set changed_cells 0
 set locked {}
 foreach inst [[block] getInsts] {
   set name [$inst getName]
@@ -113,6 +125,7 @@ foreach inst [[block] getInsts] {
     }
     continue
   }
+  incr changed_cells
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
@@ -140,7 +153,7 @@ set report [open $report_dir/drc.rpt]
 set markers [regexp -all -line {^\s*violation type} [read $report]]
 close $report
 puts [format "fix: %d cells changed or added, %d nets routed again, %d router markers" \
-  [expr {[llength [[block] getInsts]] - [llength $locked]}] [dict size $changed_nets] $markers]
+  $changed_cells [dict size $changed_nets] $markers]
 if {$markers > 0} {
   error "the routes of the fixed nets leave $markers router markers"
 }
