@@ -28,10 +28,15 @@ ECO_PARTITION_VIEW_FILES = $(addprefix $(ECO_PARTITION)/views/tuple_engine, .lef
 # holds only the partition's final files and views sets it empty.
 ECO_PARTITION_DEPS ?= $(ECO_PARTITION_VIEW_FILES) $(ECO_PARTITION)/final.gds
 
+# The frozen pins as the partition's outline check recorded them, where it
+# has run (make eco-outline-tuple_engine)
+ECO_FROZEN_PINS ?= $(wildcard $(ECO_PARTITION)/reports/eco/frozen_pins.txt)
+
 # ECO_REPAIR=0 only reports the ends that miss, and fails on them.
 ECO_REPAIR   ?= 1
 ECO_TOP_VARS  = $(BACKEND_VARS) FLOW_BUILD=$(ECO_TOP) FLOW_FROZEN=$(ECO_TOP_FROZEN) \
-                FLOW_FROZEN_VIEWS=$(VIEWS) FLOW_PARTITION_VIEWS=$(ECO_PARTITION)/views FLOW_ECO_REPAIR=$(ECO_REPAIR)
+                FLOW_FROZEN_VIEWS=$(VIEWS) FLOW_PARTITION_VIEWS=$(ECO_PARTITION)/views FLOW_ECO_REPAIR=$(ECO_REPAIR) \
+                FLOW_FROZEN_PINS=$(ECO_FROZEN_PINS)
 
 # ------------------------------------------------------------------------------
 # Synthesis of the patched top

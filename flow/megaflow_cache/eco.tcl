@@ -88,6 +88,31 @@ proc lef_macro {file_name} {
 set frozen_macro [lef_macro $frozen_views/$partition.lef]
 set eco_macro    [lef_macro $eco_views/$partition.lef]
 
+# The frozen abstract also draws the partition's own wires that reach a pin,
+# and the change may move those. Where the partition's outline check has
+# recorded the frozen pins themselves, only they must be kept.
+if {[info exists ::env(FLOW_FROZEN_PINS)] && $::env(FLOW_FROZEN_PINS) ne ""} {
+  set handle [open $::env(FLOW_FROZEN_PINS)]
+  set pins [dict create]
+  set scale ""
+  foreach line [split [read $handle] "\n"] {
+    set words $line
+    if {[lindex $words 0] eq "die"} {
+      set scale [expr {[lindex $words 3] / [lindex [dict get $frozen_macro size] 0]}]
+    } elseif {[lindex $words 0] eq "pin"} {
+      lassign $words - pin layer x0 y0 x1 y1
+      dict lappend pins $pin [list $layer {*}[lmap value [list $x0 $y0 $x1 $y1] {
+        format %.3f [expr {$value / $scale}]}]]
+    }
+  }
+  close $handle
+  if {$scale eq "" || [dict size $pins] == 0} {
+    error "$::env(FLOW_FROZEN_PINS) holds no die or pins"
+  }
+  dict set frozen_macro pins $pins
+  puts "eco: frozen pins from $::env(FLOW_FROZEN_PINS)"
+}
+
 # A spoiled case of the pins edits the new abstract here and must fail.
 if {[info exists ::env(FLOW_ECO_PIN_CASE)]} {
   source $::env(FLOW_ECO_PIN_CASE)
