@@ -103,8 +103,21 @@ if {[llength $case_ports] > 0} {
 set fix_hold_margin 10
 set hold_before [worst_slack -scene fast -min]
 budget_hold on
+# The result port stage's registers take 15 ps more: sign-off read
+# result_ready into them 12 ps worse at FF than the flow (-1.5 ps against
+# +10.8 ps, top-route-19 with its fix stage).
+set fix_hold_registers [dict create megaflow_cache {u_result_port.* 15}]
+if {[dict exists $fix_hold_registers $design]} {
+  lassign [dict get $fix_hold_registers $design] pattern extra
+  set clock_pins [get_pins -quiet $pattern/CLK]
+  set_clock_uncertainty -hold [expr {$hold_uncertainty + $extra}] $clock_pins
+  puts [format "fix: %d clock pins of %s with %.0f ps more hold" [llength $clock_pins] $pattern $extra]
+}
 if {[flow_hook hold_repair $fix_hold_margin] eq ""} {
   repair_timing -hold -hold_margin $fix_hold_margin
+}
+if {[dict exists $fix_hold_registers $design]} {
+  unset_clock_uncertainty -hold $clock_pins
 }
 budget_hold off
 release_added_cells
