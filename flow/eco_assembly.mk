@@ -36,7 +36,7 @@ ECO_FROZEN_PINS ?= $(wildcard $(ECO_PARTITION)/reports/eco/frozen_pins.txt)
 ECO_REPAIR   ?= 1
 ECO_TOP_VARS  = $(BACKEND_VARS) FLOW_BUILD=$(ECO_TOP) FLOW_FROZEN=$(ECO_TOP_FROZEN) \
                 FLOW_FROZEN_VIEWS=$(VIEWS) FLOW_PARTITION_VIEWS=$(ECO_PARTITION)/views FLOW_ECO_REPAIR=$(ECO_REPAIR) \
-                FLOW_FROZEN_PINS=$(ECO_FROZEN_PINS)
+                FLOW_FROZEN_PINS=$(ECO_FROZEN_PINS) FLOW_ECO_FROM=$(FINAL_FROM_megaflow_cache)
 
 # ------------------------------------------------------------------------------
 # Synthesis of the patched top
@@ -72,7 +72,8 @@ eco_held_nets = $(call layout,megaflow_cache,flow/megaflow_cache/eco.tcl,$(1)/lo
                   FLOW_BUILD=$(1) FLOW_ECO_HELD_OUT=$(1)/held_nets.txt)
 
 $(ECO_TOP)/sig/eco.sig: FORCE $(ECO_PARTITION_DEPS)
-	@scripts/signature.sh $@ "$(STAGE_CONFIG)" $(ECO_TOP_FROZEN)/route.def $(ECO_TOP_FROZEN)/route.odb \
+	@scripts/signature.sh $@ "$(STAGE_CONFIG)" $(ECO_TOP_FROZEN)/$(FINAL_FROM_megaflow_cache).def \
+	  $(ECO_TOP_FROZEN)/$(FINAL_FROM_megaflow_cache).odb \
 	  $(FINAL_VIEWS) $(ECO_PARTITION_VIEW_FILES) flow/megaflow_cache/eco.tcl $(call BACKEND_COMMON,megaflow_cache)
 
 $(ECO_TOP)/route.odb: $(ECO_TOP)/sig/eco.sig

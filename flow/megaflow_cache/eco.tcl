@@ -18,8 +18,11 @@ file mkdir $report_dir
 # nets of the routed database, and the change holds them again after it has
 # read the DEF. Repair would else buffer the trunks (two credit trunk nets
 # in a trial).
+# The change starts from the stage that the frozen top finishes from.
+set start_stage [expr {[info exists ::env(FLOW_ECO_FROM)] ? $::env(FLOW_ECO_FROM) : "route"}]
+
 if {[info exists ::env(FLOW_ECO_HELD_OUT)]} {
-  read_db $frozen_dir/route.odb
+  read_db $frozen_dir/$start_stage.odb
   set held {}
   foreach net [[block] getNets] {
     if {[$net isDoNotTouch]} {
@@ -159,7 +162,7 @@ if {[info exists ::env(FLOW_ECO_PIN_CASE)]} {
 # A database holds the abstract that its floorplan read, so the routed top
 # is read from its DEF onto the new abstract.
 read_corner_libraries
-read_def $frozen_dir/route.def
+read_def $frozen_dir/$start_stage.def
 read_constraints_after_tree
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
