@@ -103,20 +103,31 @@ if {[llength $case_ports] > 0} {
 set fix_hold_margin 10
 set hold_before [worst_slack -scene fast -min]
 budget_hold on
-# The result port stage's registers take 15 ps more: sign-off read
-# result_ready into them 12 ps worse at FF than the flow (-1.5 ps against
-# +10.8 ps, top-route-19 with its fix stage).
-set fix_hold_registers [dict create megaflow_cache {u_result_port.* 15}]
-if {[dict exists $fix_hold_registers $design]} {
-  lassign [dict get $fix_hold_registers $design] pattern extra
-  set clock_pins [get_pins -quiet $pattern/CLK]
+# The registers behind result_ready take 6 ps more: sign-off read that input
+# 12 ps worse at FF than the flow (-1.5 ps against +10.8 ps, top-route-19
+# with its fix stage). 15 ps on all of the result port's registers took 435
+# delay cells and left 680 router markers in the port.
+set fix_hold_inputs [dict create megaflow_cache {result_ready 6}]
+set clock_pins {}
+if {[dict exists $fix_hold_inputs $design]} {
+  lassign [dict get $fix_hold_inputs $design] port extra
+  foreach end [get_fanout -from [get_ports $port] -endpoints_only -flat] {
+    if {[llength [get_cells -quiet -of_objects $end]] == 0} {
+      continue
+    }
+    set cell_name [string map {[ \\[ ] \\]} [get_full_name [get_cells -of_objects $end]]]
+    lappend clock_pins {*}[get_pins -quiet $cell_name/CLK]
+  }
+  if {[llength $clock_pins] == 0} {
+    error "fix: no register behind $port"
+  }
   set_clock_uncertainty -hold [expr {$hold_uncertainty + $extra}] $clock_pins
-  puts [format "fix: %d clock pins of %s with %.0f ps more hold" [llength $clock_pins] $pattern $extra]
+  puts [format "fix: %d registers behind %s with %.0f ps more hold" [llength $clock_pins] $port $extra]
 }
 if {[flow_hook hold_repair $fix_hold_margin] eq ""} {
   repair_timing -hold -hold_margin $fix_hold_margin
 }
-if {[dict exists $fix_hold_registers $design]} {
+if {[llength $clock_pins] > 0} {
   unset_clock_uncertainty -hold $clock_pins
 }
 budget_hold off
