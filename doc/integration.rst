@@ -186,7 +186,9 @@ The partition routes on M1 to M6. Its abstract closes M1 to M3 and V1 to V4
 over the whole die. M4 and M5 are closed too, except for a strip
 1.0 um wide along each edge that carries pins on that layer. In the strip
 the abstract holds the partition's own wires, so that the top's router can
-reach the pins without running into them. V5 and M6 are closed above
+reach the pins without running into them. The partition's shapes that reach
+a pin through others of its net are drawn as further geometry of that pin
+(1,281 shapes), which the top's router keeps its spacing to. V5 and M6 are closed above
 38.13 um from the south edge. Below that line lies the band of section 7.4
 of the specification, in which the top runs its trunks directly above the
 south pins. In the band only the partition's M6 supply straps stand, which
@@ -199,10 +201,10 @@ the top sees as pins and routes between.
 width of the partition, 5.4 um apart over its full height and through the
 band. The top reaches them with M7 straps from its M8 and M9 mesh. Section
 10 of the specification gives the partition 1.0% of static drop from its M6
-pins, the top 2.0% to those pins, and 3% in all. The whole sign-off of the frozen partition (run te-route-06)
-found 0.89%. The whole sign-off of the frozen assembly (run top-route-13)
-found 3.24% on ``VDD`` and 3.18% on ``VSS`` inside ``u_tuple5`` and
-``u_tuple4``, which fails the 3% limit. Its cause is not yet traced.
+pins, the top 2.0% to those pins, and 3% in all. The whole sign-off of the frozen partition (run te-route-07) found 0.89%.
+The top's grid has a pair of M7 straps on the middle of each partition and
+M8 and M9 at 10.8 um, and the whole sign-off of the frozen assembly (run
+top-route-19) passes its IR check, as it did on top-route-17.
 
 10.4 Port budgets
 -----------------
@@ -214,17 +216,17 @@ external delay. The partition keeps the rest of the period, from which its
 clock uncertainty and the register's setup are taken. The budgets hold at
 every corner, and hold is checked against a least external delay of 0. The
 table below gives them by port group, with the partition's share that flat
-timing measured on the frozen assembly (run top-route-13) over the eight
+timing measured on the frozen assembly (run top-route-19) over the eight
 instances.
 
 ================  ====  ============  =======  ======  ============  ============  ============
 ports             dir   clock         outside  inside  setup, SS     setup, FF     hold, FF
 ================  ====  ============  =======  ======  ============  ============  ============
-``slot_*``        in    ``clk``       700 ps   241 ps  119 to 144    73 to 95      28 to 38
-``lookup_*``      out   ``clk``       700 ps   241 ps  96 to 121     49 to 61      43 to 55
-``check_status``  out   ``clk``       700 ps   241 ps  83 to 97      46 to 51      39 to 44
-``ring_in_*``     in    ``ring_clk``  3.0 ns   1.0 ns  464           302           36
-``ring_out_*``    out   ``ring_clk``  3.0 ns   1.0 ns  286           150           63
+``slot_*``        in    ``clk``       700 ps   241 ps  146 to 178    94 to 133     42 to 66
+``lookup_*``      out   ``clk``       700 ps   241 ps  84 to 131     46 to 61      39 to 53
+``check_status``  out   ``clk``       700 ps   241 ps  84 to 95      46 to 50      39 to 45
+``ring_in_*``     in    ``ring_clk``  3.0 ns   1.0 ns  559           300           58
+``ring_out_*``    out   ``ring_clk``  3.0 ns   1.0 ns  294           153           62
 ``scan_*[0]``     both  ``clk``       550 ps   391 ps  not measured  not measured  not measured
 ``scan_*[1]``     both  ``ring_clk``  3.0 ns   1.0 ns  not measured  not measured  not measured
 ================  ====  ============  =======  ======  ============  ============  ============
@@ -253,23 +255,25 @@ pin (specification, section 5.3).
 The top must drive each partition's ``clk`` pin so that the partition's
 register mean lands on the mean of the top's registers. The project holds
 the difference to 50 ps at each corner. The figures of the routed frozen
-assembly (run top-route-13) are given in the table below (ps, from the
-``clk`` and ``ring_clk`` ports).
+assembly (run top-route-19) are given in the table below (ps, from the
+``clk`` and ``ring_clk`` ports). All 32 crossings of each corner stay within
+the bound.
 
-======  ============  =================  ===============  ==============
-corner  clock         top register mean  partition means  crossing skew
-======  ============  =================  ===============  ==============
-SS      ``clk``       574.8              553.4 to 567.4   -13.2 to +22.6
-TT      ``clk``       422.2              421.8 to 433.8   -18.1 to +25.0
-FF      ``clk``       334.6              347.3 to 358.1   -30.2 to +36.3
-SS      ``ring_clk``  448.0              449.8 to 464.7
-TT      ``ring_clk``  328.8              348.4 to 359.1
-FF      ``ring_clk``  259.3              289.7 to 299.9
-======  ============  =================  ===============  ==============
+======  ============  =================  ===============
+corner  clock         top register mean  partition means
+======  ============  =================  ===============
+SS      ``clk``       590.5              562.5 to 575.1
+TT      ``clk``       436.1              429.2 to 434.6
+FF      ``clk``       346.7              350.7 to 356.4
+SS      ``ring_clk``  466.2              463.1 to 466.4
+TT      ``ring_clk``  345.1              353.5 to 360.4
+FF      ``ring_clk``  275.0              292.1 to 300.0
+======  ============  =================  ===============
 
-The skew ranges cover all 32 crossings of a corner, ``ring_clk`` included.
-The top's tree is balanced at SS only, so the FF figures lie closest to the
-bound.
+The top's tree is balanced at SS, where its registers come about 20 ps after
+the partitions'. The result port stage at the east edge is clocked from the
+partitions' trunk, aimed 30 ps ahead of the west column. The port registers
+stay within 21 ps of their mean at every corner (window 47 ps).
 
 10.6 Resets, scan and tuple index
 ---------------------------------
@@ -298,37 +302,45 @@ synchronizer first stages are off every chain.
 11. Flat Timing of the Frozen Assembly
 ======================================
 
-The frozen assembly is the top of run top-route-13 on the partition of run
-te-route-06. It was timed flat with both extracted netlists, one corner and
-mode a session (*Flat Timing Across the Hierarchy*, section 8). Every session
-failed, as the table below shows.
+The frozen assembly is the top of run top-route-19, with its fix stage, on
+the partition of run te-route-07. It was timed flat with both extracted
+netlists, one corner and mode a session (*Flat Timing Across the
+Hierarchy*, section 8). The path splits at the partition's input pin, so the
+partition's input buffer counts to the partition. Every session failed, as
+the table below shows.
 
-========  ============  ===========  ========  ==================================
-session   setup WNS     hold WNS     findings  worst crossing
-========  ============  ===========  ========  ==================================
-SS func   -134.6 ps     +21.7 ps     9         slot bus to ``u_tuple7``, -13.2 ps
-SS shift  +348.6 ps     +21.7 ps     8         the same shares over budget
-FF func   -14.5 ps      +1.5 ps      4         slot bus into ``u_tuple4``, hold
-                                               share -15.1 ps
-FF shift  +847.3 ps     +1.5 ps      3         the same
-========  ============  ===========  ========  ==================================
+========  ============  ===========  ========  ==========================================
+session   setup WNS     hold WNS     findings  worst share
+========  ============  ===========  ========  ==========================================
+SS func   +10.6 ps      +4.7 ps      5         results of ``u_tuple6``, top 825.0 ps
+SS shift  +333.6 ps     +4.7 ps      5         the same shares over budget
+FF func   +184.4 ps     -7.4 ps      4         ring input of ``u_tuple0``, top hold
+                                               -24.1 ps; ``cmd_ready`` output hold
+FF shift  +862.0 ps     -7.4 ps      4         the same
+========  ============  ===========  ========  ==========================================
 
-The worst setup path of the block is ``result_ready``. The top's part of the
-slot and result crossings is 318 to 833 ps at SS against its 700 ps. It is
-over that share into ``u_tuple3``, ``u_tuple6`` and ``u_tuple7`` and on the
-results of ``u_tuple5`` and ``u_tuple7``. The partition stays inside its
-241 ps everywhere. The frozen assembly therefore does not meet its timing,
-and its views are handed off as they are.
+The top's part of the slot crossings into ``u_tuple3`` and ``u_tuple7`` is
+727 and 766 ps at SS against its 700 ps, and of the results of ``u_tuple6``
+825 ps, behind buffers that the repair on extracted wires strung up with no
+wire between them. Its hold part is short on the result crossings of
+``u_tuple1`` at SS (down to -15.5 ps) and on the slot and ring inputs of
+``u_tuple0`` and ``u_tuple4`` at FF (down to -24.1 ps), where the top's side
+is a held trunk net. The partition stays inside its 241 ps everywhere. The
+frozen assembly therefore does not meet the split of its crossings, and its
+views are handed off as they are.
 
 12. ECO Assembly
 ================
 
 The late change of section 13 of the specification is applied to the frozen
-layout as an engineering change. Its partition and assembly are built as
-the levels ``tuple_engine_eco`` and ``megaflow_cache_eco``. Neither level has
-been built yet, so this section holds no figures for them. Their hand-off
-views are built from the same rules as those of the frozen levels
-(section 13).
+layout as an engineering change, built as the levels ``tuple_engine_eco``
+(run eco-partition) and ``megaflow_cache_eco`` (run eco-assembly). The
+changed partition keeps the frozen outline and every pin, which
+``make eco-outline-tuple_engine`` proves on the databases. The assembly takes
+the changed partition's views in all eight placements; the nets of the 154
+router markers that the new abstract showed were routed again, and no cell
+was added. Its flat timing is run by ``make eco-flat-timing``; its figures
+are in the run record of the assembly.
 
 13. Hand-off Views
 ==================

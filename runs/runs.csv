@@ -56,3 +56,9 @@ top-route-13,megaflow_cache,final,-136.4,-9472.4,10.1,,0,4063.8,21817,5.3,2026-1
 top-route-14,megaflow_cache,final,-46.2,-3139.9,7.2,,0,4754.1,25370,5.8,2026-12-24,d65416a,README.md,trunks split per pitch from a slew estimate; old result interface; flat timing SS -57.3 on the slot bus (weak buffers before the first column)
 top-route-15,megaflow_cache,final,6.3,0.0,9.0,,0,5049.3,26400,5.0,2026-12-24,d65416a,README.md,result port stage at the east edge; slot bus from the column's edge; sign-off LVS 3 shorts between top trunk nets
 top-route-16,megaflow_cache,final,1.7,0.0,10.7,,0,,,,2026-12-24,d65416a,README.md,top-route-15 with M7 straps on each partition's middle and M8/M9 at 10.8 um; not judged by sign-off
+te-route-07,tuple_engine,final,29.4,0.0,10.0,,0,1428.1,7700,1.2,2026-12-24,8b4778e,top-route-17.rst,present flow scripts; same layout over four rebuilds from the clock tree; SIGNOFF PASS (28 checks)
+top-route-17,megaflow_cache,final,26.2,0.0,11.7,,0,5083.7,26910,2.5,2026-12-24,c3aa47e,top-route-17.rst,open pin shapes as pin geometry; LVS and routing rules clean; port skew 48 to 60 ps on the stage
+top-route-18,megaflow_cache,final,20.8,0.0,15.6,,0,5100.0,26960,23.4,2026-12-24,8013ccc,top-route-17.rst,SLVT bus repeaters; routed slew margin strung up buffers; flat setup -3.3 ps
+top-route-19,megaflow_cache,final,26.1,0.0,10.8,,0,5070.7,26628,23.2,2026-12-24,8b4778e,top-route-17.rst,stage aimed 30 ps early; top pads its side of the crossings; fix stage; sign-off: hold -1.2 ps at FF open
+eco-partition,tuple_engine_eco,final,9.3,0.0,8.4,,0,1614.9,9444,10.6,2026-12-24,b9314e5,eco-partition.rst,late change on te-route-07; routed again whole; SIGNOFF PASS (29 checks)
+eco-assembly,megaflow_cache_eco,final,,,,,0,,,,2026-12-24,ab5c3e6,eco-assembly.rst,top-route-19 on the changed partition's views; no cell added

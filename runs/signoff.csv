@@ -1,24 +1,28 @@
 name,figure,value
 megaflow_cache,bench_command_mps,200
-megaflow_cache,bench_cycles,17283
-megaflow_cache,bench_latency_cycles,11
+megaflow_cache,bench_cycles,17302
+megaflow_cache,bench_full_rate_result_mps,1062.7
+megaflow_cache,bench_full_rate_results_per_cycle,1
+megaflow_cache,bench_latency_cycles,13
 megaflow_cache,bench_lookup_mps,595.1
-megaflow_cache,bench_workload_end_ns,15843.6
-megaflow_cache,bench_workload_start_ns,6245.4
-megaflow_cache,cell_area_um2,4064.85
-megaflow_cache,core_area_um2,162503
-megaflow_cache,die_area_um2,164462
-megaflow_cache,excepted_endpoints,448
+megaflow_cache,bench_result_ready_toggle_taken_per_cycle,0.5
+megaflow_cache,bench_workload_end_ns,15859.6
+megaflow_cache,bench_workload_latency_max_cycles,15
+megaflow_cache,bench_workload_start_ns,6261.4
+megaflow_cache,cell_area_um2,5071.81
+megaflow_cache,core_area_um2,168306
+megaflow_cache,die_area_um2,170316
+megaflow_cache,excepted_endpoints,452
 megaflow_cache,exceptions,22
-megaflow_cache,hold_slack_ns,-0.001386
+megaflow_cache,hold_slack_ns,-0.001176
 megaflow_cache,max_delays_ns,2.441
 megaflow_cache,multicycles,26
 megaflow_cache,period_ns,0.941
-megaflow_cache,power_mw,375.007
-megaflow_cache,setup_slack_ns,-0.157085
-megaflow_cache,synth_cells,10725
-megaflow_cache,timed_endpoints,28000
-megaflow_cache,wire_length_um,956897
+megaflow_cache,power_mw,380.892
+megaflow_cache,setup_slack_ns,0.020688
+megaflow_cache,synth_cells,12423
+megaflow_cache,timed_endpoints,28624
+megaflow_cache,wire_length_um,967635
 tuple_engine,bench_command_mps,200
 tuple_engine,bench_cycles,17302
 tuple_engine,bench_full_rate_result_mps,1062.7
