@@ -607,6 +607,26 @@ partition's constraints and in its sign-off configuration alike, and flat
 timing holds both levels to these shares. The scan chain ends of chain 0 keep
 550 ps.
 
+Flat timing of the routed top of run top-route-19, split at the partition's
+input pin, measured the needs of both sides at SS given below in ps (the
+partition's share holds its uncertainty and setup).
+
+==========================  ============  ==============  ========
+crossing                    top, most     partition, most  sum
+==========================  ============  ==============  ========
+slot bus into ``u_tuple7``  766           164              930
+slot bus, all partitions    766           178              944
+results, all partitions     825           131              956
+==========================  ============  ==============  ========
+
+The partition needs at most 178 ps of its 241. The top needs more than its
+700 ps into the far column, where the slot crossing keeps 11 ps of the
+period, so no split leaves a margin to both sides until the top's side is
+shortened. The split therefore stays at 700 and 241 ps, and the top's excess
+is an open miss of the layout. The result figure holds a chain of buffers
+that the repair on extracted wires added with no wire between them (about
+300 ps), which is not a need of the design.
+
 The ring ports take a share of the ``ring_clk`` period that the partition's
 constraints state, and the hops of section 4.1 leave it large margins. ``tuple_id`` is tied by the top to the instance index and carries no
 timing budget.
