@@ -241,7 +241,7 @@ include flow/eco.mk
 # Sign-off of every level
 # ------------------------------------------------------------------------------
 # Outside CI. Each level is built to GDS, then judged whole, one at a time; the
-# own checks follow. Every step runs, and make fails if any of them failed.
+# own checks follow, then the late change's levels on the frozen ones. Every step runs, and make fails if any of them failed.
 SIGNOFF_JOBS ?= $(THREADS)
 
 signoff:
@@ -253,6 +253,11 @@ signoff:
 	$(MAKE) checks || status=1; \
 	$(MAKE) flat-timing || status=1; \
 	$(MAKE) clock-levels || status=1; \
+	$(MAKE) eco-tuple_engine eco-views-tuple_engine eco-outline-tuple_engine || status=1; \
+	signoff run signoff/tuple_engine_eco.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) eco-megaflow_cache || status=1; \
+	signoff run signoff/megaflow_cache_eco.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) eco-flat-timing || status=1; \
 	exit $$status
 
 .PHONY: signoff
