@@ -255,7 +255,7 @@ signoff:
 	$(MAKE) clock-levels || status=1; \
 	$(MAKE) eco-tuple_engine eco-views-tuple_engine eco-outline-tuple_engine || status=1; \
 	signoff run signoff/tuple_engine_eco.toml -j $(SIGNOFF_JOBS) || status=1; \
-	$(MAKE) eco-megaflow_cache || status=1; \
+	$(MAKE) eco-synth-megaflow_cache eco-megaflow_cache || status=1; \
 	signoff run signoff/megaflow_cache_eco.toml -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) eco-flat-timing || status=1; \
 	exit $$status
