@@ -164,6 +164,11 @@ if {[info exists ::env(FLOW_ECO_PIN_CASE)]} {
 read_corner_libraries
 read_def $frozen_dir/$start_stage.def
 read_constraints_after_tree
+
+# A DEF carries no supply rules, and the fill of the final stage needs them
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set handle [open $::env(FLOW_ECO_HELD_NETS)]
