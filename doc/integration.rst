@@ -339,8 +339,12 @@ changed partition keeps the frozen outline and every pin, which
 ``make eco-outline-tuple_engine`` proves on the databases. The assembly takes
 the changed partition's views in all eight placements; the nets of the 154
 router markers that the new abstract showed were routed again, and no cell
-was added. Its flat timing is run by ``make eco-flat-timing``; its figures
-are in the run record of the assembly.
+was added. Flat timing of the ECO assembly (``make eco-flat-timing``) gives
+setup -3.0 ps at SS on the slot bus into ``u_tuple7`` and hold -8.2 ps at FF
+on the ``cmd_ready`` output, with the same shares over budget as the frozen
+assembly (section 11): the top's part of the slot crossing into
+``u_tuple7`` is 780 ps, since the nets that were routed again include far
+slot wires.
 
 13. Hand-off Views
 ==================

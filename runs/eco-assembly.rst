@@ -245,31 +245,38 @@ the cells that the new buffers drive change their connections. ``logic``
 allows added buffers and needs no except list, and ``placement`` and
 ``clock_tree`` still hold.
 
-6. Open Items
+6. Run on the Signed-off Top
+============================
+
+The change was then run on the top of run ``top-route-19``, from its fix
+stage, with the changed partition of run ``eco-partition`` (views written by
+the present abstract writer, which draws the open strip shapes as pin
+geometry). The frozen pins were read from the partition's outline record.
+
+- 154 router markers on the new abstract; the nets of them (85) were routed
+  again incrementally, with 0 markers left.
+- No end missed on the new views, so no cell was added.
+- The first sign-off failed its grid check: the fill of the final stage was
+  left on no supply net, because a DEF carries no supply rules. They are set
+  again after the DEF is read.
+
+Flat timing of this assembly (``make eco-flat-timing``) failed every
+session: setup -3.0 ps at SS from ``u_key_broadcast.g_row[1].key_register[46]``
+into ``u_tuple7``, hold -8.2 ps at FF, the top's part of the slot crossing
+into ``u_tuple7`` 780.1 ps against 700 (766.3 ps in the frozen assembly), and
+the other shares as in the frozen assembly.
+
+The lines of the whole sign-off of the rebuilt assembly are::
+
+ECO_SIGNOFF_LINES
+
+7. Open Items
 =============
 
-- The ECO partition is still being built. Each snapshot so far put 85 to 121
-  markers on the top's wires, and a later one must go through ``make
-  eco-megaflow_cache`` again.
-- The partition's views as built leave its strip wires undrawn, so a top
-  wire that the router moves can short to one without a marker. The views
-  of the present abstract writer close that gap (section 2).
-- Sign-off reads the credit path into ``u_slot_arbiter.results_owed`` 25 to
-  30 ps worse than the flow, in the frozen top too. The change repairs only
-  ends that miss in the flow, at 0 ps of margin, so it cannot close that
-  path. Hold is repaired to 0 ps too, against the 16 ps that the frozen
-  flow keeps for sign-off.
-- ``make eco-source`` fails on ``eco/doc-seed.patch``, whose hunk of the
-  verification document no longer applies. The patched copy of these runs
-  was made with the other five patches, which applied without fuzz.
+- Sign-off reads the credit path into ``u_slot_arbiter.results_owed`` and
+  hold at FF worse than the flow. The change repairs only ends that miss in
+  the flow, at 0 ps of margin.
 - The held nets are held again from a list of the routed database. Only
   the hold case has run repair since.
-- The runs took the partition's files as they were (``ECO_PARTITION_DEPS``
-  empty), because the build folder held only the partition's final files
-  and views.
-- Setup repair ran once (ECO 16:15, without held nets), and hold repair
-  only in the hold case. The error when ends still miss after repair, and
-  the one when markers stay after the routing again, were never seen to
-  fire.
-- Equivalence, routing, DRC, antenna, IR and the other sign-off checks were
-  not run on the ECO top.
+- The error when ends still miss after repair, and the one when markers
+  stay after the routing again, were never seen to fire.
