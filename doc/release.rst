@@ -29,7 +29,7 @@ level                   run                                sign-off
 ``tuple_engine``        te-route-07                        SIGNOFF PASS, 28 checks
 ``megaflow_cache``      top-route-19 with its fix stage    SIGNOFF OPEN, 28 checks, hold open
 ``tuple_engine_eco``    eco-partition on te-route-07       SIGNOFF PASS, 29 checks
-``megaflow_cache_eco``  eco-assembly on top-route-19       whole sign-off running at this commit
+``megaflow_cache_eco``  eco-assembly on top-route-19       SIGNOFF PASS, 30 checks
 ======================  =================================  ===============================
 
 ``signoff run --release`` was not run: its bars allow nothing open, and the

@@ -268,7 +268,15 @@ the other shares as in the frozen assembly.
 
 The lines of the whole sign-off of the rebuilt assembly are::
 
-ECO_SIGNOFF_LINES
+    PASS  grid         7 of 7 items passed
+    PASS  frozen       7 of 7 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  levels       1 of 1 items passed
+    SIGNOFF PASS megaflow_cache_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
 
 7. Open Items
 =============

@@ -23,6 +23,31 @@ megaflow_cache,setup_slack_ns,0.020688
 megaflow_cache,synth_cells,12423
 megaflow_cache,timed_endpoints,28624
 megaflow_cache,wire_length_um,967635
+megaflow_cache_eco,bench_command_mps,200
+megaflow_cache_eco,bench_cycles,17302
+megaflow_cache_eco,bench_full_rate_result_mps,1062.7
+megaflow_cache_eco,bench_full_rate_results_per_cycle,1
+megaflow_cache_eco,bench_latency_cycles,13
+megaflow_cache_eco,bench_lookup_mps,595.1
+megaflow_cache_eco,bench_result_ready_toggle_taken_per_cycle,0.5
+megaflow_cache_eco,bench_seeded_latency_cycles,13
+megaflow_cache_eco,bench_workload_end_ns,15859.6
+megaflow_cache_eco,bench_workload_latency_max_cycles,15
+megaflow_cache_eco,bench_workload_start_ns,6261.4
+megaflow_cache_eco,cell_area_um2,5071.81
+megaflow_cache_eco,core_area_um2,168306
+megaflow_cache_eco,die_area_um2,170316
+megaflow_cache_eco,excepted_endpoints,452
+megaflow_cache_eco,exceptions,22
+megaflow_cache_eco,hold_slack_ns,0.000521
+megaflow_cache_eco,max_delays_ns,2.441
+megaflow_cache_eco,multicycles,26
+megaflow_cache_eco,period_ns,0.941
+megaflow_cache_eco,power_mw,388.674
+megaflow_cache_eco,setup_slack_ns,0.018572
+megaflow_cache_eco,synth_cells,12423
+megaflow_cache_eco,timed_endpoints,28624
+megaflow_cache_eco,wire_length_um,967062
 tuple_engine,bench_command_mps,200
 tuple_engine,bench_cycles,17302
 tuple_engine,bench_full_rate_result_mps,1062.7
@@ -46,3 +71,27 @@ tuple_engine,setup_slack_ns,0.025681
 tuple_engine,synth_cells,5425
 tuple_engine,timed_endpoints,11564
 tuple_engine,wire_length_um,118899
+tuple_engine_eco,bench_command_mps,200
+tuple_engine_eco,bench_cycles,17302
+tuple_engine_eco,bench_full_rate_result_mps,1062.7
+tuple_engine_eco,bench_full_rate_results_per_cycle,1
+tuple_engine_eco,bench_latency_cycles,13
+tuple_engine_eco,bench_lookup_mps,595.1
+tuple_engine_eco,bench_result_ready_toggle_taken_per_cycle,0.5
+tuple_engine_eco,bench_seeded_latency_cycles,13
+tuple_engine_eco,bench_workload_end_ns,15859.6
+tuple_engine_eco,bench_workload_latency_max_cycles,15
+tuple_engine_eco,bench_workload_start_ns,6261.4
+tuple_engine_eco,cell_area_um2,1614.85
+tuple_engine_eco,core_area_um2,13957.2
+tuple_engine_eco,die_area_um2,14483.1
+tuple_engine_eco,excepted_endpoints,476
+tuple_engine_eco,exceptions,18
+tuple_engine_eco,hold_slack_ns,0.008441
+tuple_engine_eco,max_delays_ns,1.332
+tuple_engine_eco,period_ns,0.941
+tuple_engine_eco,power_mw,45.1455
+tuple_engine_eco,setup_slack_ns,0.015695
+tuple_engine_eco,synth_cells,6300
+tuple_engine_eco,timed_endpoints,11694
+tuple_engine_eco,wire_length_um,155011

@@ -49,7 +49,7 @@ layout, and the late change's partition and assembly (``eco-partition`` and
 | clock skew across levels | project's bound 50 ps | within 50 ps at SS, TT and FF | `make clock-levels`, top-route-19 |
 | scan shift, four-state reset, SLVT share, scan exceptions | pass | pass; SLVT 23.2% top, 1.2% partition | `make checks`, top-route-19 |
 | late change, partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; hash stage +32.9 ps | `tuple_engine_eco` |
-| late change, assembly sign-off | SIGNOFF PASS | whole sign-off running at this commit | `megaflow_cache_eco` |
+| late change, assembly sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks (setup and hold met at every corner) | `megaflow_cache_eco` |
 | cells | about 169,000 placed (estimate) | 88,228 routed: 26,628 top and 7,700 a partition | top-route-19, te-route-07 |
 
 ## State
@@ -69,7 +69,9 @@ The design is not signed off. Closed:
 - The partition: SIGNOFF PASS on te-route-07 (its layout is the same file
   for file over four rebuilds from the clock tree on), and its late change:
   SIGNOFF PASS on `tuple_engine_eco`, with the outline and every pin proved
-  unchanged by `make eco-outline-tuple_engine`.
+  unchanged by `make eco-outline-tuple_engine`; the late change's assembly:
+  SIGNOFF PASS on `megaflow_cache_eco` (30 checks, [frozen] against the
+  top's layout, no cell added).
 - At the top: LVS, routing rules, the rule deck, IR drop, slew, clocks and
   port skew, equivalence, gate-level runs, crossings, power and every other
   check of the whole sign-off but hold pass; `make checks` and
