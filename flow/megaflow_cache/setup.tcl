@@ -94,6 +94,36 @@ set budget_hold {
   inputs  {ring_in_*}             ring_clk 20
 }
 
+# The fix stage on the routed top holds the same crossings to the partition's
+# own part of them, which flat timing of top-route-19 with this stage's first
+# trial measured from each partition's mean clock arrival, as its
+# constraints do: at most 38 ps on the results (lookup_*, check_status, at
+# SS), 57 ps on slot inputs (SS; 22 ps at FF) and 54 ps on ring inputs (SS).
+# The repair keeps its 10 ps margin over these extras at both corners, so
+# the top's own part comes out at zero or more at either corner.
+set fix_budget_hold {
+  outputs {lookup_* check_status} CLK      45
+  inputs  {slot_*}                clk      50
+  inputs  {ring_in_*}             ring_clk 55
+}
+
+# The fix stage repairs hold with the fast library's cell as the inputs'
+# driver, and gives the clk outputs more hold for flat timing, whose mean
+# over both levels' registers came 55 ps after the top's own at FF
+# (top-route-19; cmd_ready read -7.4 ps there and +47.7 ps in the top's
+# sign-off). 60 ps padded status_code with a delay cell that then missed
+# setup at SS by 3.3 ps in flat timing.
+set fix_fast_driver {BUFx4_ASAP7_75t_L asap7sc7p5t_INVBUF_LVT_FF_nldm_211120}
+set fix_hold_outputs {key_ready result_valid result_tag* result_hit result_action* result_dest* cmd_ready
+                      status_valid status_code*}
+set fix_output_hold 50
+
+# Partition input pins whose edge at SS is over fix_pin_slew (ps) get a
+# buffer of their own beside them in the fix stage.
+set fix_pin_ports  {slot_*}
+set fix_pin_slew   140
+set fix_pin_buffer BUFx6f_ASAP7_75t_SL
+
 # ------------------------------------------------------------------------------
 # Placement and scan
 # ------------------------------------------------------------------------------
