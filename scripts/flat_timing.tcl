@@ -254,9 +254,10 @@ foreach register [all_registers] {
 # last one on the way out. The paths list input pins: with output pins only,
 # the first pin inside was the partition's input buffer's output, and the
 # buffer's delay (84 ps into u_tuple7, top-route-17) went to the top. Returns {slack edge_time launch_latency
-# capture_edge capture_latency startpoint endpoint}, or an empty list.
+# capture_edge capture_latency startpoint endpoint launch_clock capture_clock}, or an empty list.
 proc path_points {text partition direction} {
   set clock_edges {}
+  set clock_names {}
   set latencies {}
   set edge_time ""
   set slack ""
@@ -269,8 +270,9 @@ proc path_points {text partition direction} {
     if {[regexp {^Endpoint:\s+(\S+)} $line -> endpoint]} {
       continue
     }
-    if {[regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+clock \S+ \((rise|fall) edge\)} $line -> incr time]} {
+    if {[regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+clock (\S+) \((rise|fall) edge\)} $line -> incr time clock_name]} {
       lappend clock_edges $time
+      lappend clock_names $clock_name
       continue
     }
     if {[regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+clock network delay} $line -> incr time]} {
@@ -295,7 +297,38 @@ proc path_points {text partition direction} {
     return {}
   }
   return [list $slack $edge_time [lindex $latencies 0] [lindex $clock_edges 1] [lindex $latencies 1] \
-    $startpoint $endpoint]
+    $startpoint $endpoint {*}$clock_names]
+}
+
+# The partition's constraints measure its port budgets from the mean clock
+# arrival of its registers (the SDC's at_mean_arrival), so the split takes
+# that mean of the partition instance at this corner, midway between early
+# and late as the SDC's helper gives it, and not the clock of the one
+# register at the end of the path: the partition's own skew is its part.
+proc partition_mean {name clock} {
+  if {![info exists ::partition_means($clock)]} {
+    set sinks [::clock_arrival::sinks $clock]
+    if {[dict size $sinks] != 1} {
+      fail "clock arrivals of $clock: [dict size $sinks] corners loaded, one expected"
+      return ""
+    }
+    set sums [dict create]
+    dict for {pin time} [lindex [dict values $sinks] 0] {
+      set owner [lindex [split [get_full_name $pin] /] 0]
+      if {$owner in $::partition_names} {
+        dict lappend sums $owner $time
+      }
+    }
+    set ::partition_means($clock) [dict create]
+    dict for {owner times} $sums {
+      dict set ::partition_means($clock) $owner [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    }
+  }
+  if {![dict exists $::partition_means($clock) $name]} {
+    fail "no register of $name on $clock"
+    return ""
+  }
+  return [dict get $::partition_means($clock) $name]
 }
 
 set crossing_file [open $report_dir/crossings.rpt w]
@@ -331,19 +364,24 @@ foreach name $partition_names {
         fail "$name $pattern $kind: crossing path not parsed"
         continue
       }
-      lassign $points slack edge_time launch capture_edge capture startpoint endpoint
+      lassign $points slack edge_time launch capture_edge capture startpoint endpoint launch_clock capture_clock
       dict incr crossing_paths $direction
       incr crossing_rows
 
-      # The upstream side's share counts from a register's clock arrival:
-      # the capturing partition register's on the way in, the launching one's
-      # on the way out. The other side takes the rest.
+      # The upstream side's share counts from the partition's mean clock
+      # arrival: on the way in, of the capture clock, up to the pin; on the
+      # way out, of the launch clock, up to the pin. The other side takes
+      # the rest.
       set period [expr {$kind eq "setup" ? $capture_edge : 0.0}]
+      set mean [partition_mean $name [expr {$direction eq "input" ? $capture_clock : $launch_clock}]]
+      if {$mean eq ""} {
+        continue
+      }
       if {$direction eq "input"} {
-        set top_share [expr {$edge_time - $capture}]
+        set top_share [expr {$edge_time - $mean}]
         set partition_share [expr {$kind eq "setup" ? $period - $slack - $top_share : $slack - $top_share}]
       } else {
-        set partition_share [expr {$edge_time - $launch}]
+        set partition_share [expr {$edge_time - $mean}]
         set top_share [expr {$kind eq "setup" ? $period - $slack - $partition_share : $slack - $partition_share}]
       }
 
