@@ -243,20 +243,22 @@ include flow/eco.mk
 # Outside CI. Each level is built to GDS, then judged whole, one at a time; the
 # own checks follow, then the late change's levels on the frozen ones. Every step runs, and make fails if any of them failed.
 SIGNOFF_JOBS ?= $(THREADS)
+# SIGNOFF_FLAGS=--release applies the release bars to every level.
+SIGNOFF_FLAGS ?=
 
 signoff:
 	@status=0; \
 	$(MAKE) final-tuple_engine views-tuple_engine || status=1; \
-	signoff run signoff/tuple_engine.toml -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/tuple_engine.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) final-megaflow_cache || status=1; \
-	signoff run signoff/megaflow_cache.toml -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/megaflow_cache.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) checks || status=1; \
 	$(MAKE) flat-timing || status=1; \
 	$(MAKE) clock-levels || status=1; \
 	$(MAKE) eco-tuple_engine eco-views-tuple_engine eco-outline-tuple_engine || status=1; \
-	signoff run signoff/tuple_engine_eco.toml -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/tuple_engine_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) eco-synth-megaflow_cache eco-megaflow_cache || status=1; \
-	signoff run signoff/megaflow_cache_eco.toml -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/megaflow_cache_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) eco-flat-timing || status=1; \
 	exit $$status
 
