@@ -33,10 +33,15 @@ Each session prints setup and hold WNS and TNS, and for every partition
 instance and every port budget of the partition's sign-off configuration the
 worst setup and hold path from a register on one side to a register on the
 other. The path is split where it enters or leaves the partition. The crossing
-net counts to the top. The top's part on the way in counts from the capture
-register's clock arrival, and the partition's part on the way out from the
-launch register's. The other side takes the rest of the period (setup) or of
-the slack (hold). The shares that the checks hold them to are given in the
+net counts to the top. The top's part on the way in, and the partition's part
+on the way out, count from the partition instance's mean register clock
+arrival of that clock at the session's corner, midway between early and
+late, which is the reference of the partition's own port constraints. The
+other side takes the rest of the period (setup) or of the slack (hold). Up to
+the runs of top-route-19 the split counted from the clock of the one
+register at the end of the path instead, which charged the partition's own
+skew (its ingress registers come up to 42 ps before its mean at SS) to the
+top. The shares that the checks hold them to are given in the
 table below.
 
 ========  ==========================  ===============================
