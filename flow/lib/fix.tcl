@@ -284,28 +284,6 @@ set_output_delay -min [expr {-$fix_output_hold}] {*}[at_mean_arrival clk] $outpu
 puts [format "fix: inputs driven by %s of %s, %d clk outputs take %.1f ps more hold" \
   $driver_cell $driver_library [llength $output_ports] $fix_output_hold]
 
-# Inputs named in fix_hold_inputs give the registers behind them more hold
-# still: with the fast driver, sign-off read result_ready into the result
-# port 9.5 ps worse at FF than the flow (+0.5 ps against +10.0 ps, trial fx5
-# on top-route-19).
-set input_clock_pins {}
-foreach {port extra} $fix_hold_inputs {
-  set clock_pins {}
-  foreach end [get_fanout -from [get_ports $port] -endpoints_only -flat] {
-    if {[llength [get_cells -quiet -of_objects $end]] == 0} {
-      continue
-    }
-    set cell_name [string map {[ \\[ ] \\]} [get_full_name [get_cells -of_objects $end]]]
-    lappend clock_pins {*}[get_pins -quiet $cell_name/CLK]
-  }
-  if {[llength $clock_pins] == 0} {
-    error "fix: no register behind $port"
-  }
-  set_clock_uncertainty -hold [expr {$hold_uncertainty + $extra}] $clock_pins
-  lappend input_clock_pins {*}$clock_pins
-  puts [format "fix: %d registers behind %s with %.0f ps more hold" [llength $clock_pins] $port $extra]
-}
-
 set held_patterns {}
 foreach {kind patterns clock extra} $budget_hold {
   if {$kind eq "inputs"} {
@@ -345,9 +323,6 @@ if {[flow_hook hold_repair $fix_hold_margin] eq ""} {
 }
 foreach net $held_inputs {
   $net setDoNotTouch 1
-}
-if {[llength $input_clock_pins] > 0} {
-  unset_clock_uncertainty -hold $input_clock_pins
 }
 budget_hold off
 read_constraints_after_tree

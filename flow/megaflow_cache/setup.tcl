@@ -117,7 +117,6 @@ set fix_fast_driver {BUFx4_ASAP7_75t_L asap7sc7p5t_INVBUF_LVT_FF_nldm_211120}
 set fix_hold_outputs {key_ready result_valid result_tag* result_hit result_action* result_dest* cmd_ready
                       status_valid status_code*}
 set fix_output_hold 50
-set fix_hold_inputs {result_ready 12}
 
 # Partition input pins whose edge at SS is over fix_pin_slew (ps) get a
 # buffer of their own beside them in the fix stage.
