@@ -216,20 +216,26 @@ external delay. The partition keeps the rest of the period, from which its
 clock uncertainty and the register's setup are taken. The budgets hold at
 every corner, and hold is checked against a least external delay of 0. The
 table below gives them by port group, with the partition's share that flat
-timing measured on the frozen assembly (run top-route-19) over the eight
-instances.
+timing measured on the frozen assembly over the eight instances, counted
+from each instance's mean register clock arrival (run top-route-19 with the
+fix stage of release 1.0; the release run in ``runs/release-1.0.rst``).
 
 ================  ====  ============  =======  ======  ============  ============  ============
 ports             dir   clock         outside  inside  setup, SS     setup, FF     hold, FF
 ================  ====  ============  =======  ======  ============  ============  ============
-``slot_*``        in    ``clk``       700 ps   241 ps  146 to 178    94 to 133     42 to 66
-``lookup_*``      out   ``clk``       700 ps   241 ps  84 to 131     46 to 61      39 to 53
-``check_status``  out   ``clk``       700 ps   241 ps  84 to 95      46 to 50      39 to 45
-``ring_in_*``     in    ``ring_clk``  3.0 ns   1.0 ns  559           300           58
-``ring_out_*``    out   ``ring_clk``  3.0 ns   1.0 ns  294           153           62
+``slot_*``        in    ``clk``       700 ps   241 ps  191 to 224    117 to 137    15 to 34
+``lookup_*``      out   ``clk``       700 ps   241 ps  120 to 160    69 to 79      9 to 23
+``check_status``  out   ``clk``       700 ps   241 ps  118 to 131    66 to 72      12 to 18
+``ring_in_*``     in    ``ring_clk``  3.0 ns   1.0 ns  596           352           52
+``ring_out_*``    out   ``ring_clk``  3.0 ns   1.0 ns  325           173           39
 ``scan_*[0]``     both  ``clk``       550 ps   391 ps  not measured  not measured  not measured
 ``scan_*[1]``     both  ``ring_clk``  3.0 ns   1.0 ns  not measured  not measured  not measured
 ================  ====  ============  =======  ======  ============  ============  ============
+
+The partition's share includes its input buffer, whose delay follows the
+edge that the top delivers; the budget allows for a BUFx4 at the pin, so the
+top puts a buffer of its own beside each slot pin whose edge at SS is over
+140 ps (45 pins in the frozen assembly).
 
 The measured figures are in ps. The ring figures come from ``u_tuple0``
 (input) and ``u_tuple7`` (output), the only ones whose far side is a top
@@ -302,32 +308,35 @@ synchronizer first stages are off every chain.
 11. Flat Timing of the Frozen Assembly
 ======================================
 
-The frozen assembly is the top of run top-route-19, with its fix stage, on
-the partition of run te-route-07. It was timed flat with both extracted
-netlists, one corner and mode a session (*Flat Timing Across the
+The frozen assembly is the top of run top-route-19, with the fix stage of
+release 1.0, on the partition of run te-route-07. It was timed flat with both
+extracted netlists, one corner and mode a session (*Flat Timing Across the
 Hierarchy*, section 8). The path splits at the partition's input pin, so the
-partition's input buffer counts to the partition. Every session failed, as
-the table below shows.
+partition's input buffer counts to the partition, and each side's share
+counts from the partition instance's mean register clock arrival. Every
+session passed, as the table below shows (trial fx5 of
+``runs/top-fix.rst``; the release run's figures are in
+``runs/release-1.0.rst``).
 
 ========  ============  ===========  ========  ==========================================
-session   setup WNS     hold WNS     findings  worst share
+session   setup WNS     hold WNS     findings  tightest share
 ========  ============  ===========  ========  ==========================================
-SS func   +10.6 ps      +4.7 ps      5         results of ``u_tuple6``, top 825.0 ps
-SS shift  +333.6 ps     +4.7 ps      5         the same shares over budget
-FF func   +184.4 ps     -7.4 ps      4         ring input of ``u_tuple0``, top hold
-                                               -24.1 ps; ``cmd_ready`` output hold
-FF shift  +862.0 ps     -7.4 ps      4         the same
+SS func   +13.0 ps      +8.5 ps      0         slot bus into ``u_tuple7``, partition
+                                               224.2 ps of 241, top 673.2 of 700
+SS shift  +411.4 ps     +8.5 ps      0         the same shares
+FF func   +183.7 ps     +10.1 ps     0         ring input of ``u_tuple0``, top hold
+                                               +12.6 ps
+FF shift  +862.1 ps     +10.1 ps     0         the same
 ========  ============  ===========  ========  ==========================================
 
-The top's part of the slot crossings into ``u_tuple3`` and ``u_tuple7`` is
-727 and 766 ps at SS against its 700 ps, and of the results of ``u_tuple6``
-825 ps, behind buffers that the repair on extracted wires strung up with no
-wire between them. Its hold part is short on the result crossings of
-``u_tuple1`` at SS (down to -15.5 ps) and on the slot and ring inputs of
-``u_tuple0`` and ``u_tuple4`` at FF (down to -24.1 ps), where the top's side
-is a held trunk net. The partition stays inside its 241 ps everywhere. The
-frozen assembly therefore does not meet the split of its crossings, and its
-views are handed off as they are.
+The fix stage on the routed top took out 102 buffers that the repair on
+extracted wires had strung up on single spots (up to 17 on the results of
+``u_tuple6``) and gave 85 delay cells that it had used as buffers the plain
+buffer of their strength; the top's part of the slot crossings into the far
+columns came from 727 and 766 ps to 673 ps at most. It padded the top's side
+of the crossings with the partition's measured share as extra hold
+uncertainty, with the held nets into the partitions released for that
+repair, so that the top's hold share is at least +12.6 ps at FF.
 
 12. ECO Assembly
 ================

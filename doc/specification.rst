@@ -607,25 +607,29 @@ partition's constraints and in its sign-off configuration alike, and flat
 timing holds both levels to these shares. The scan chain ends of chain 0 keep
 550 ps.
 
-Flat timing of the routed top of run top-route-19, split at the partition's
-input pin, measured the needs of both sides at SS given below in ps (the
+Flat timing splits each crossing at the partition's input pin and counts the
+partition's share from the instance's mean register clock arrival at that
+corner, the reference of its own port constraints. The needs of both sides
+at SS, measured on the routed top of run top-route-19 with the fix stage of
+release 1.0 (trial fx5 of ``runs/top-fix.rst``), are given below in ps (the
 partition's share holds its uncertainty and setup).
 
 ==========================  ============  ==============  ========
-crossing                    top, most     partition, most  sum
+crossing                    top, most     partition, most  margin
 ==========================  ============  ==============  ========
-slot bus into ``u_tuple7``  766           164              930
-slot bus, all partitions    766           178              944
-results, all partitions     825           131              956
+slot bus, all partitions    673           224              44
+results, all partitions     655           160              126
 ==========================  ============  ==============  ========
 
-The partition needs at most 178 ps of its 241. The top needs more than its
-700 ps into the far column, where the slot crossing keeps 11 ps of the
-period, so no split leaves a margin to both sides until the top's side is
-shortened. The split therefore stays at 700 and 241 ps, and the top's excess
-is an open miss of the layout. The result figure holds a chain of buffers
-that the repair on extracted wires added with no wire between them (about
-300 ps), which is not a need of the design.
+The margin is the period less both sides' most, taken from different paths.
+The partition needs at most 224 ps of its 241, and the top at most 673 of its
+700 ps, so the split stays at 700 and 241 ps, with 17 ps and 27 ps in hand
+on the two sides of the slot bus. The top reached this by taking out the
+buffers that its repair had strung up on single spots (up to 17 of them, some
+300 ps) and by a buffer of its own beside each slot pin whose edge at SS is
+over 140 ps, which the partition's budget, with a BUFx4 at its pin, does not
+allow for. Hold is held on both sides: the top's share is at least 12.6 ps
+at FF and the partition's at least 8.5 ps.
 
 The ring ports take a share of the ``ring_clk`` period that the partition's
 constraints state, and the hops of section 4.1 leave it large margins. ``tuple_id`` is tied by the top to the instance index and carries no
