@@ -49,10 +49,10 @@ endef
 # ------------------------------------------------------------------------------
 # Layout picture
 # ------------------------------------------------------------------------------
-# $(1) LEF files, $(2) DEF, $(3) PNG, $(4) width in pixels
+# $(1) LEF files, $(2) DEF, $(3) PNG, $(4) width in pixels, $(5) 1 for the density overlay
 define layout_image
 	@echo "picture: $(3)"
-	@IMAGE_LEFS="$(1)" IMAGE_DEF=$(2) IMAGE_PNG=$(3) IMAGE_WIDTH=$(4) PLATFORM_DIR=$(PLATFORM_DIR) \
+	@IMAGE_LEFS="$(1)" IMAGE_DEF=$(2) IMAGE_PNG=$(3) IMAGE_WIDTH=$(4) IMAGE_DENSITY=$(5) PLATFORM_DIR=$(PLATFORM_DIR) \
 	QT_QPA_PLATFORM=offscreen $(PIN) $(VIEW_TOOL) -no_splash -exit flow/lib/image.tcl \
 	  > $(basename $(3))_image.log 2>&1 || { tail -20 $(basename $(3))_image.log; exit 1; }
 	@test -s $(3)
