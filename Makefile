@@ -109,7 +109,7 @@ $(BUILD)/$(1)/reports/place/figures.txt: $(BUILD)/$(1)/sig/report.sig
 	$$(call layout,$(1),flow/lib/report.tcl,$(BUILD)/$(1)/logs/report.log)
 
 $(BUILD)/$(1)/place.png: $(BUILD)/$(1)/reports/place/figures.txt flow/lib/image.tcl
-	$$(call layout_image,$$(LEFS_$(1)),$(BUILD)/$(1)/place.def,$$@,$$(IMAGE_WIDTH_$(1)))
+	$$(call layout_image,$$(LEFS_$(1)),$(BUILD)/$(1)/place.def,$$@,$$(IMAGE_WIDTH_$(1)),$$(IMAGE_DENSITY_$(1)))
 
 synth-$(1): $(BUILD)/$(1)/synth/$(1).v
 floorplan-$(1): $(BUILD)/$(1)/floorplan.odb
@@ -155,6 +155,8 @@ LEFS_COMMON        := $(addprefix $(PLATFORM_DIR)/lef/, asap7_tech_1x_201209.lef
                         fakeram_256x128.lef fakeram_256x64.lef)
 IMAGE_WIDTH_tuple_engine   := 1200
 IMAGE_WIDTH_megaflow_cache := 2500
+IMAGE_DENSITY_tuple_engine   := 0
+IMAGE_DENSITY_megaflow_cache := 1
 LEFS_tuple_engine   = $(LEFS_COMMON)
 LEFS_megaflow_cache = $(LEFS_COMMON) $(VIEWS)/tuple_engine.lef
 

@@ -67,7 +67,7 @@ $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.def flow/lib/stream.py $(GDS_$(1))
 	@tail -1 $(BUILD)/$(1)/logs/stream.log
 
 $(BUILD)/$(1)/final.png: $(BUILD)/$(1)/final.def flow/lib/image.tcl
-	$$(call layout_image,$$(LEFS_FINAL_$(1)),$(BUILD)/$(1)/final.def,$$@,$$(IMAGE_WIDTH_$(1)))
+	$$(call layout_image,$$(LEFS_FINAL_$(1)),$(BUILD)/$(1)/final.def,$$@,$$(IMAGE_WIDTH_$(1)),$$(IMAGE_DENSITY_$(1)))
 
 cts-$(1): $(BUILD)/$(1)/cts.odb
 route-$(1): $(BUILD)/$(1)/route.odb
