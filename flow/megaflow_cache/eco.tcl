@@ -284,6 +284,47 @@ set missed [misses]
 puts "eco: misses on the new views: [expr {[llength $missed] ? [join $missed {, }] : {none}}]"
 
 # ------------------------------------------------------------------------------
+# Hold of the tightest inputs
+# ------------------------------------------------------------------------------
+# Timed with the fast library's driver, as sign-off times FF, the flow still
+# reads result_ready into the result port 10 to 17 ps better than sign-off
+# (+10.0 against +0.5 ps on the frozen top, trial fx5 of the fix stage; +16.6
+# against -0.4 ps on this stage's result in the release run). A register behind an
+# input of eco_hold_inputs whose hold at FF reads under the listed ps gets a
+# small plain buffer ahead of its data pin: a delay cell of repair's choice
+# cost 56 ps at SS there (trial fx6).
+lassign $fix_fast_driver driver_cell driver_library
+set_driving_cell -lib_cell $driver_cell -library $driver_library -pin Y [all_inputs]
+set hold_pins {}
+foreach {port least} $eco_hold_inputs {
+  set worst ""
+  foreach end [get_fanout -from [get_ports $port] -endpoints_only -flat] {
+    if {[llength [get_cells -quiet -of_objects $end]] == 0} {
+      continue
+    }
+    set slack [get_property $end slack_min]
+    if {$slack eq ""} {
+      continue
+    }
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+    if {$slack < $least} {
+      lappend hold_pins [get_full_name $end]
+    }
+  }
+  if {$worst eq ""} {
+    error "eco: no timed register behind $port"
+  }
+  puts [format "eco: hold behind %s at least %.1f ps, %d registers under %.1f ps" $port $worst [llength $hold_pins] $least]
+}
+read_constraints_after_tree
+time_extracted eco_constraints
+if {[llength $hold_pins] > 0 && [llength $missed] == 0} {
+  lappend missed "hold of [llength $hold_pins] registers behind inputs"
+}
+
+# ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
 # Only ends that miss are mended. The cells that stand are locked while the
@@ -304,10 +345,14 @@ if {[llength $missed] > 0} {
     dict set nets_before [$net getName] 1
   }
 
+  global_route -start_incremental
+  foreach pin_name $hold_pins {
+    insert_buffer -buffer_cell $eco_hold_buffer -load_pins [get_pins [string map {[ \\[ ] \\]} $pin_name]] \
+      -buffer_name hold_input -net_name hold_input_net
+  }
+
   # The top's own cells keep their sizes, so repair can only add buffers.
   set_dont_touch [get_cells *]
-
-  global_route -start_incremental
   if {[worst_slack -scene slow -max] < 0} {
     repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning
   }

@@ -118,6 +118,12 @@ set fix_hold_outputs {key_ready result_valid result_tag* result_hit result_actio
                       status_valid status_code*}
 set fix_output_hold 50
 
+# The ECO assembly puts eco_hold_buffer ahead of each register behind an
+# input listed here whose hold at FF reads under the given ps
+# (flow/megaflow_cache/eco.tcl).
+set eco_hold_inputs {result_ready 20}
+set eco_hold_buffer BUFx2_ASAP7_75t_L
+
 # Partition input pins whose edge at SS is over fix_pin_slew (ps) get a
 # buffer of their own beside them in the fix stage.
 set fix_pin_ports  {slot_*}
