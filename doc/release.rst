@@ -10,53 +10,63 @@ Harmony-MFC Megaflow Cache: Release 1.0 State
 ==============
 
 Release 1.0 is defined as a commit from whose clean checkout one
-``make signoff`` gives SIGNOFF PASS at every level, the late change's levels
-included, with every project check passing, and ``signoff run --release``
-passing on each configuration. That release has not been made. The
-candidate below is the last layout of each level with its whole sign-off,
-and the hand-off views are built from it.
+``make signoff`` with the release bars (``SIGNOFF_FLAGS=--release``, so that
+every ``signoff run`` runs with ``--release``) gives SIGNOFF PASS at every
+level, the late change's levels included, with every project check passing.
+It has not been made. The release run of commit ``bce7f14``
+(``runs/release-1.0.rst``) signed off three of the four levels and passed
+every own check; the late change's assembly missed hold by 0.36 ps at FF on
+one end. Commit ``0372e65`` mends that end in the ECO assembly, and
+sign-off's slack and electrical checks pass on the assembly rebuilt from the
+release run's databases; no whole sign-off and no release run of that commit
+has been made. CI passed on ``bce7f14`` and on the last commit.
 
-2. Candidate
-============
+2. Runs behind it
+=================
 
-The candidate's runs are given in the table below, with the sign-off
-verdict of each level. The commit is the one that the README names for its
-figures.
+The verdict of each level in the release run is given in the table below.
 
-======================  =================================  ===============================
-level                   run                                sign-off
-======================  =================================  ===============================
-``tuple_engine``        te-route-07                        SIGNOFF PASS, 28 checks
-``megaflow_cache``      top-route-19 with its fix stage    SIGNOFF OPEN, 28 checks, hold open
-``tuple_engine_eco``    eco-partition on te-route-07       SIGNOFF PASS, 29 checks
-``megaflow_cache_eco``  eco-assembly on top-route-19       SIGNOFF PASS, 30 checks
-======================  =================================  ===============================
+======================  =============================================  =========================================
+level                   layout                                          sign-off (``--release``)
+======================  =============================================  =========================================
+``tuple_engine``        te-route-07, rebuilt file for file              SIGNOFF PASS, 29 checks
+``megaflow_cache``      top-route-19 with the fix stage, file for file  SIGNOFF PASS, 30 checks
+``tuple_engine_eco``    the late change on the release partition        SIGNOFF PASS, 30 checks
+``megaflow_cache_eco``  the late change on the release top              SIGNOFF FAIL: hold -0.36 ps at FF, 30
+                                                                        checks pass; after ``0372e65`` slack and
+                                                                        electrical pass, the rest not run
+======================  =============================================  =========================================
 
-``signoff run --release`` was not run: its bars allow nothing open, and the
-top's hold item stands open. A whole ``make signoff`` from a clean checkout
-was not run either. Each level was built and judged whole from the same
-committed scripts, the frozen partition four times with the same layout,
-file for file.
+The own checks of the same run: ``make checks`` (scan shift, four-state
+reset, SLVT share, scan exception proof), flat timing of the frozen and of
+the late change's assembly in all four sessions each, the clock check across
+the levels at SS, TT and FF, and the outline check of the late change's
+partition passed.
 
 3. Known Weaknesses
 ===================
 
-- Top hold at FF is 1.2 ps short on ``result_ready`` into the result port's
-  output registers. Sign-off reads that input about 12 ps worse than the
-  flow, whose multi-corner session takes the port's reference arrival
-  differently.
-- Flat timing fails: hold by 7.4 ps at FF on the ``cmd_ready`` output, and
-  the split of the crossings between the levels. The top's part of the slot
-  crossings into the far columns is up to 766 ps against its 700 ps, its
-  part of the results of ``u_tuple6`` 825 ps, behind a chain of buffers that
-  the repair on extracted wires strung up, and its hold part of the
-  crossings nearest the west column up to 24 ps short. The whole paths meet
-  setup at SS.
-- The late change's partition was routed again whole after the
-  incremental route failed, so its frozen wires moved (outline and pins did
-  not), and its hash stage keeps 32.9 ps rather than the 95 ps that the
-  specification's late-change section expected.
-- The repair on extracted wires can string buffers with no wire between
-  them (up to 17) on the results entering the west column. No fix has been
-  found that keeps its slew and hold work.
+- The top's tightest end is ``result_ready`` into the result port's output
+  registers: hold +0.5 ps at FF in sign-off, with setup +52.4 ps at SS.
+  The flow's multi-corner session reads that input's hold about 10 ps better
+  than sign-off even with the fast library's driver, and a delay cell there
+  costs three to four times as much at SS as it gains at FF (trial fx6 of
+  ``runs/top-fix.rst``).
+  On the late change's assembly the flow read it 17 ps better than sign-off,
+  which missed by 0.36 ps; the ECO assembly now buffers the registers behind
+  ``result_ready`` that the flow reads under 20 ps. The cause of the gap
+  beyond the input's driver is not found.
+- The top's part of the slot crossings into the far columns keeps 27 ps of
+  its 700 ps, the partition's 17 ps of its 241 ps (flat timing). The
+  partition's part includes its input buffer, which slows behind the long
+  wire drops to some slot pins; the top buffers pins whose edge at SS is
+  over 140 ps.
+- The repair on extracted wires of the route stage strings up buffers on
+  one spot and takes delay cells as buffers; the top's fix stage takes them
+  out afterwards (102 and 85 in the release run), so the route stage's own
+  figures are not the final ones.
+- The late change's partition is routed again whole after the incremental
+  route failed, so its frozen wires move (outline and pins do not), and its
+  hash stage keeps 32.9 ps rather than the 95 ps that the specification's
+  late-change section expected.
 - Weaknesses of the bench and mutants are listed in the verification notes.

@@ -62,3 +62,12 @@ top-route-18,megaflow_cache,final,20.8,0.0,15.6,,0,5100.0,26960,23.4,2026-12-24,
 top-route-19,megaflow_cache,final,26.1,0.0,10.8,,0,5070.7,26628,23.2,2026-12-24,8b4778e,top-route-17.rst,stage aimed 30 ps early; top pads its side of the crossings; fix stage; sign-off: hold -1.2 ps at FF open
 eco-partition,tuple_engine_eco,final,9.3,0.0,8.4,,0,1614.9,9444,10.6,2026-12-24,b9314e5,eco-partition.rst,late change on te-route-07; routed again whole; SIGNOFF PASS (29 checks)
 eco-assembly,megaflow_cache_eco,final,,,,,0,,,,2026-12-24,ab5c3e6,eco-assembly.rst,top-route-19 on the changed partition's views; no cell added
+top-fix-fx1,megaflow_cache,fix,,,,,0,,,,2026-12-24,f610123,top-fix.rst,fix stage trial on top-route-19: series buffers out; budget extras 85/45/55; flat setup -3.3 ps (status_code)
+top-fix-fx3,megaflow_cache,fix,,,,,0,,,,2026-12-24,f610123,top-fix.rst,extras from the partition's part by its mean; flat: partition part into u_tuple6 243.0 of 241 ps
+top-fix-fx5,megaflow_cache,final,25.3,0.0,10.7,,0,5075.5,26660,23.2,2026-12-24,f610123,top-fix.rst,buffers beside slot pins over 140 ps; flat timing passes; sign-off slack hold +0.5 ps
+top-fix-fx6,megaflow_cache,fix,,,,,0,,,,2026-12-24,168b084,top-fix.rst,12 ps more hold behind result_ready; flat setup -18.1 ps; taken back
+release-te,tuple_engine,final,29.4,0.0,10.0,,0,1428.1,7700,1.2,2026-12-25,bce7f14,release-1.0.rst,clean checkout; same files as te-route-07 from synthesis on; SIGNOFF PASS under the release bars (29 checks)
+release-top,megaflow_cache,final,25.3,0.0,10.7,,0,5075.5,26660,23.2,2026-12-25,bce7f14,release-1.0.rst,route as top-route-19 and fix as trial fx5 file for file; SIGNOFF PASS under the release bars (30 checks); flat timing passes
+release-eco-te,tuple_engine_eco,final,9.3,0.0,8.4,,0,1614.3,9444,10.6,2026-12-25,bce7f14,release-1.0.rst,late change on the release partition; SIGNOFF PASS under the release bars (30 checks)
+release-eco-top,megaflow_cache_eco,final,12.2,0.0,7.5,,0,5075.5,26660,23.2,2026-12-25,bce7f14,release-1.0.rst,release top on the changed views; 84 nets routed again; SIGNOFF FAIL: hold -0.36 ps at FF on result_ready
+eco-top-hold,megaflow_cache_eco,final,,,,,0,,26661,,2026-12-25,0372e65,release-1.0.rst,one BUFx2 ahead of result_data[0]; sign-off slack and electrical pass (hold +8.2 ps); whole sign-off not run

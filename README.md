@@ -11,46 +11,48 @@ are loaded over a register ring on a 250 MHz clock of its own.
 
 ![Routed top level](runs/megaflow_cache_final.png)
 
-The routed top level (run top-route-19 with its fix stage): eight partitions
-in four columns and two rows, the top's logic in the west column and the
-result port stage at the east edge, with wires hidden; at this scale the standard cells are under a pixel and are not drawn.
-The partition (run te-route-07) is drawn in
+The routed top level of release 1.0 (run top-route-19 with its fix stage,
+rebuilt file for file in the release run): eight partitions in four columns
+and two rows, the top's logic in the west column, the repeater bands under
+each row and between the rows, and the result port stage at the east edge,
+with the placement density laid over it in 4 um squares, since its standard
+cells are under a pixel. The partition (run te-route-07) is drawn in
 [runs/tuple_engine_final.png](runs/tuple_engine_final.png).
 
 ## Targets and results
 
 The table gives each target of the specification against the measured
-figure, with the run that made it. Every figure that rests on the SRAMs'
-typical-only timing view or on the stated macro power is an estimate. The
-figures come from commit 9a14bf5 (flow scripts; the runs name their own) and the runs it names: the
-partition te-route-07 and its whole sign-off, the top top-route-19 with its
-fix stage and its whole sign-off, flat timing and the clock check of that
-layout, and the late change's partition and assembly (``eco-partition`` and
-``eco-assembly`` in ``runs/``).
+figure of the release run: one `make signoff` with the release bars from a
+clean checkout of release commit `bce7f14`, recorded in
+[runs/release-1.0.rst](runs/release-1.0.rst). The later commits change
+documents, run records and the drawing of the layout picture, and the ECO
+assembly's hold of `result_ready` (commit `0372e65`, its figures in the
+table row). Every
+figure that rests on the SRAMs' typical-only timing view or on the stated
+macro power is an estimate.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | lookup rate with 200 M commands/s | at least 595 M/s | 595.1 M/s, with 200.0 M commands/s | bench `+test=workload` |
 | latency, key accepted to result valid | at most 15 cycles | 13 cycles (workload worst 15) | bench `+test=latency` |
-| RTL line and branch coverage | at least 90% each | 100%, 100% partition; 99.8%, 99.5% top | sign-off coverage |
-| mutants caught, partition and top (all, control) | 85%, 70% | 93%, 90% partition; 97%, 95% top | sign-off mutants |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | whole run of te-route-07 |
-| partition setup at SS, routed | 0 or more, 150 ps in the hash stage | +25.7 ps, hash stage +150.9 ps | same run |
-| partition hold at FF, routed | 0 or more | +9.2 ps | same run |
-| partition outline | frozen 147.366 x 98.280 um die | as frozen, a locked goal | te-route-07 |
-| top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, hold open | whole run of top-route-19 (fix stage) |
-| top setup at SS, routed and extracted | 0 or more | +20.7 ps | same run |
-| top hold at FF | 0 or more | -1.2 ps on `result_ready` into the result port, the only miss of 14,071 ends (open) | same run |
-| top LVS, routing rules, rule deck | clean | clean (deck on 345 of 1,725 windows) | same run |
-| top static IR drop | at most 2.0% | passes (estimate) | same run |
-| top slew and capacitance | Liberty's limits | pass | same run |
-| clock-pin slew at TT, port register skew | 60 ps; 5% of the period | pass at every corner | same run |
-| flat timing across both levels | setup and hold met, partition budgets held | setup +10.6 ps at SS; hold -7.4 ps at FF on `cmd_ready`; budget shares over (open) | `make flat-timing`, top-route-19 |
-| clock skew across levels | project's bound 50 ps | within 50 ps at SS, TT and FF | `make clock-levels`, top-route-19 |
-| scan shift, four-state reset, SLVT share, scan exceptions | pass | pass; SLVT 23.2% top, 1.2% partition | `make checks`, top-route-19 |
-| late change, partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; hash stage +32.9 ps | `tuple_engine_eco` |
-| late change, assembly sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks (setup and hold met at every corner) | `megaflow_cache_eco` |
-| cells | about 169,000 placed (estimate) | 88,228 routed: 26,628 top and 7,700 a partition | top-route-19, te-route-07 |
+| RTL line and branch coverage | at least 90% each | 100%, 100% partition; 99.8%, 99.5% top | release run, sign-off coverage |
+| mutants caught, partition and top (all, control) | 85%, 70% | 93%, 90% partition; 97%, 95% top | release run, sign-off mutants |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, release bars | release run |
+| partition setup at SS, routed | 0 or more, 150 ps in the hash stage | +25.7 ps, hash stage +150.9 ps | release run (te-route-07) |
+| partition hold at FF, routed | 0 or more | +9.2 ps | release run |
+| partition outline | frozen 147.366 x 98.280 um die | as frozen, a locked goal | release run |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, release bars | release run |
+| top setup at SS, routed and extracted | 0 or more | +28.3 ps | release run |
+| top hold at FF | 0 or more | +0.5 ps (`result_ready` into the result port) | release run |
+| top LVS, routing rules, rule deck, IR drop | clean; IR at most 2.0% | pass | release run |
+| top slew and capacitance, clock-pin slew, port register skew | Liberty's limits; 60 ps; 5% of the period | pass | release run |
+| flat timing across both levels | setup and hold met, partition budgets held | pass: setup +13.0 ps at SS, hold +8.5 ps; slot crossing top 673 of 700 ps, partition 224 of 241 ps | release run, `make flat-timing` |
+| clock skew across levels | project's bound 50 ps | pass at SS, TT and FF | release run, `make clock-levels` |
+| scan shift, four-state reset, SLVT share, scan exceptions | pass; SLVT at most 35% | pass; SLVT 28.4% top, 7.9% partition | release run, `make checks` |
+| late change, partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, release bars; hash stage +32.9 ps | release run |
+| late change, assembly sign-off | SIGNOFF PASS | release run: SIGNOFF FAIL, 30 checks pass, hold -0.36 ps at FF on `result_ready`; after the fix of commit `0372e65`: slack and electrical pass (setup +16.3 ps, hold +8.2 ps), whole sign-off not run | release run and [runs/release-1.0.rst](runs/release-1.0.rst) |
+| late change, flat timing | setup and hold met, partition budgets held | pass: setup +16.7 ps at SS, hold +7.6 ps | release run, `make eco-flat-timing` |
+| cells | about 169,000 placed (estimate) | 88,260 routed: 26,660 top and 7,700 a partition | release run |
 
 ## State
 
@@ -64,38 +66,41 @@ as an ECO on the signed-off partition and assembly (`make eco-tuple_engine`,
 `make eco-megaflow_cache`), with its RTL, model, tests and documents as
 patches in `eco/`.
 
-The design is not signed off. Closed:
+Release 1.0 is not made ([doc/release.rst](doc/release.rst)). The release
+run of commit `bce7f14` signed off both frozen levels and the late change's
+partition under the release bars, and every own check passed, but the late
+change's assembly missed hold by 0.36 ps at FF on one end. Commit `0372e65`
+mends that end in the ECO assembly, and sign-off's slack and electrical
+checks pass on the rebuilt assembly; no whole sign-off and no release run of
+that commit has been made.
 
-- The partition: SIGNOFF PASS on te-route-07 (its layout is the same file
-  for file over four rebuilds from the clock tree on), and its late change:
-  SIGNOFF PASS on `tuple_engine_eco`, with the outline and every pin proved
-  unchanged by `make eco-outline-tuple_engine`; the late change's assembly:
-  SIGNOFF PASS on `megaflow_cache_eco` (30 checks, [frozen] against the
-  top's layout, no cell added).
-- At the top: LVS, routing rules, the rule deck, IR drop, slew, clocks and
-  port skew, equivalence, gate-level runs, crossings, power and every other
-  check of the whole sign-off but hold pass; `make checks` and
-  `make clock-levels` pass.
+Closed:
+
+- Both frozen levels: SIGNOFF PASS under the release bars, from a clean
+  checkout, with flat timing, the clock check across the levels and every
+  own check passing. Both levels repeat file for file: the partition from
+  synthesis on, and the top's routed database equals one built before from
+  another checkout.
+- The late change's partition: SIGNOFF PASS under the release bars, with the
+  outline and every pin proved unchanged by `make eco-outline-tuple_engine`.
 - The specification, interface, review table (R1 to R17), verification
   notes, the bench (12 runs), hand-off views (`make handoff`) and
   integration notes, and CI.
 
-Open, each in `signoff/pending` with its figure and cause:
+Open, or weak (each also in [doc/release.rst](doc/release.rst)):
 
-- Top hold -1.2 ps at FF on `result_ready` into the result port's output
-  registers, which sign-off reads about 12 ps worse than the flow; the fix
-  stage's padding of those registers did not reach it.
-- Flat timing: hold -7.4 ps at FF on the `cmd_ready` output and the split of
-  the crossings (the top's part of the slot crossings into `u_tuple3` and
-  `u_tuple7` is 727 and 766 ps against 700, of the results of `u_tuple6`
-  825 ps behind buffers that the repair on extracted wires strung up, and
-  the top's hold part of the crossings nearest the west column is up to
-  24 ps short). See `runs/top-route-17.rst`.
+- Release 1.0: a clean `make signoff` with the release bars of a commit
+  that holds the ECO assembly's fix. Until then the late change's assembly
+  is not signed off.
+- The top's tightest end, `result_ready` into the result port, holds by
+  +0.5 ps at FF: the flow reads it about 10 ps better than sign-off, and a
+  delay cell there costs three to four times as much at SS
+  ([runs/top-fix.rst](runs/top-fix.rst)).
 - The layout ECO of the partition routes it again whole: the incremental
   route and a reroute along the kept guides left 8,266 and 12,597 markers
   (`runs/eco-partition.rst`). Its hash stage keeps 32.9 ps, not the
   95 ps that section 13 of the specification expected.
-- Release 1.0 has not been made (`doc/release.rst`).
+- `signoff/pending` lists no open item.
 
 ## Use
 
@@ -117,7 +122,7 @@ tools named in [tools/README.rst](tools/README.rst).
 | `make eco-source`, `make eco-bench` | the late change's patches applied to a copy, and its bench |
 | `make eco-tuple_engine`, `make eco-views-tuple_engine`, `make eco-outline-tuple_engine` | the late change on the routed partition, its views, and the proof that its outline and pins are unchanged |
 | `make eco-megaflow_cache`, `make eco-flat-timing` | the assembly on the changed partition's views, and its flat timing |
-| `make signoff` | every level built and judged whole, then the own checks (outside CI) |
+| `make signoff` | every level built and judged whole, then the own checks, then the late change's levels (outside CI); `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make model` | the Murphi models of the slot pipeline (outside CI) |
 
 `build/` is a link, made by hand, to a folder under `/var/cache`.
