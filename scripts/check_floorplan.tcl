@@ -682,7 +682,10 @@ if {$design eq "megaflow_cache"} {
       incr stage_count
     }
     if {[region_of $inst] eq ""} {
-      if {([is_flop $inst] && [string match $result_stage.* $name]) ||
+      # Every register of the top belongs to a region from the floorplan on;
+      # repair adds buffers but no register, so a register outside every
+      # region has left its group.
+      if {[is_flop $inst] ||
           ($stage eq "floorplan" && ![regexp {^(slot|result|link|credit)_repeater} $name])} {
         lappend strays $name
       }
