@@ -71,6 +71,15 @@ The own checks of the same run::
     PASS flat timing: SS.func SS.shift FF.func FF.shift
     PASS clock levels: SS TT FF
 
+``make check-floorplan-megaflow_cache`` (utilization, channels, the M6 band,
+pin sides and the top's cells by region) is not part of ``make signoff``;
+run afterwards on the release run's top it passed 23 checks on the
+floorplan and 30 on the placement, but its spoiled case (a west-column
+register taken out of its group and moved east) passed too. The check now
+takes any top register outside every region as a stray; so changed, it
+passes on the release top and fails on the case (commit after ``b905f68``).
+The partition's floorplan check runs in CI.
+
 Flat timing: setup +13.0 ps at SS and hold +8.5 ps (SS) and +10.1 ps (FF),
 every crossing within its split; the crossing rows are the same as trial
 fx5's (integration notes, section 11).
