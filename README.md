@@ -100,6 +100,10 @@ Open, or weak (each also in [doc/release.rst](doc/release.rst)):
   route and a reroute along the kept guides left 8,266 and 12,597 markers
   (`runs/eco-partition.rst`). Its hash stage keeps 32.9 ps, not the
   95 ps that section 13 of the specification expected.
+- The top's floorplan check did not flag a west-column register taken out of
+  its group (its spoiled case passed when run after the release run); it
+  now does, and passes on the release run's top. It is not part of
+  `make signoff`, and CI runs only the partition's.
 - `signoff/pending` lists no open item.
 
 ## Use
