@@ -19,11 +19,13 @@ gds   = "build/megaflow_cache_eco/final.gds"
 # ============================================================================
 
 # The partition keeps its outline and pins, so the top's own cells, wires and
-# tree stay as they were.
+# tree stay as they were. The only new top cells are the hold buffers that the
+# assembly puts ahead of result port registers behind result_ready.
 [frozen]
 start  = "build/megaflow_cache/final.def"
 keep   = ["ports", "netlist", "placement", "clock_tree", "pins", "pin_order", "outline"]
-reason = "the late change is inside the partition, which keeps its abstract's pins and outline"
+except = ["eco_hold_input*", "u_result_port.result_data*"]
+reason = "the late change is inside the partition, which keeps its abstract's pins and outline; the assembly adds only hold buffers ahead of result port registers behind result_ready, whose hold the new views leave under the flow's margin"
 
 # ============================================================================
 # Macros
