@@ -13,31 +13,36 @@ Release 1.0 is defined as a commit from whose clean checkout one
 ``make signoff`` with the release bars (``SIGNOFF_FLAGS=--release``, so that
 every ``signoff run`` runs with ``--release``) gives SIGNOFF PASS at every
 level, the late change's levels included, with every project check passing.
-It has not been made. The release run of commit ``bce7f14``
-(``runs/release-1.0.rst``) signed off three of the four levels and passed
-every own check; the late change's assembly missed hold by 0.36 ps at FF on
-one end. Commit ``0372e65`` mends that end in the ECO assembly, and
-sign-off's slack and electrical checks pass on the assembly rebuilt from the
-release run's databases; no whole sign-off and no release run of that commit
-has been made. CI passed on ``bce7f14`` and on the last commit.
+It has not been made. Two release runs (``runs/release-1.0.rst``), of
+commits ``bce7f14`` and ``4a2e01c``, signed off three of the four levels and
+passed every own check. In the first, the late change's assembly missed hold
+by 0.36 ps at FF on one end. In the second, the assembly buffers that end
+(commit ``0372e65``) and passes every check but ``frozen``, whose netlist
+comparison did not yet allow the buffer. Commit ``fc493e4`` lists it, and a
+whole sign-off with ``--release`` of the second run's assembly under that
+configuration gives SIGNOFF PASS. A clean release run of ``fc493e4`` had
+not ended when this was written. CI passed on ``bce7f14`` and on
+``3f92806``, and the later commits change documents, run records and the
+late change's sign-off configuration, which CI does not read.
 
 2. Runs behind it
 =================
 
-The verdict of each level in the release run is given in the table below.
+The verdict of each level in the release runs is given in the table below.
 
 ======================  =============================================  =========================================
 level                   layout                                          sign-off (``--release``)
 ======================  =============================================  =========================================
-``tuple_engine``        te-route-07, rebuilt file for file              SIGNOFF PASS, 29 checks
-``megaflow_cache``      top-route-19 with the fix stage, file for file  SIGNOFF PASS, 30 checks
-``tuple_engine_eco``    the late change on the release partition        SIGNOFF PASS, 30 checks
-``megaflow_cache_eco``  the late change on the release top              SIGNOFF FAIL: hold -0.36 ps at FF, 30
-                                                                        checks pass; after ``0372e65`` slack and
-                                                                        electrical pass, the rest not run
+``tuple_engine``        te-route-07, rebuilt file for file              SIGNOFF PASS, 29 checks, both runs
+``megaflow_cache``      top-route-19 with the fix stage, file for file  SIGNOFF PASS, 30 checks, both runs
+``tuple_engine_eco``    the late change on the release partition        SIGNOFF PASS, 30 checks, both runs
+``megaflow_cache_eco``  the late change on the release top              first run: SIGNOFF FAIL, hold -0.36 ps at
+                                                                        FF; second run: SIGNOFF FAIL on
+                                                                        ``frozen`` alone; second run's databases
+                                                                        under ``fc493e4``: SIGNOFF PASS, 31 checks
 ======================  =============================================  =========================================
 
-The own checks of the same run: ``make checks`` (scan shift, four-state
+The own checks of both runs: ``make checks`` (scan shift, four-state
 reset, SLVT share, scan exception proof), flat timing of the frozen and of
 the late change's assembly in all four sessions each, the clock check across
 the levels at SS, TT and FF, and the outline check of the late change's
@@ -48,14 +53,14 @@ partition passed.
 
 - The top's tightest end is ``result_ready`` into the result port's output
   registers: hold +0.5 ps at FF in sign-off, with setup +52.4 ps at SS.
-  The flow's multi-corner session reads that input's hold about 10 ps better
-  than sign-off even with the fast library's driver, and a delay cell there
-  costs three to four times as much at SS as it gains at FF (trial fx6 of
-  ``runs/top-fix.rst``).
-  On the late change's assembly the flow read it 17 ps better than sign-off,
-  which missed by 0.36 ps; the ECO assembly now buffers the registers behind
-  ``result_ready`` that the flow reads under 20 ps. The cause of the gap
-  beyond the input's driver is not found.
+  The flow reads it 17 ps better, because the layout tool's extraction
+  gives the long east clock trunk less coupling capacitance than sign-off's
+  extraction, so the result port's capture clock arrives 16.5 ps earlier
+  in the flow (``runs/top-hold-gap.rst``). A delay cell there costs three
+  to four times as much at SS as it gains at FF (trial fx6 of
+  ``runs/top-fix.rst``). The late change's assembly buffers the registers
+  behind ``result_ready`` that the flow reads under 20 ps. The fix stage
+  still repairs hold on the layout tool's extraction.
 - The top's part of the slot crossings into the far columns keeps 27 ps of
   its 700 ps, the partition's 17 ps of its 241 ps (flat timing). The
   partition's part includes its input buffer, which slows behind the long

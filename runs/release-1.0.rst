@@ -6,19 +6,34 @@
 Release Run 1.0
 ==================================
 
-1. Run
-======
+1. Runs
+=======
 
-The release commit ``bce7f14`` was cloned into an empty folder, with
-``build`` a new link to an empty folder under ``/var/cache``, and one command
-built and judged every level::
+A release run clones the commit into an empty folder, with ``build`` a new
+link to an empty folder under ``/var/cache``, and builds and judges every
+level with one command::
 
     make signoff CPUS=0-7 THREADS=4 SIGNOFF_FLAGS=--release
 
-Every ``signoff run`` of that target therefore ran with ``--release``, whose
-bars allow nothing open. The run started at 22:59 and ended after 199
-minutes (UTC). It ended with status 2: every level but the late change's
-assembly signed off (section 4).
+Every ``signoff run`` of that target therefore runs with ``--release``, whose
+bars allow nothing open. Two such runs were made, starting on 24 and
+25 December (times in UTC). Both built the frozen levels and the late
+change's partition file for file alike, so sections 2 and 3 hold for both.
+The second run's ECO assembly has the one hold buffer more (section 4).
+
+=========  ========  ========  ================================================
+commit     start     minutes   result
+=========  ========  ========  ================================================
+bce7f14    22:59     199       status 2: ``megaflow_cache_eco`` missed hold by
+                               0.36 ps at FF, every other level signed off
+4a2e01c    03:01     189       status 2: ``megaflow_cache_eco`` failed its
+                               ``frozen`` check on the hold buffer that
+                               ``0372e65`` adds, every other level signed off
+=========  ========  ========  ================================================
+
+The second run's ECO assembly was then judged again, whole and with
+``--release``, under the configuration of commit ``fc493e4`` (section 4).
+No release run of that commit has been made.
 
 2. Frozen levels
 ================
@@ -42,7 +57,8 @@ Sign-off lines of ``tuple_engine``::
 
 Setup +25.7 ps at SS and hold +9.2 ps at FF.
 
-Sign-off lines of ``megaflow_cache``::
+Sign-off lines of ``megaflow_cache`` in the first run (the second gave the same
+verdicts, with drc ending at 3,604 s)::
 
     PASS  lvs          7 of 7 items passed, 496 s
     PASS  electrical   13 of 13 items passed, 1580 s
@@ -64,7 +80,7 @@ corners). 26,660 cells after routing; cell area 5,076.6 um2; power
 3. Own checks
 =============
 
-The own checks of the same run::
+The own checks gave the same lines in both runs::
 
     PASS checks: scan shift, reset X, SLVT share and scan exceptions, each also failing on its case
     PASS slvt: tuple_engine 7.9%, megaflow_cache 28.4%, all 14.1% (limit 35%)
@@ -73,11 +89,12 @@ The own checks of the same run::
 
 ``make check-floorplan-megaflow_cache`` (utilization, channels, the M6 band,
 pin sides and the top's cells by region) is not part of ``make signoff``;
-run afterwards on the release run's top it passed 23 checks on the
+run after the first release run on its top it passed 23 checks on the
 floorplan and 30 on the placement, but its spoiled case (a west-column
 register taken out of its group and moved east) passed too. The check now
 takes any top register outside every region as a stray; so changed, it
-passes on the release top and fails on the case (commit after ``b905f68``).
+passes on the release top and fails on the case (commit ``58c38d4``, ahead
+of the second run).
 The partition's floorplan check runs in CI.
 
 Flat timing: setup +13.0 ps at SS and hold +8.5 ps (SS) and +10.1 ps (FF),
@@ -92,14 +109,16 @@ ECO script places them on the release partition (frozen cells locked, the
 partition routed again whole): hash stage 32.9 ps after repair, setup
 +15.7 ps at SS and hold +8.4 ps at FF in sign-off. ``make
 eco-outline-tuple_engine`` proved the die and all 479 pin shapes unchanged,
-and failed on its moved-pin case. Sign-off::
+and failed on its moved-pin case. Sign-off, in both runs::
 
     PASS  frozen       7 of 7 items passed
     SIGNOFF PASS tuple_engine_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 The assembly took the new views in all eight placements: 150 router markers
-on the new abstract, 84 nets routed again, 0 markers, no cell added, and the
-flow read no miss. Sign-off::
+on the new abstract, 84 nets routed again, 0 markers.
+
+In the first run (``bce7f14``) no cell was added, and the flow read no miss.
+Sign-off::
 
     FAIL  slack        34 of 36 items passed
             fail hold/func/FF: -0.00036 ns (at least 0), result_ready to
@@ -107,36 +126,53 @@ flow read no miss. Sign-off::
             fail hold/shift/FF: the same end
     SIGNOFF FAIL megaflow_cache_eco (not signed off): 30 passed; failed: slack
 
-Setup +16.3 ps at SS. Flat timing of the late change's assembly passed in
-all four sessions: setup +16.7 ps at SS, hold +7.6 ps (SS) and +10.0 ps
-(FF); the slot crossing into ``u_tuple7`` took 657.8 ps on the top's side
-and 225.0 ps on the partition's.
+The flow had read that end at +16.6 ps at FF, with the fast library's
+driver. The gap is traced in ``runs/top-hold-gap.rst``: 16.5 ps of it is the
+layout tool's extraction of the east clock trunk. Commit ``0372e65`` puts one
+BUFx2 ahead of each register behind ``result_ready`` whose hold the flow
+reads under 20 ps.
 
-``make signoff`` therefore ended with status 2, and release 1.0 was not
-made from this run.
+In the second run (``4a2e01c``) the assembly added that buffer ahead of
+``result_data[0]`` (1 cell added, 2 nets routed again), and hold passed, but
+the ``frozen`` check, which keeps the top's netlist, failed on it::
 
-After the run
--------------
-
-The flow read that end at +16.6 ps at FF, with the fast library's driver,
-against sign-off's -0.36 ps. The ECO assembly now puts one BUFx2 ahead of
-each register behind ``result_ready`` whose hold the flow reads under
-20 ps (commit ``0372e65``). Rebuilt from the release run's databases
-(1 cell added, 2 nets routed again), it gave::
-
-    PASS  electrical   13 of 13 items passed
     PASS  slack        36 of 36 items passed
+    FAIL  frozen       6 of 7 items passed
+            fail netlist: 2 changes: eco_hold_input1 (added),
+            u_result_port.result_data[0]$_SDFF_PP0_ (... D=hold12100.Y ..., is ... D=eco_hold_input1.Y ...)
+    SIGNOFF FAIL megaflow_cache_eco (not signed off): 30 passed; failed: frozen
 
-with setup +16.3 ps at SS and hold +8.2 ps at FF. Only these two checks
-and flat timing (section 5) ran on it: no whole sign-off and no release
-run of that commit was made.
+Setup +16.3 ps at SS and hold +8.2 ps at FF. Commit ``fc493e4`` lists the hold
+buffers and the result port registers behind ``result_ready`` under the
+check's ``except``, with the reason. The second run's databases were then
+judged again with that configuration (``signoff run --release``, whole, on
+its own output folder):
+
+.. code-block:: text
+
+    PASS  frozen       8 of 8 items passed, 313 s
+    PASS  lvs          7 of 7 items passed, 1019 s
+    PASS  slack        36 of 36 items passed, 1347 s
+    PASS  routing      6 of 6 items passed, 2288 s
+    PASS  mutants      2 of 2 items passed, 2964 s
+    PASS  drc          3 of 3 items passed, 3829 s
+    PASS  record       27 of 27 items passed, 0 s
+    SIGNOFF PASS megaflow_cache_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+It took 64 minutes.
+
+Flat timing of the late change's assembly passed in all four sessions in
+both runs: setup +16.7 ps at SS, hold +7.6 ps (SS) and +10.0 ps (FF); the
+slot crossing into ``u_tuple7`` took 657.8 ps on the top's side and
+225.0 ps on the partition's.
 
 5. Not checked
 ==============
 
-Flat timing of the mended ECO assembly (commit ``0372e65``, rebuilt from the
-release run's databases) passed in all four sessions (setup +16.7 ps at SS, hold +7.6 ps at SS and
-+10.0 ps at FF). Its other sign-off
-checks, and a release run of that commit, were not run. The rule deck ran
-on the windows that sign-off draws, not the whole die. The mutants that
-survive are listed in the verification notes.
+No release run of commit ``fc493e4`` or later has ended, so release 1.0 is
+not made: the whole sign-off of section 4 judged databases built by the run
+of ``4a2e01c``, whose flow inputs are the same. A release run of
+``fc493e4`` had been started but had not ended when this record was
+written. The rule deck ran on the
+windows that sign-off draws, not the whole die. The mutants that survive are
+listed in the verification notes.
