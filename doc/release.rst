@@ -13,40 +13,39 @@ Release 1.0 is defined as a commit from whose clean checkout one
 ``make signoff`` with the release bars (``SIGNOFF_FLAGS=--release``, so that
 every ``signoff run`` runs with ``--release``) gives SIGNOFF PASS at every
 level, the late change's levels included, with every project check passing.
-It has not been made. Two release runs (``runs/release-1.0.rst``), of
-commits ``bce7f14`` and ``4a2e01c``, signed off three of the four levels and
-passed every own check. In the first, the late change's assembly missed hold
-by 0.36 ps at FF on one end. In the second, the assembly buffers that end
-(commit ``0372e65``) and passes every check but ``frozen``, whose netlist
-comparison did not yet allow the buffer. Commit ``fc493e4`` lists it, and a
-whole sign-off with ``--release`` of the second run's assembly under that
-configuration gives SIGNOFF PASS. A clean release run of ``fc493e4`` had
-not ended when this was written. CI passed on ``bce7f14`` and on
-``3f92806``, and the later commits change documents, run records and the
-late change's sign-off configuration, which CI does not read.
+Release 1.0 is commit ``fc493e4``. Its release run (``runs/release-1.0.rst``)
+took 107 minutes and ended with status 0. Two release runs before it, of
+commits ``bce7f14`` and ``4a2e01c``, built the same frozen databases and the
+same late change's partition, file for file, and failed only on the late
+change's assembly. In the first, that assembly missed hold by 0.36 ps at FF
+on one end. In the second, the assembly buffers that end (commit
+``0372e65``) and failed only the ``frozen`` check, whose netlist comparison
+did not yet allow the buffer. Commit ``fc493e4`` lists it with its reason.
+CI passed on ``bce7f14`` and on ``3f92806``. The commits after that change
+documents, run records and the late change's sign-off configuration, which
+CI does not read.
 
 2. Runs behind it
 =================
 
-The verdict of each level in the release runs is given in the table below.
+The verdict of each level in the release run of ``fc493e4`` is given in the
+table below.
 
 ======================  =============================================  =========================================
 level                   layout                                          sign-off (``--release``)
 ======================  =============================================  =========================================
-``tuple_engine``        te-route-07, rebuilt file for file              SIGNOFF PASS, 29 checks, both runs
-``megaflow_cache``      top-route-19 with the fix stage, file for file  SIGNOFF PASS, 30 checks, both runs
-``tuple_engine_eco``    the late change on the release partition        SIGNOFF PASS, 30 checks, both runs
-``megaflow_cache_eco``  the late change on the release top              first run: SIGNOFF FAIL, hold -0.36 ps at
-                                                                        FF; second run: SIGNOFF FAIL on
-                                                                        ``frozen`` alone; second run's databases
-                                                                        under ``fc493e4``: SIGNOFF PASS, 31 checks
+``tuple_engine``        te-route-07, rebuilt file for file              SIGNOFF PASS, 29 checks
+``megaflow_cache``      top-route-19 with the fix stage, file for file  SIGNOFF PASS, 30 checks
+``tuple_engine_eco``    the late change on the release partition        SIGNOFF PASS, 30 checks
+``megaflow_cache_eco``  the late change on the release top, with one    SIGNOFF PASS, 31 checks
+                        hold buffer
 ======================  =============================================  =========================================
 
-The own checks of both runs: ``make checks`` (scan shift, four-state
-reset, SLVT share, scan exception proof), flat timing of the frozen and of
-the late change's assembly in all four sessions each, the clock check across
-the levels at SS, TT and FF, and the outline check of the late change's
-partition passed.
+The own checks of the same run passed: ``make checks`` (scan shift,
+four-state reset, SLVT share, scan exception proof), flat timing of the
+frozen and of the late change's assembly in all four sessions each, the
+clock check across the levels at SS, TT and FF, and the outline check of the
+late change's partition.
 
 3. Known Weaknesses
 ===================

@@ -16,10 +16,15 @@ level with one command::
     make signoff CPUS=0-7 THREADS=4 SIGNOFF_FLAGS=--release
 
 Every ``signoff run`` of that target therefore runs with ``--release``, whose
-bars allow nothing open. Two such runs were made, starting on 24 and
-25 December (times in UTC). Both built the frozen levels and the late
-change's partition file for file alike, so sections 2 and 3 hold for both.
-The second run's ECO assembly has the one hold buffer more (section 4).
+bars allow nothing open. Three such runs were made, starting on 24 and
+25 December (times in UTC). All three built the frozen levels and the late
+change's partition file for file alike, so sections 2 and 3 hold for each.
+The ECO assembly of the second and third runs has one hold buffer more than
+that of the first, and is the same file for file in both (section 4). The
+third run, of commit ``fc493e4``, gave SIGNOFF PASS at every level and is
+release 1.0. It ran with ``CPUS=8-14 SIGNOFF_JOBS=10`` in place of
+``CPUS=0-7``, which sets only the cores and the number of sign-off checks run
+at once, not the flow's thread count.
 
 =========  ========  ========  ================================================
 commit     start     minutes   result
@@ -29,11 +34,13 @@ bce7f14    22:59     199       status 2: ``megaflow_cache_eco`` missed hold by
 4a2e01c    03:01     189       status 2: ``megaflow_cache_eco`` failed its
                                ``frozen`` check on the hold buffer that
                                ``0372e65`` adds, every other level signed off
+fc493e4    06:12     107       status 0: SIGNOFF PASS at all four levels,
+                               every own check passed
 =========  ========  ========  ================================================
 
-The second run's ECO assembly was then judged again, whole and with
-``--release``, under the configuration of commit ``fc493e4`` (section 4).
-No release run of that commit has been made.
+Between the second and third runs, the second run's ECO assembly was judged
+again, whole and with ``--release``, under the configuration of
+``fc493e4`` (section 4).
 
 2. Frozen levels
 ================
@@ -80,7 +87,7 @@ corners). 26,660 cells after routing; cell area 5,076.6 um2; power
 3. Own checks
 =============
 
-The own checks gave the same lines in both runs::
+The own checks gave the same lines in all three runs::
 
     PASS checks: scan shift, reset X, SLVT share and scan exceptions, each also failing on its case
     PASS slvt: tuple_engine 7.9%, megaflow_cache 28.4%, all 14.1% (limit 35%)
@@ -109,7 +116,7 @@ ECO script places them on the release partition (frozen cells locked, the
 partition routed again whole): hash stage 32.9 ps after repair, setup
 +15.7 ps at SS and hold +8.4 ps at FF in sign-off. ``make
 eco-outline-tuple_engine`` proved the die and all 479 pin shapes unchanged,
-and failed on its moved-pin case. Sign-off, in both runs::
+and failed on its moved-pin case. Sign-off, in all three runs::
 
     PASS  frozen       7 of 7 items passed
     SIGNOFF PASS tuple_engine_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
@@ -159,20 +166,28 @@ its own output folder):
     PASS  record       27 of 27 items passed, 0 s
     SIGNOFF PASS megaflow_cache_eco: 31 passed; not applicable: antenna, rebuilt, faults
 
-It took 64 minutes.
+It took 64 minutes. The third run (``fc493e4``) built that assembly file for
+file again and gave the same verdict from one ``make signoff``::
+
+    PASS  frozen       8 of 8 items passed, 294 s
+    PASS  lvs          7 of 7 items passed, 617 s
+    PASS  slack        36 of 36 items passed, 1032 s
+    PASS  drc          3 of 3 items passed, 1479 s
+    PASS  routing      6 of 6 items passed, 1592 s
+    PASS  record       27 of 27 items passed, 0 s
+    SIGNOFF PASS megaflow_cache_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+``make signoff`` ended with status 0.
 
 Flat timing of the late change's assembly passed in all four sessions in
-both runs: setup +16.7 ps at SS, hold +7.6 ps (SS) and +10.0 ps (FF); the
+all three runs: setup +16.7 ps at SS, hold +7.6 ps (SS) and +10.0 ps (FF); the
 slot crossing into ``u_tuple7`` took 657.8 ps on the top's side and
 225.0 ps on the partition's.
 
 5. Not checked
 ==============
 
-No release run of commit ``fc493e4`` or later has ended, so release 1.0 is
-not made: the whole sign-off of section 4 judged databases built by the run
-of ``4a2e01c``, whose flow inputs are the same. A release run of
-``fc493e4`` had been started but had not ended when this record was
-written. The rule deck ran on the
-windows that sign-off draws, not the whole die. The mutants that survive are
-listed in the verification notes.
+The rule deck ran on the windows that sign-off draws, not the whole die.
+The mutants that survive are listed in the verification notes. The top's
+floorplan check is not part of ``make signoff`` and was not run in the third
+run.

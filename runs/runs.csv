@@ -76,3 +76,7 @@ release2-top,megaflow_cache,final,25.3,0.0,10.7,,0,5075.5,26660,23.2,2026-12-25,
 release2-eco-te,tuple_engine_eco,final,9.3,0.0,8.4,,0,1614.3,9444,10.6,2026-12-25,4a2e01c,release-1.0.rst,same files as release-eco-te; SIGNOFF PASS under the release bars (30 checks)
 release2-eco-top,megaflow_cache_eco,final,7.9,0.0,7.5,,0,5075.5,26661,23.2,2026-12-25,4a2e01c,release-1.0.rst,one BUFx2 ahead of result_data[0]; sign-off hold +8.2 ps; SIGNOFF FAIL on the frozen netlist check only (30 checks pass)
 release2-eco-top-signoff,megaflow_cache_eco,signoff,16.3,0.0,8.2,,0,5076.6,26661,23.2,2026-12-25,fc493e4,release-1.0.rst,whole sign-off of release2-eco-top's databases under the configuration of fc493e4 (frozen except for the hold buffer); SIGNOFF PASS under the release bars (31 checks)
+release3-te,tuple_engine,final,29.4,0.0,10.0,,0,1428.1,7700,1.2,2026-12-25,fc493e4,release-1.0.rst,release 1.0; same files as release-te; SIGNOFF PASS under the release bars (29 checks)
+release3-top,megaflow_cache,final,25.3,0.0,10.7,,0,5075.5,26660,23.2,2026-12-25,fc493e4,release-1.0.rst,release 1.0; same files as release-top; SIGNOFF PASS under the release bars (30 checks); flat timing passes
+release3-eco-te,tuple_engine_eco,final,9.3,0.0,8.4,,0,1614.3,9444,10.6,2026-12-25,fc493e4,release-1.0.rst,release 1.0; same files as release-eco-te; SIGNOFF PASS under the release bars (30 checks)
+release3-eco-top,megaflow_cache_eco,final,7.9,0.0,7.5,,0,5075.5,26661,23.2,2026-12-25,fc493e4,release-1.0.rst,release 1.0; same files as release2-eco-top; SIGNOFF PASS under the release bars (31 checks; sign-off setup +16.3 ps, hold +8.2 ps); flat timing passes

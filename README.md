@@ -22,37 +22,37 @@ cells are under a pixel. The partition (run te-route-07) is drawn in
 ## Targets and results
 
 The table gives each target of the specification against the measured
-figure of the release runs: one `make signoff` with the release bars from a
-clean checkout of commit `bce7f14`, and one of commit `4a2e01c`, which
-built every frozen database file for file alike and adds one hold buffer to
-the late change's assembly. Both are recorded in
-[runs/release-1.0.rst](runs/release-1.0.rst). The later commits change
-documents and run records, and the late change's sign-off configuration
-(commit `fc493e4`). Every figure that rests on the SRAMs' typical-only
-timing view or on the stated macro power is an estimate.
+figure of the release run of release 1.0: one `make signoff` with the
+release bars from a clean checkout of commit `fc493e4`, recorded in
+[runs/release-1.0.rst](runs/release-1.0.rst), which gave SIGNOFF PASS at
+all four levels. Its databases equal, file for file, those of the two
+release runs before it (of `bce7f14` and `4a2e01c`), the late change's
+assembly that of the second. The later commits change documents and run
+records only. Every figure that rests on the SRAMs' typical-only timing
+view or on the stated macro power is an estimate.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | lookup rate with 200 M commands/s | at least 595 M/s | 595.1 M/s, with 200.0 M commands/s | bench `+test=workload` |
 | latency, key accepted to result valid | at most 15 cycles | 13 cycles (workload worst 15) | bench `+test=latency` |
-| RTL line and branch coverage | at least 90% each | 100%, 100% partition; 99.8%, 99.5% top | release runs, sign-off coverage |
-| mutants caught, partition and top (all, control) | 85%, 70% | 93%, 90% partition; 97%, 95% top | release runs, sign-off mutants |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, release bars | release runs |
-| partition setup at SS, routed | 0 or more, 150 ps in the hash stage | +25.7 ps, hash stage +150.9 ps | release runs (te-route-07) |
-| partition hold at FF, routed | 0 or more | +9.2 ps | release runs |
-| partition outline | frozen 147.366 x 98.280 um die | as frozen, a locked goal | release runs |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, release bars | release runs |
-| top setup at SS, routed and extracted | 0 or more | +28.3 ps | release runs |
-| top hold at FF | 0 or more | +0.5 ps (`result_ready` into the result port) | release runs |
-| top LVS, routing rules, rule deck, IR drop | clean; IR at most 2.0% | pass | release runs |
-| top slew and capacitance, clock-pin slew, port register skew | Liberty's limits; 60 ps; 5% of the period | pass | release runs |
-| flat timing across both levels | setup and hold met, partition budgets held | pass: setup +13.0 ps at SS, hold +8.5 ps; slot crossing top 673 of 700 ps, partition 224 of 241 ps | release runs, `make flat-timing` |
-| clock skew across levels | project's bound 50 ps | pass at SS, TT and FF | release runs, `make clock-levels` |
-| scan shift, four-state reset, SLVT share, scan exceptions | pass; SLVT at most 35% | pass; SLVT 28.4% top, 7.9% partition | release runs, `make checks` |
-| late change, partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, release bars; hash stage +32.9 ps | release runs |
-| late change, assembly sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks, release bars (setup +16.3 ps, hold +8.2 ps), with the configuration of `fc493e4` on the second release run's databases; in that run itself SIGNOFF FAIL on the frozen netlist check only | second release run and [runs/release-1.0.rst](runs/release-1.0.rst) |
-| late change, flat timing | setup and hold met, partition budgets held | pass: setup +16.7 ps at SS, hold +7.6 ps | release runs, `make eco-flat-timing` |
-| cells | about 169,000 placed (estimate) | 88,260 routed: 26,660 top and 7,700 a partition | release runs |
+| RTL line and branch coverage | at least 90% each | 100%, 100% partition; 99.8%, 99.5% top | release run, sign-off coverage |
+| mutants caught, partition and top (all, control) | 85%, 70% | 93%, 90% partition; 97%, 95% top | release run, sign-off mutants |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, release bars | release run |
+| partition setup at SS, routed | 0 or more, 150 ps in the hash stage | +25.7 ps, hash stage +150.9 ps | release run (te-route-07) |
+| partition hold at FF, routed | 0 or more | +9.2 ps | release run |
+| partition outline | frozen 147.366 x 98.280 um die | as frozen, a locked goal | release run |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, release bars | release run |
+| top setup at SS, routed and extracted | 0 or more | +28.3 ps | release run |
+| top hold at FF | 0 or more | +0.5 ps (`result_ready` into the result port) | release run |
+| top LVS, routing rules, rule deck, IR drop | clean; IR at most 2.0% | pass | release run |
+| top slew and capacitance, clock-pin slew, port register skew | Liberty's limits; 60 ps; 5% of the period | pass | release run |
+| flat timing across both levels | setup and hold met, partition budgets held | pass: setup +13.0 ps at SS, hold +8.5 ps; slot crossing top 673 of 700 ps, partition 224 of 241 ps | release run, `make flat-timing` |
+| clock skew across levels | project's bound 50 ps | pass at SS, TT and FF | release run, `make clock-levels` |
+| scan shift, four-state reset, SLVT share, scan exceptions | pass; SLVT at most 35% | pass; SLVT 28.4% top, 7.9% partition | release run, `make checks` |
+| late change, partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, release bars; hash stage +32.9 ps | release run |
+| late change, assembly sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks, release bars; setup +16.3 ps, hold +8.2 ps | release run |
+| late change, flat timing | setup and hold met, partition budgets held | pass: setup +16.7 ps at SS, hold +7.6 ps | release run, `make eco-flat-timing` |
+| cells | about 169,000 placed (estimate) | 88,260 routed: 26,660 top and 7,700 a partition | release run |
 
 ## State
 
@@ -66,15 +66,12 @@ as an ECO on the signed-off partition and assembly (`make eco-tuple_engine`,
 `make eco-megaflow_cache`), with its RTL, model, tests and documents as
 patches in `eco/`.
 
-Release 1.0 is not made ([doc/release.rst](doc/release.rst)). Two release
-runs (commits `bce7f14` and `4a2e01c`) signed off both frozen levels and the
-late change's partition under the release bars, and every own check passed.
-The late change's assembly missed hold by 0.36 ps in the first, and in the
-second failed only the frozen netlist check, on the hold buffer that commit
-`0372e65` adds for that end. Commit `fc493e4` lists the buffer in that
-check, and the whole sign-off of the second run's assembly under it gives
-SIGNOFF PASS (31 checks, release bars). A clean `make signoff` of
-`fc493e4` or later has not ended.
+Release 1.0 is commit `fc493e4` ([doc/release.rst](doc/release.rst)). One
+`make signoff` with the release bars from its clean checkout gave SIGNOFF
+PASS at all four levels, the late change's included, and every own check
+passed. Two earlier release runs built the same databases and failed only
+on the late change's assembly: on hold by 0.36 ps at FF, and then on the
+frozen netlist check of the buffer that mends that end.
 
 Closed:
 
@@ -85,17 +82,15 @@ Closed:
   another checkout.
 - The late change's partition: SIGNOFF PASS under the release bars, with the
   outline and every pin proved unchanged by `make eco-outline-tuple_engine`.
-- The late change's assembly: SIGNOFF PASS under the release bars on the
-  second release run's databases with the configuration of `fc493e4`, and
-  its flat timing passes.
+- The late change's assembly: SIGNOFF PASS under the release bars, and its
+  flat timing passes.
+- Release 1.0: all four levels signed off from one clean `make signoff`.
 - The specification, interface, review table (R1 to R17), verification
   notes, the bench (12 runs), hand-off views (`make handoff`) and
   integration notes, and CI.
 
 Open, or weak (each also in [doc/release.rst](doc/release.rst)):
 
-- Release 1.0: a clean `make signoff` with the release bars of `fc493e4`
-  or later, which would sign off all four levels in one run.
 - The top's tightest end, `result_ready` into the result port, holds by
   +0.5 ps at FF. The flow reads it 17 ps better than sign-off, 16.5 ps of
   it because the layout tool's extraction gives the east clock trunk less
