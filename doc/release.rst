@@ -21,9 +21,8 @@ change's assembly. In the first, that assembly missed hold by 0.36 ps at FF
 on one end. In the second, the assembly buffers that end (commit
 ``0372e65``) and failed only the ``frozen`` check, whose netlist comparison
 did not yet allow the buffer. Commit ``fc493e4`` lists it with its reason.
-CI passed on ``bce7f14`` and on ``3f92806``. The commits after that change
-documents, run records and the late change's sign-off configuration, which
-CI does not read.
+CI passed on ``bce7f14``, on ``3f92806`` and on ``59a4dc7`` (10 of 10
+steps, 8 minutes). The one commit after that changes only this document.
 
 2. Runs behind it
 =================
