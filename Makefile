@@ -254,6 +254,7 @@ signoff:
 	signoff run signoff/tuple_engine.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) final-megaflow_cache || status=1; \
 	signoff run signoff/megaflow_cache.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) check-floorplan-megaflow_cache || status=1; \
 	$(MAKE) checks || status=1; \
 	$(MAKE) flat-timing || status=1; \
 	$(MAKE) clock-levels || status=1; \
