@@ -14,15 +14,17 @@ ECO_TE        := $(BUILD)/tuple_engine_eco
 ECO_TE_VIEWS  := $(ECO_TE)/views
 ECO_TE_FINAL_VIEWS := $(ECO_TE_VIEWS)/tuple_engine.lef $(ECO_TE_VIEWS)/tuple_engine_ss.lib \
                       $(ECO_TE_VIEWS)/tuple_engine_tt.lib $(ECO_TE_VIEWS)/tuple_engine_ff.lib
-ECO_COMMON     = $(call BACKEND_COMMON,$(1)) flow/$(1)/eco.tcl flow/lib/eco_layout.tcl \
-                 flow/lib/eco_scan.tcl $(ECO_HOOKS)
+ECO_COMMON     = $(call BACKEND_COMMON,$(1)) flow/$(1)/eco.tcl flow/$(1)/eco_setup.tcl \
+                 flow/lib/eco_layout.tcl flow/lib/eco_scan.tcl $(ECO_HOOKS)
 
 # ------------------------------------------------------------------------------
 # Partition
 # ------------------------------------------------------------------------------
-# The change starts from the routed partition and its extracted wires, and
-# writes its own route stage, which the final stage of the flow then fills,
-# checks and extracts as it does the frozen one.
+# The change starts from the routed partition and its extracted wires. Its
+# placement stage patches the netlist and places the new cells; its route
+# stage routes them incrementally and repairs timing, and writes the route
+# stage that the final stage of the flow then fills, checks and extracts as
+# it does the frozen one.
 ECO_TE_VARS := $(BACKEND_VARS) FLOW_BUILD=$(ECO_TE) FLOW_FROZEN=$(BUILD)/tuple_engine FLOW_ECO_HOOKS=$(ECO_HOOKS)
 
 $(ECO_TE)/sig/eco.sig: FORCE $(ECO_TE)/synth/tuple_engine.v $(BUILD)/tuple_engine/route.odb $(BUILD)/tuple_engine/final.def
@@ -30,9 +32,18 @@ $(ECO_TE)/sig/eco.sig: FORCE $(ECO_TE)/synth/tuple_engine.v $(BUILD)/tuple_engin
 	  $(BUILD)/tuple_engine/route.odb $(BUILD)/tuple_engine/final.spef \
 	  flow/lib/eco_netlist.tcl $(call ECO_COMMON,tuple_engine)
 
-$(ECO_TE)/route.odb: $(ECO_TE)/sig/eco.sig
+$(ECO_TE)/placed.odb: $(ECO_TE)/sig/eco.sig
 	$(call layout,tuple_engine,flow/tuple_engine/eco.tcl,$(ECO_TE)/logs/eco.log,$(ECO_TE_VARS))
 	@grep '^eco:' $(ECO_TE)/logs/eco.log
+
+$(ECO_TE)/sig/eco_route.sig: FORCE $(ECO_TE)/placed.odb
+	@scripts/signature.sh $@ "$(STAGE_CONFIG)" $(ECO_TE)/placed.odb $(ECO_TE)/reports/eco/touched_nets.txt \
+	  $(ECO_TE)/reports/eco/placed_state.tcl $(BUILD)/tuple_engine/final.spef \
+	  flow/tuple_engine/eco_route.tcl $(call ECO_COMMON,tuple_engine)
+
+$(ECO_TE)/route.odb: $(ECO_TE)/sig/eco_route.sig
+	$(call layout,tuple_engine,flow/tuple_engine/eco_route.tcl,$(ECO_TE)/logs/eco_route.log,$(ECO_TE_VARS))
+	@grep '^eco:' $(ECO_TE)/logs/eco_route.log
 
 $(ECO_TE)/sig/final.sig: FORCE $(ECO_TE)/route.odb
 	@scripts/signature.sh $@ "$(STAGE_CONFIG)" $(ECO_TE)/route.odb \
@@ -87,6 +98,19 @@ eco-outline-tuple_engine: $(ECO_TE)/final.def $(BUILD)/tuple_engine/final.def
 	@grep -E '^(fail|outline check)' $(ECO_TE)/logs/outline_case.log
 	@grep -q '^outline check failed' $(ECO_TE)/logs/outline_case.log || { echo "the spoiled case did not run"; exit 1; }
 	@! grep '^fail' $(ECO_TE)/logs/outline_case.log | grep -v 'slot_key\[0\]' || { echo "the spoiled case failed on other pins"; exit 1; }
+
+# ------------------------------------------------------------------------------
+# Route trials
+# ------------------------------------------------------------------------------
+# The route stage with the boxes and capacity cuts of one of the trials in
+# flow/tuple_engine/eco_setup.tcl; it writes to trials/NAME alone.
+ECO_TRIALS := incremental mouth mouth_cut wide_cut band
+
+$(addprefix eco-route-trial-,$(ECO_TRIALS)): eco-route-trial-%: $(ECO_TE)/placed.odb
+	$(call layout,tuple_engine,flow/tuple_engine/eco_route.tcl,$(ECO_TE)/trials/$*.log,$(ECO_TE_VARS) ECO_TRIAL=$*)
+	@cat $(ECO_TE)/trials/$*/figures.txt
+
+.PHONY: $(addprefix eco-route-trial-,$(ECO_TRIALS))
 
 eco-tuple_engine: $(ECO_TE)/final.gds
 	@cat $(ECO_TE)/reports/eco/figures.txt

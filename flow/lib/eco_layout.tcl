@@ -66,6 +66,35 @@ proc eco_write_names {file names} {
   close $out
 }
 
+# State that one stage of a change hands to the next, as a Tcl dict
+proc eco_write_state {file state} {
+  set out [open $file w]
+  puts $out [list $state]
+  close $out
+}
+
+proc eco_read_state {file} {
+  set channel [open $file]
+  set state [lindex [read $channel] 0]
+  close $channel
+  return $state
+}
+
+proc eco_read_nets {file} {
+  set channel [open $file]
+  set names [split [string trim [read $channel]] "\n"]
+  close $channel
+  set nets {}
+  foreach name $names {
+    set net [[block] findNet $name]
+    if {$net eq "NULL"} {
+      error "eco: no net $name in the database"
+    }
+    lappend nets $net
+  }
+  return $nets
+}
+
 proc eco_new_cells {places} {
   set cells {}
   foreach inst [[block] getInsts] {
@@ -253,6 +282,42 @@ proc eco_destroy_wires {nets} {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
+  }
+}
+
+# Signal nets with wire whose bounding box meets any of the boxes (um), grown
+# by the margin, and, with a height given, whose wire stays below it
+proc eco_nets_in_boxes {boxes {margin 0} {height {}}} {
+  set nets {}
+  set grow [to_dbu $margin]
+  foreach net [eco_signal_nets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    set bbox [$wire getBBox]
+    if {$bbox eq "NULL"} {
+      continue
+    }
+    if {$height ne "" && [$bbox yMax] > [to_dbu $height]} {
+      continue
+    }
+    foreach box $boxes {
+      lassign [lmap value $box {to_dbu $value}] x0 y0 x1 y1
+      if {[$bbox xMax] > $x0 - $grow && [$bbox xMin] < $x1 + $grow &&
+          [$bbox yMax] > $y0 - $grow && [$bbox yMin] < $y1 + $grow} {
+        lappend nets $net
+        break
+      }
+    }
+  }
+  return $nets
+}
+
+# Global routing capacity taken away, as a list of {box} layer share
+proc eco_route_adjust {adjustments} {
+  foreach {box layer share} $adjustments {
+    set_global_routing_region_adjustment $box -layer $layer -adjustment $share
   }
 }
 

@@ -1,0 +1,59 @@
+################################################################################
+# eco_setup.tcl : settings of the hash seed change, shared by its stages
+################################################################################
+
+set frozen_dir  $::env(FLOW_FROZEN)
+set report_dir  $build_dir/reports/eco
+set figure_file $report_dir/figures.txt
+file mkdir $report_dir
+
+# Stage A bucket and the bucket that command control keeps
+set hash_stage {u_mask_hash.hash_bucket*/D u_command.kept_bucket*/D}
+
+# Cells whose free area takes the change (specification, section 13)
+set change_area {u_mask_hash.* u_registers.g_mask*}
+set mask_gates  {u_registers.g_mask*u_icg}
+
+# Setup margins of the hash stage. The route took 142 ps of it in a trial
+# (19.4 ps placed, -122.3 ps routed), so repair on estimates aims at 100 ps
+# and repair on extracted wires at 20 ps.
+set placed_margin 100
+set routed_margin 20
+
+# A route of the change moves frozen wires too. After a new global route of
+# the whole partition, the final extraction read a port path 11 ps worse
+# than the repair before it (7.4 against -3.5 ps), so the repair holds every
+# path to 10 ps.
+set port_margin 10
+
+# Seed clock: an ICGx4 gate and a BUFx4f leaf for every 12 registers at most
+# that stand closer than 15 um to each other
+set gate_master     ICGx4_ASAP7_75t_L
+set leaf_buffer     BUFx4f_ASAP7_75t_L
+set leaf_group_size 12
+set leaf_gap        15.0
+
+# ------------------------------------------------------------------------------
+# Route of the change
+# ------------------------------------------------------------------------------
+# Frozen nets whose wire's bounding box meets one of these boxes (um) lose
+# their wires and are routed again with the nets of the change: the whole
+# south band below the macros, and the mouth of the channel east of
+# u_way1_low. Frozen nets elsewhere keep their wires.
+set reroute_boxes {{0 0 147.4 14} {55 14 100 25}}
+
+# Global routing capacity taken away, as {box} layer share: over u_way1_low
+# and the channel beside it, just above the reserved M6 band.
+set route_adjustments {
+  {55 30 80 60} M6 0.7
+  {55 30 80 60} M5 0.3
+}
+
+# Route trials (make eco-route-trial-NAME), each with its own boxes and
+# capacity cuts, run through the route stage and its repair
+set route_trials [dict create \
+  incremental [dict create boxes {}                 adjust {}] \
+  mouth       [dict create boxes {{55 0 100 20}}    adjust {}] \
+  mouth_cut   [dict create boxes {{55 0 100 20}}    adjust $route_adjustments] \
+  wide_cut    [dict create boxes {{25 0 120 25}}    adjust $route_adjustments] \
+  band        [dict create boxes $reroute_boxes     adjust {}]]
