@@ -278,7 +278,50 @@ The lines of the whole sign-off of the rebuilt assembly are::
     PASS  levels       1 of 1 items passed
     SIGNOFF PASS megaflow_cache_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
 
-7. Open Items
+7. Run on the Incrementally Routed Partition
+============================================
+
+Run eco-top-07 put the views of the incrementally routed partition (run
+eco-te-07, ``runs/eco-partition.rst``) into the release top of run
+``top-route-19`` with its fix stage, as ``make signoff`` does.
+
+- The partition pin check passed: 445 pins and the outline kept.
+- 114 router markers on the new abstract; the nets of them (68) were routed
+  again incrementally, with 0 markers left.
+- No end missed on the new views. The end behind ``result_ready`` with the
+  least hold (17.6 ps in the flow, under its 20 ps bar) got one hold buffer,
+  as in release 1.0: 1 cell added, 2 nets routed again.
+- The flow's final figures: setup +5.8 ps at SS, hold +2.0 ps at FF.
+
+Lines from its whole sign-off with ``--release``, from a checkout without
+the locked limits beside it, were::
+
+    PASS  frozen       8 of 8 items passed, 358 s
+    PASS  slack        36 of 36 items passed, 888 s
+    PASS  clocks       16 of 16 items passed, 1277 s
+    PASS  grid         7 of 7 items passed, 1383 s
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF PASS megaflow_cache_eco: 30 passed; not applicable: lock, antenna, rebuilt, faults
+
+Setup is +26.4 ps at SS (``cmd_key[23]`` into the slot arbiter) and hold
++1.6 ps at FF, from ``u_destination_resolve.result_dest[6]`` into
+``u_result_queue.g_entry[1].entry_register[6]``, a path inside the top.
+In release 1.0 the same top on the partition that was routed again whole
+gave +16.3 ps and +8.2 ps (at ``result_ready``). Sign-off counts 1 cell
+added and 3,244 nets whose wires differ from the frozen top (3,330 in
+release 1.0). ``make eco-flat-timing`` passed every session, with 52
+crossing checks each:
+
+========  ================
+session   setup / hold
+========  ================
+SS func   +13.3 / +8.9
+SS shift  +411.3 / +8.9
+FF func   +183.6 / +2.0
+FF shift  +862.1 / +2.0
+========  ================
+
+8. Open Items
 =============
 
 - Sign-off reads the credit path into ``u_slot_arbiter.results_owed`` and
@@ -288,3 +331,6 @@ The lines of the whole sign-off of the rebuilt assembly are::
   the hold case has run repair since.
 - The error when ends still miss after repair, and the one when markers
   stay after the routing again, were never seen to fire.
+- The assembly on the incrementally routed partition holds by +1.6 ps at
+  FF inside the top (flow +2.0 ps). The change repairs only the ends that
+  miss in the flow, and the end behind ``result_ready``.

@@ -80,3 +80,10 @@ release3-te,tuple_engine,final,29.4,0.0,10.0,,0,1428.1,7700,1.2,2026-12-25,fc493
 release3-top,megaflow_cache,final,25.3,0.0,10.7,,0,5075.5,26660,23.2,2026-12-25,fc493e4,release-1.0.rst,release 1.0; same files as release-top; SIGNOFF PASS under the release bars (30 checks); flat timing passes
 release3-eco-te,tuple_engine_eco,final,9.3,0.0,8.4,,0,1614.3,9444,10.6,2026-12-25,fc493e4,release-1.0.rst,release 1.0; same files as release-eco-te; SIGNOFF PASS under the release bars (30 checks)
 release3-eco-top,megaflow_cache_eco,final,7.9,0.0,7.5,,0,5075.5,26661,23.2,2026-12-25,fc493e4,release-1.0.rst,release 1.0; same files as release2-eco-top; SIGNOFF PASS under the release bars (31 checks; sign-off setup +16.3 ps, hold +8.2 ps); flat timing passes
+eco-trial-incremental,tuple_engine_eco,route,,,,,10479,,,,2026-12-25,54c9dbc,eco-partition.rst,route trial: only the nets of the change routed again; not timed
+eco-trial-mouth,tuple_engine_eco,route,,,,,137,,,,2026-12-25,54c9dbc,eco-partition.rst,route trial: 2175 frozen nets at the channel mouth routed again too; not timed
+eco-trial-mouth_cut,tuple_engine_eco,route,-67.9,,-11.5,,0,,1992,,2026-12-25,54c9dbc,eco-partition.rst,route trial: channel mouth and capacity cut over u_way1_low; routes clean but hash nets detour (hash stage -67.9 ps after repair)
+eco-trial-wide_cut,tuple_engine_eco,route,11.6,,10.2,,0,,1940,,2026-12-25,54c9dbc,eco-partition.rst,route trial: 4582 frozen nets from 25 to 120 um routed again and capacity cut; hash stage +15.7 ps after repair
+eco-trial-band,tuple_engine_eco,route,,,,,1586,,,,2026-12-25,54c9dbc,eco-partition.rst,route trial: whole band and channel mouth without the capacity cut; not timed
+eco-te-07,tuple_engine_eco,final,17.5,0.0,10.1,,0,1613.5,9419,10.8,2026-12-25,54c9dbc,eco-partition.rst,incremental route: band and channel mouth routed again (4882 frozen nets) with capacity cut over u_way1_low; hash stage +29.3 ps; SIGNOFF PASS (29 checks; lock not compared; setup +22.2 ps hold +8.0 ps)
+eco-top-07,megaflow_cache_eco,final,5.8,0.0,2.0,,0,5075.5,26661,23.2,2026-12-25,54c9dbc,eco-assembly.rst,release top on eco-te-07's views; 68 marker nets routed again and 1 hold buffer; SIGNOFF PASS (30 checks; lock not compared; setup +26.4 ps hold +1.6 ps); flat timing passes
