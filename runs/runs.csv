@@ -79,7 +79,7 @@ release2-eco-top-signoff,megaflow_cache_eco,signoff,16.3,0.0,8.2,,0,5076.6,26661
 release3-te,tuple_engine,final,29.4,0.0,10.0,,0,1428.1,7700,1.2,2026-12-25,fc493e4,release-1.0.rst,release 1.0; same files as release-te; SIGNOFF PASS under the release bars (29 checks)
 release3-top,megaflow_cache,final,25.3,0.0,10.7,,0,5075.5,26660,23.2,2026-12-25,fc493e4,release-1.0.rst,release 1.0; same files as release-top; SIGNOFF PASS under the release bars (30 checks); flat timing passes
 release3-eco-te,tuple_engine_eco,final,9.3,0.0,8.4,,0,1614.3,9444,10.6,2026-12-25,fc493e4,release-1.0.rst,release 1.0; same files as release-eco-te; SIGNOFF PASS under the release bars (30 checks)
-release3-eco-top,megaflow_cache_eco,final,7.9,0.0,7.5,,0,5075.5,26661,23.2,2026-12-25,fc493e4,release-1.0.rst,release 1.0; same files as release2-eco-top; SIGNOFF PASS under the release bars (31 checks; sign-off setup +16.3 ps, hold +8.2 ps); flat timing passes
+release3-eco-top,megaflow_cache_eco,final,7.9,0.0,7.5,,0,5075.5,26661,23.2,2026-12-25,fc493e4,release-1.0.rst,release 1.0; same files as release2-eco-top; SIGNOFF PASS under the release bars (31 checks; sign-off setup +16.3 ps and hold +8.2 ps); flat timing passes
 eco-trial-incremental,tuple_engine_eco,route,,,,,10479,,,,2026-12-25,54c9dbc,eco-partition.rst,route trial: only the nets of the change routed again; not timed
 eco-trial-mouth,tuple_engine_eco,route,,,,,137,,,,2026-12-25,54c9dbc,eco-partition.rst,route trial: 2175 frozen nets at the channel mouth routed again too; not timed
 eco-trial-mouth_cut,tuple_engine_eco,route,-67.9,,-11.5,,0,,1992,,2026-12-25,54c9dbc,eco-partition.rst,route trial: channel mouth and capacity cut over u_way1_low; routes clean but hash nets detour (hash stage -67.9 ps after repair)
