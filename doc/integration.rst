@@ -343,20 +343,21 @@ repair, so that the top's hold share is at least +12.6 ps at FF.
 
 The late change of section 13 of the specification is applied to the frozen
 layout as an engineering change, built as the levels ``tuple_engine_eco``
-(run eco-partition) and ``megaflow_cache_eco`` (run eco-assembly). The
-changed partition keeps the frozen outline and every pin, which
-``make eco-outline-tuple_engine`` proves on the databases. The assembly takes
-the changed partition's views in all eight placements. The nets of the 150
-router markers that the new abstract showed were routed again, and one BUFx2
-was put ahead of ``u_result_port.result_data[0]``, whose hold from
-``result_ready`` the flow reads under 20 ps (``runs/top-hold-gap.rst``
-gives why the flow reads that end too well). The assembly's whole sign-off
-under the release bars passes with hold +8.2 ps at FF and setup +16.3 ps at
-SS (``runs/release-1.0.rst``). Flat timing of the ECO assembly
-(``make eco-flat-timing``) in the release runs passed in all four sessions:
-setup +16.7 ps at SS, hold +7.6 ps at SS and +10.0 ps at FF, with the slot
-crossing into ``u_tuple7`` at 657.8 ps on the top's side and 225.0 ps on the
-partition's.
+(run eco-te-07) and ``megaflow_cache_eco`` (run eco-top-07). The changed
+partition keeps the frozen outline and every pin, which
+``make eco-outline-tuple_engine`` proves on the databases; it is routed
+incrementally, with the frozen nets of its south band routed again. The
+assembly takes the changed partition's views in all eight placements. The
+nets of the 114 router markers that the new abstract showed were routed
+again, and one BUFx2 was put ahead of ``u_result_port.result_data[0]``,
+whose hold from ``result_ready`` the flow reads under 20 ps
+(``runs/top-hold-gap.rst`` gives why the flow reads that end too well). The
+assembly's whole sign-off under the release bars passes with hold +1.6 ps
+at FF, inside the top, and setup +26.4 ps at SS (``runs/release-1.0.rst``).
+Flat timing of the ECO assembly (``make eco-flat-timing``) in the release
+run passed in all four sessions: setup +13.3 ps at SS, hold +8.9 ps at SS
+and +2.0 ps at FF, with the slot crossing into ``u_tuple7`` at 665.8 ps on
+the top's side and 226.5 ps on the partition's.
 
 13. Hand-off Views
 ==================

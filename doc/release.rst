@@ -13,21 +13,27 @@ Release 1.0 is defined as a commit from whose clean checkout one
 ``make signoff`` with the release bars (``SIGNOFF_FLAGS=--release``, so that
 every ``signoff run`` runs with ``--release``) gives SIGNOFF PASS at every
 level, the late change's levels included, with every project check passing.
-Release 1.0 is commit ``fc493e4``. Its release run (``runs/release-1.0.rst``)
-took 107 minutes and ended with status 0. Two release runs before it, of
-commits ``bce7f14`` and ``4a2e01c``, built the same frozen databases and the
-same late change's partition, file for file, and failed only on the late
-change's assembly. In the first, that assembly missed hold by 0.36 ps at FF
-on one end. In the second, the assembly buffers that end (commit
-``0372e65``) and failed only the ``frozen`` check, whose netlist comparison
-did not yet allow the buffer. Commit ``fc493e4`` lists it with its reason.
-CI passed on ``bce7f14``, on ``3f92806`` and on ``59a4dc7`` (10 of 10
-steps, 8 minutes). The one commit after that changes only this document.
+Release 1.0 is commit ``628af82``. Its release run (``runs/release-1.0.rst``)
+took 121 minutes and ended with status 0. Three release runs before it,
+of commits ``bce7f14``, ``4a2e01c`` and ``fc493e4``, built the same frozen
+databases, file for file, with the late change's partition routed again
+whole by a new global route. The first two failed only on the late change's
+assembly. In the first, that assembly missed hold by 0.36 ps at FF on one
+end. In the second, the assembly buffers that end (commit ``0372e65``) and
+failed only the ``frozen`` check, whose netlist comparison did not yet
+allow the buffer; commit ``fc493e4`` lists it with its reason. The third,
+of ``fc493e4``, gave SIGNOFF PASS at all four levels and was release 1.0
+until commit ``54c9dbc`` made the late change's partition route
+incrementally. ``628af82`` adds to ``fc493e4`` only that route (its own
+stage and route trials), the top's floorplan check as a step of
+``make signoff``, and documents. CI passed on ``bce7f14``, on ``3f92806``
+and on ``59a4dc7`` (10 of 10 steps, 8 minutes); its run on the commits
+after ``628af82`` is given in the README.
 
 2. Runs behind it
 =================
 
-The verdict of each level in the release run of ``fc493e4`` is given in the
+The verdict of each level in the release run of ``628af82`` is given in the
 table below.
 
 ======================  =============================================  =========================================
@@ -35,16 +41,18 @@ level                   layout                                          sign-off
 ======================  =============================================  =========================================
 ``tuple_engine``        te-route-07, rebuilt file for file              SIGNOFF PASS, 29 checks
 ``megaflow_cache``      top-route-19 with the fix stage, file for file  SIGNOFF PASS, 30 checks
-``tuple_engine_eco``    the late change on the release partition        SIGNOFF PASS, 30 checks
+``tuple_engine_eco``    the late change on the release partition,       SIGNOFF PASS, 30 checks
+                        routed incrementally (run eco-te-07)
 ``megaflow_cache_eco``  the late change on the release top, with one    SIGNOFF PASS, 31 checks
-                        hold buffer
+                        hold buffer (run eco-top-07)
 ======================  =============================================  =========================================
 
-The own checks of the same run passed: ``make checks`` (scan shift,
-four-state reset, SLVT share, scan exception proof), flat timing of the
-frozen and of the late change's assembly in all four sessions each, the
-clock check across the levels at SS, TT and FF, and the outline check of the
-late change's partition.
+The own checks of the same run passed: the top's floorplan check (and its
+spoiled case failed), ``make checks`` (scan shift, four-state reset, SLVT
+share, scan exception proof), flat timing of the frozen and of the late
+change's assembly in all four sessions each, the clock check across the
+levels at SS, TT and FF, and the outline check of the late change's
+partition.
 
 3. Known Weaknesses
 ===================
@@ -68,8 +76,17 @@ late change's partition.
   one spot and takes delay cells as buffers; the top's fix stage takes them
   out afterwards (102 and 85 in the release run), so the route stage's own
   figures are not the final ones.
-- The late change's partition is routed again whole after the incremental
-  route failed, so its frozen wires move (outline and pins do not), and its
-  hash stage keeps 32.9 ps rather than the 95 ps that the specification's
-  late-change section expected.
+- The late change's partition is routed incrementally, but over the whole
+  south band, where most of its logic stands: 4,882 frozen nets are routed
+  again with the change's 2,532, and 2,895 keep their wires; sign-off finds
+  6,160 nets whose wires differ from the frozen layout. A route limited to
+  the channel mouth closed only with detours that left the hash stage at
+  -67.9 ps (``runs/eco-partition.rst``). The hash stage keeps 29.3 ps rather
+  than the 95 ps that the specification's late-change section expected.
+- The late change's assembly holds by +1.6 ps at FF, inside the top
+  (``u_destination_resolve.result_dest[6]`` into ``u_result_queue``); the
+  flow reads +2.0 ps and repairs only ends that miss, besides those behind
+  ``result_ready``.
+- CI runs the partition's floorplan check but not the top's; ``make
+  signoff`` runs both.
 - Weaknesses of the bench and mutants are listed in the verification notes.

@@ -16,15 +16,20 @@ level with one command::
     make signoff CPUS=0-7 THREADS=4 SIGNOFF_FLAGS=--release
 
 Every ``signoff run`` of that target therefore runs with ``--release``, whose
-bars allow nothing open. Three such runs were made, starting on 24 and
-25 December (times in UTC). All three built the frozen levels and the late
-change's partition file for file alike, so sections 2 and 3 hold for each.
-The ECO assembly of the second and third runs has one hold buffer more than
+bars allow nothing open. Four such runs were made, starting on 24 and
+25 December (times in UTC). All four built the frozen levels file for file
+alike, so sections 2 and 3 hold for each. The first three also built the
+late change's partition alike, routed again whole by a new global route;
+the ECO assembly of the second and third runs has one hold buffer more than
 that of the first, and is the same file for file in both (section 4). The
-third run, of commit ``fc493e4``, gave SIGNOFF PASS at every level and is
-release 1.0. It ran with ``CPUS=8-14 SIGNOFF_JOBS=10`` in place of
-``CPUS=0-7``, which sets only the cores and the number of sign-off checks run
-at once, not the flow's thread count.
+third run, of commit ``fc493e4``, gave SIGNOFF PASS at every level and was
+release 1.0 until the late change's partition was routed incrementally
+(commit ``54c9dbc``). The fourth run, of commit ``628af82``, builds the late
+change with that route (section 5), gave SIGNOFF PASS at every level and is
+release 1.0. The third and fourth runs ran with ``CPUS=8-14 SIGNOFF_JOBS=10``
+and ``CPUS=0-14 SIGNOFF_JOBS=10`` in place of ``CPUS=0-7``, which set only
+the cores and the number of sign-off checks run at once, not the flow's
+thread count.
 
 =========  ========  ========  ================================================
 commit     start     minutes   result
@@ -36,11 +41,15 @@ bce7f14    22:59     199       status 2: ``megaflow_cache_eco`` missed hold by
                                ``0372e65`` adds, every other level signed off
 fc493e4    06:12     107       status 0: SIGNOFF PASS at all four levels,
                                every own check passed
+628af82    09:40     121       status 0: SIGNOFF PASS at all four levels,
+                               every own check passed; the late change
+                               routed incrementally
 =========  ========  ========  ================================================
 
 Between the second and third runs, the second run's ECO assembly was judged
 again, whole and with ``--release``, under the configuration of
-``fc493e4`` (section 4).
+``fc493e4`` (section 4). The fourth run shared the machine with a sign-off
+of another checkout for its first 30 minutes.
 
 2. Frozen levels
 ================
@@ -95,23 +104,30 @@ The own checks gave the same lines in all three runs::
     PASS clock levels: SS TT FF
 
 ``make check-floorplan-megaflow_cache`` (utilization, channels, the M6 band,
-pin sides and the top's cells by region) is not part of ``make signoff``;
-run after the first release run on its top it passed 23 checks on the
-floorplan and 30 on the placement, but its spoiled case (a west-column
-register taken out of its group and moved east) passed too. The check now
-takes any top register outside every region as a stray; so changed, it
-passes on the release top and fails on the case (commit ``58c38d4``, ahead
-of the second run).
+pin sides and the top's cells by region) was not part of ``make signoff``
+in the first three runs; run after the first release run on its top it
+passed 23 checks on the floorplan and 30 on the placement, but its spoiled
+case (a west-column register taken out of its group and moved east) passed
+too. The check now takes any top register outside every region as a stray;
+so changed, it passes on the release top and fails on the case (commit
+``58c38d4``, ahead of the second run). Since commit ``11e1c9e`` it is a step
+of ``make signoff``, and in the fourth run it gave::
+
+    floorplan check passed: 23 checks
+    floorplan check passed: 30 checks
+    floorplan check, spoiled case: megaflow_cache tests/cases/floorplan_stray_cell.tcl
+    floorplan check failed: 1 of 30 checks
+
 The partition's floorplan check runs in CI.
 
 Flat timing: setup +13.0 ps at SS and hold +8.5 ps (SS) and +10.1 ps (FF),
 every crossing within its split; the crossing rows are the same as trial
 fx5's (integration notes, section 11).
 
-4. Late change
-==============
+4. Late change, routed again whole
+==================================
 
-The late change's partition took the seed register and seeded hash as the
+In the first three runs the late change's partition took the seed register and seeded hash as the
 ECO script places them on the release partition (frozen cells locked, the
 partition routed again whole): hash stage 32.9 ps after repair, setup
 +15.7 ps at SS and hold +8.4 ps at FF in sign-off. ``make
@@ -184,10 +200,58 @@ all three runs: setup +16.7 ps at SS, hold +7.6 ps (SS) and +10.0 ps (FF); the
 slot crossing into ``u_tuple7`` took 657.8 ps on the top's side and
 225.0 ps on the partition's.
 
-5. Not checked
+5. Late change, routed incrementally
+====================================
+
+In the fourth run (``628af82``) the late change's partition took the route
+stage of commit ``54c9dbc`` (``runs/eco-partition.rst``): the change's 2,532
+nets and the 4,882 frozen nets of the south band and the channel mouth were
+routed again, with global routing capacity cut over ``u_way1_low``, and the
+first detailed route left 0 markers. Hash stage +29.3 ps after repair, setup
++22.2 ps at SS and hold +8.0 ps at FF in sign-off. Every file of the
+partition (``placed.def``, ``route.def``, ``final.def``, ``final.v``,
+``final.spef``, ``final.gds``) equals that of run eco-te-07, and every file of
+the assembly (``route.def``, ``final.def``, ``final.v``, ``final.gds``) that
+of run eco-top-07. The outline check proved the die and all 479 pin shapes
+unchanged, and failed on its moved-pin case. Sign-off::
+
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  slack        36 of 36 items passed, 61 s
+    PASS  frozen       7 of 7 items passed, 61 s
+    PASS  routing      6 of 6 items passed, 95 s
+    PASS  lvs          7 of 7 items passed, 96 s
+    PASS  drc          3 of 3 items passed, 404 s
+    PASS  mutants      2 of 2 items passed, 544 s
+    PASS  record       26 of 26 items passed, 0 s
+    SIGNOFF PASS tuple_engine_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The assembly took the new views in all eight placements: 114 router markers
+on the new abstract, 68 nets routed again, 0 markers, and one hold buffer
+ahead of ``u_result_port.result_data[0]`` (1 cell added, 2 nets routed
+again). Sign-off, with setup +26.4 ps at SS and hold +1.6 ps at FF
+(``u_destination_resolve.result_dest[6]`` into
+``u_result_queue.g_entry[1].entry_register[6]``, inside the top)::
+
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  frozen       8 of 8 items passed, 274 s
+    PASS  slack        36 of 36 items passed, 757 s
+    PASS  mutants      2 of 2 items passed, 890 s
+    PASS  lvs          7 of 7 items passed, 1061 s
+    PASS  drc          3 of 3 items passed, 1894 s
+    PASS  routing      6 of 6 items passed, 1996 s
+    PASS  record       27 of 27 items passed, 0 s
+    SIGNOFF PASS megaflow_cache_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+Flat timing of that assembly passed in all four sessions: setup +13.3 ps at
+SS, hold +8.9 ps (SS) and +2.0 ps (FF); the slot crossing into ``u_tuple7``
+took 665.8 ps on the top's side and 226.5 ps on the partition's.
+``make signoff`` ended with status 0 after 121 minutes.
+
+6. Not checked
 ==============
 
 The rule deck ran on the windows that sign-off draws, not the whole die.
 The mutants that survive are listed in the verification notes. The top's
-floorplan check is not part of ``make signoff`` and was not run in the third
-run.
+floorplan check was a step of ``make signoff`` only in the fourth run; it
+ran apart on the tops of the first and third runs, and passed on the third
+(23 and 30 checks, the spoiled case failing).

@@ -76,10 +76,10 @@ release2-top,megaflow_cache,final,25.3,0.0,10.7,,0,5075.5,26660,23.2,2026-12-25,
 release2-eco-te,tuple_engine_eco,final,9.3,0.0,8.4,,0,1614.3,9444,10.6,2026-12-25,4a2e01c,release-1.0.rst,same files as release-eco-te; SIGNOFF PASS under the release bars (30 checks)
 release2-eco-top,megaflow_cache_eco,final,7.9,0.0,7.5,,0,5075.5,26661,23.2,2026-12-25,4a2e01c,release-1.0.rst,one BUFx2 ahead of result_data[0]; sign-off hold +8.2 ps; SIGNOFF FAIL on the frozen netlist check only (30 checks pass)
 release2-eco-top-signoff,megaflow_cache_eco,signoff,16.3,0.0,8.2,,0,5076.6,26661,23.2,2026-12-25,fc493e4,release-1.0.rst,whole sign-off of release2-eco-top's databases under the configuration of fc493e4 (frozen except for the hold buffer); SIGNOFF PASS under the release bars (31 checks)
-release3-te,tuple_engine,final,29.4,0.0,10.0,,0,1428.1,7700,1.2,2026-12-25,fc493e4,release-1.0.rst,release 1.0; same files as release-te; SIGNOFF PASS under the release bars (29 checks)
-release3-top,megaflow_cache,final,25.3,0.0,10.7,,0,5075.5,26660,23.2,2026-12-25,fc493e4,release-1.0.rst,release 1.0; same files as release-top; SIGNOFF PASS under the release bars (30 checks); flat timing passes
-release3-eco-te,tuple_engine_eco,final,9.3,0.0,8.4,,0,1614.3,9444,10.6,2026-12-25,fc493e4,release-1.0.rst,release 1.0; same files as release-eco-te; SIGNOFF PASS under the release bars (30 checks)
-release3-eco-top,megaflow_cache_eco,final,7.9,0.0,7.5,,0,5075.5,26661,23.2,2026-12-25,fc493e4,release-1.0.rst,release 1.0; same files as release2-eco-top; SIGNOFF PASS under the release bars (31 checks; sign-off setup +16.3 ps and hold +8.2 ps); flat timing passes
+release3-te,tuple_engine,final,29.4,0.0,10.0,,0,1428.1,7700,1.2,2026-12-25,fc493e4,release-1.0.rst,release 1.0 until the incremental route of the late change; same files as release-te; SIGNOFF PASS under the release bars (29 checks)
+release3-top,megaflow_cache,final,25.3,0.0,10.7,,0,5075.5,26660,23.2,2026-12-25,fc493e4,release-1.0.rst,release 1.0 until the incremental route of the late change; same files as release-top; SIGNOFF PASS under the release bars (30 checks); flat timing passes
+release3-eco-te,tuple_engine_eco,final,9.3,0.0,8.4,,0,1614.3,9444,10.6,2026-12-25,fc493e4,release-1.0.rst,release 1.0 until the incremental route of the late change; same files as release-eco-te; SIGNOFF PASS under the release bars (30 checks)
+release3-eco-top,megaflow_cache_eco,final,7.9,0.0,7.5,,0,5075.5,26661,23.2,2026-12-25,fc493e4,release-1.0.rst,release 1.0 until the incremental route of the late change; same files as release2-eco-top; SIGNOFF PASS under the release bars (31 checks; sign-off setup +16.3 ps and hold +8.2 ps); flat timing passes
 eco-trial-incremental,tuple_engine_eco,route,,,,,10479,,,,2026-12-25,54c9dbc,eco-partition.rst,route trial: only the nets of the change routed again; not timed
 eco-trial-mouth,tuple_engine_eco,route,,,,,137,,,,2026-12-25,54c9dbc,eco-partition.rst,route trial: 2175 frozen nets at the channel mouth routed again too; not timed
 eco-trial-mouth_cut,tuple_engine_eco,route,-67.9,,-11.5,,0,,1992,,2026-12-25,54c9dbc,eco-partition.rst,route trial: channel mouth and capacity cut over u_way1_low; routes clean but hash nets detour (hash stage -67.9 ps after repair)
@@ -87,3 +87,7 @@ eco-trial-wide_cut,tuple_engine_eco,route,11.6,,10.2,,0,,1940,,2026-12-25,54c9db
 eco-trial-band,tuple_engine_eco,route,,,,,1586,,,,2026-12-25,54c9dbc,eco-partition.rst,route trial: whole band and channel mouth without the capacity cut; not timed
 eco-te-07,tuple_engine_eco,final,17.5,0.0,10.1,,0,1613.5,9419,10.8,2026-12-25,54c9dbc,eco-partition.rst,incremental route: band and channel mouth routed again (4882 frozen nets) with capacity cut over u_way1_low; hash stage +29.3 ps; SIGNOFF PASS (29 checks; lock not compared; setup +22.2 ps hold +8.0 ps)
 eco-top-07,megaflow_cache_eco,final,5.8,0.0,2.0,,0,5075.5,26661,23.2,2026-12-25,54c9dbc,eco-assembly.rst,release top on eco-te-07's views; 68 marker nets routed again and 1 hold buffer; SIGNOFF PASS (30 checks; lock not compared; setup +26.4 ps hold +1.6 ps); flat timing passes
+release4-te,tuple_engine,final,29.4,0.0,10.0,,0,1428.1,7700,1.2,2026-12-25,628af82,release-1.0.rst,release 1.0; same files as release-te; SIGNOFF PASS under the release bars (29 checks)
+release4-top,megaflow_cache,final,25.3,0.0,10.7,,0,5075.5,26660,23.2,2026-12-25,628af82,release-1.0.rst,release 1.0; same files as release-top; SIGNOFF PASS under the release bars (30 checks); floorplan check and flat timing pass
+release4-eco-te,tuple_engine_eco,final,17.5,0.0,10.1,,0,1613.5,9419,10.8,2026-12-25,628af82,release-1.0.rst,release 1.0; late change routed incrementally; same files as eco-te-07; SIGNOFF PASS under the release bars (30 checks)
+release4-eco-top,megaflow_cache_eco,final,5.8,0.0,2.0,,0,5075.5,26661,23.2,2026-12-25,628af82,release-1.0.rst,release 1.0; same files as eco-top-07; SIGNOFF PASS under the release bars (31 checks; sign-off setup +26.4 ps and hold +1.6 ps); flat timing passes

@@ -23,13 +23,14 @@ cells are under a pixel. The partition (run te-route-07) is drawn in
 
 The table gives each target of the specification against the measured
 figure of the release run of release 1.0: one `make signoff` with the
-release bars from a clean checkout of commit `fc493e4`, recorded in
+release bars from a clean checkout of commit `628af82`, recorded in
 [runs/release-1.0.rst](runs/release-1.0.rst), which gave SIGNOFF PASS at
-all four levels. Its databases equal, file for file, those of the two
-release runs before it (of `bce7f14` and `4a2e01c`), the late change's
-assembly that of the second. The later commits change documents and run
-records only. Every figure that rests on the SRAMs' typical-only timing
-view or on the stated macro power is an estimate.
+all four levels. Its frozen databases equal, file for file, those of the
+three release runs before it (of `bce7f14`, `4a2e01c` and `fc493e4`), and
+its late change's databases those of runs eco-te-07 and eco-top-07. The
+later commits change documents and run records only. Every figure that
+rests on the SRAMs' typical-only timing view or on the stated macro power
+is an estimate.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -49,9 +50,9 @@ view or on the stated macro power is an estimate.
 | flat timing across both levels | setup and hold met, partition budgets held | pass: setup +13.0 ps at SS, hold +8.5 ps; slot crossing top 673 of 700 ps, partition 224 of 241 ps | release run, `make flat-timing` |
 | clock skew across levels | project's bound 50 ps | pass at SS, TT and FF | release run, `make clock-levels` |
 | scan shift, four-state reset, SLVT share, scan exceptions | pass; SLVT at most 35% | pass; SLVT 28.4% top, 7.9% partition | release run, `make checks` |
-| late change, partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, release bars; hash stage +32.9 ps | release run |
-| late change, assembly sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks, release bars; setup +16.3 ps, hold +8.2 ps | release run |
-| late change, flat timing | setup and hold met, partition budgets held | pass: setup +16.7 ps at SS, hold +7.6 ps | release run, `make eco-flat-timing` |
+| late change, partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, release bars; setup +22.2 ps, hold +8.0 ps; hash stage +29.3 ps | release run |
+| late change, assembly sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks, release bars; setup +26.4 ps, hold +1.6 ps | release run |
+| late change, flat timing | setup and hold met, partition budgets held | pass: setup +13.3 ps at SS, hold +2.0 ps at FF | release run, `make eco-flat-timing` |
 | cells | about 169,000 placed (estimate) | 88,260 routed: 26,660 top and 7,700 a partition | release run |
 
 ## State
@@ -66,12 +67,15 @@ as an ECO on the signed-off partition and assembly (`make eco-tuple_engine`,
 `make eco-megaflow_cache`), with its RTL, model, tests and documents as
 patches in `eco/`.
 
-Release 1.0 is commit `fc493e4` ([doc/release.rst](doc/release.rst)). One
+Release 1.0 is commit `628af82` ([doc/release.rst](doc/release.rst)). One
 `make signoff` with the release bars from its clean checkout gave SIGNOFF
 PASS at all four levels, the late change's included, and every own check
-passed. Two earlier release runs built the same databases and failed only
-on the late change's assembly: on hold by 0.36 ps at FF, and then on the
-frozen netlist check of the buffer that mends that end.
+passed. Three earlier release runs built the same frozen databases with the
+late change's partition routed again whole: the first two failed only on
+the late change's assembly (on hold by 0.36 ps at FF, and then on the
+frozen netlist check of the buffer that mends that end), and the third, of
+`fc493e4`, signed off every level and was release 1.0 until the late
+change's partition was routed incrementally.
 
 Closed:
 
@@ -81,7 +85,11 @@ Closed:
   synthesis on, and the top's routed database equals one built before from
   another checkout.
 - The late change's partition: SIGNOFF PASS under the release bars, with the
-  outline and every pin proved unchanged by `make eco-outline-tuple_engine`.
+  outline and every pin proved unchanged by `make eco-outline-tuple_engine`,
+  and routed incrementally: the route stage takes the wires off the change's
+  nets and the frozen nets of the south band and channel mouth, and the
+  first detailed route leaves 0 markers
+  ([runs/eco-partition.rst](runs/eco-partition.rst)).
 - The late change's assembly: SIGNOFF PASS under the release bars, and its
   flat timing passes.
 - Release 1.0: all four levels signed off from one clean `make signoff`.
@@ -98,14 +106,19 @@ Open, or weak (each also in [doc/release.rst](doc/release.rst)):
   The fix stage still repairs hold on that extraction, and a delay cell
   there costs three to four times as much at SS
   ([runs/top-fix.rst](runs/top-fix.rst)).
-- The layout ECO of the partition routes it again whole: the incremental
-  route and a reroute along the kept guides left 8,266 and 12,597 markers
-  (`runs/eco-partition.rst`). Its hash stage keeps 32.9 ps, not the
-  95 ps that section 13 of the specification expected.
-- The top's floorplan check did not flag a west-column register taken out of
-  its group (its spoiled case passed when run after the first release run);
-  it now does, and passes on that run's top. It is not part of
-  `make signoff`, and CI runs only the partition's.
+- The late change's incremental route covers the whole south band, where
+  most of the partition's logic stands: 4,882 frozen nets are routed again
+  with the change, 2,895 keep their wires, and sign-off finds 6,160 nets
+  whose wires differ from the frozen layout (6,918 after the whole new
+  global route of release run `fc493e4`). A route limited to the channel
+  mouth closed only with detours that left the hash stage at -67.9 ps. The
+  hash stage keeps 29.3 ps, not the 95 ps that section 13 of the
+  specification expected.
+- The late change's assembly holds by +1.6 ps at FF inside the top; the
+  flow reads +2.0 ps and repairs only ends that miss, besides those behind
+  `result_ready` ([runs/eco-assembly.rst](runs/eco-assembly.rst)).
+- The top's floorplan check runs in `make signoff` since commit `11e1c9e`;
+  CI runs only the partition's.
 - `signoff/pending` lists no open item.
 
 ## Use
@@ -127,6 +140,7 @@ tools named in [tools/README.rst](tools/README.rst).
 | `make handoff` | hand-off views of each level: GDS, LEF, Liberty by corner, netlist, SPEF, SDC |
 | `make eco-source`, `make eco-bench` | the late change's patches applied to a copy, and its bench |
 | `make eco-tuple_engine`, `make eco-views-tuple_engine`, `make eco-outline-tuple_engine` | the late change on the routed partition, its views, and the proof that its outline and pins are unchanged |
+| `make eco-route-trial-NAME` | the late change's route stage with one of the route trials' settings, into its own folder |
 | `make eco-megaflow_cache`, `make eco-flat-timing` | the assembly on the changed partition's views, and its flat timing |
 | `make signoff` | every level built and judged whole, then the own checks, then the late change's levels (outside CI); `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make model` | the Murphi models of the slot pipeline (outside CI) |
