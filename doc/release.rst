@@ -52,7 +52,8 @@ spoiled case failed), ``make checks`` (scan shift, four-state reset, SLVT
 share, scan exception proof), flat timing of the frozen and of the late
 change's assembly in all four sessions each, the clock check across the
 levels at SS, TT and FF, and the outline check of the late change's
-partition.
+partition. ``make handoff HANDOFF_ECO=1`` then built the hand-off views of
+all four levels from the run's databases.
 
 3. Known Weaknesses
 ===================

@@ -245,7 +245,9 @@ again). Sign-off, with setup +26.4 ps at SS and hold +1.6 ps at FF
 Flat timing of that assembly passed in all four sessions: setup +13.3 ps at
 SS, hold +8.9 ps (SS) and +2.0 ps (FF); the slot crossing into ``u_tuple7``
 took 665.8 ps on the top's side and 226.5 ps on the partition's.
-``make signoff`` ended with status 0 after 121 minutes.
+``make signoff`` ended with status 0 after 121 minutes. Then
+``make handoff HANDOFF_ECO=1`` on the same checkout and databases built the
+11 hand-off views of each of the four levels in 48 seconds.
 
 6. Not checked
 ==============

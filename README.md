@@ -75,7 +75,9 @@ late change's partition routed again whole: the first two failed only on
 the late change's assembly (on hold by 0.36 ps at FF, and then on the
 frozen netlist check of the buffer that mends that end), and the third, of
 `fc493e4`, signed off every level and was release 1.0 until the late
-change's partition was routed incrementally.
+change's partition was routed incrementally. CI (`bash .ci/run`) passed
+10 of 10 steps in 14 minutes on a clean clone of `412c3f1`, the commit that
+records the release; the commits after it change documents only.
 
 Closed:
 
