@@ -104,3 +104,8 @@ min = 200
 [[goal]]
 figure = "bench_latency_cycles"
 max = 15
+
+# Release 1.1: power on the workload at the typical corner, eight partitions included
+[[goal]]
+figure = "power_mw"
+max = 350.0

@@ -43,3 +43,8 @@ uncertainty_ns = [0.008, 0.030]
 figure = "die_area_um2"
 min = 14483.0
 max = 14483.3
+
+# Release 1.1: power on the workload at the typical corner, stated macro power included
+[[goal]]
+figure = "power_mw"
+max = 40.0
