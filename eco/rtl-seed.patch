@@ -75,7 +75,7 @@
  // ----------------------------------------------------------------------------
  module te_mask_hash
    import mfc_hash_pkg::*;
-@@ -13,6 +13,7 @@
+@@ -14,6 +14,7 @@
    input  logic [255:0] ingress_key,
    input  logic [255:0] mask,
    input  logic         enable,
@@ -83,7 +83,7 @@
    output logic [255:0] masked_key,
    output logic [7:0]   bucket,
    output logic         hash_lookup,
-@@ -34,10 +35,23 @@
+@@ -39,10 +40,23 @@
      return result;
    endfunction
  
@@ -106,8 +106,8 @@
 -  assign bucket     = ingress_clear ? ingress_key[7:0] : bucket_hash(masked_key);
 +  assign bucket     = ingress_clear ? ingress_key[7:0] : bucket_hash(masked_key) ^ seed_hash(masked_key, seed);
  
-   // Stage A
-   always_ff @(posedge clk) begin
+   // Acting slots
+   // A clear acts in every partition whatever the tuple enable, because the
 --- a/rtl/tuple_engine/tuple_engine.sv
 +++ b/rtl/tuple_engine/tuple_engine.sv
 @@ -51,6 +51,7 @@
@@ -118,7 +118,7 @@
    logic [255:0] masked_key;
    logic [7:0]   bucket;
    logic         hash_lookup;
-@@ -141,6 +142,7 @@
+@@ -143,6 +144,7 @@
      .ingress_key    (ingress_key),
      .mask           (mask),
      .enable         (enable),
@@ -126,7 +126,7 @@
      .masked_key     (masked_key),
      .bucket         (bucket),
      .hash_lookup    (hash_lookup),
-@@ -230,7 +232,8 @@
+@@ -235,7 +237,8 @@
      .grant            (grant),
      .read_data        (register_read_data),
      .mask             (mask),

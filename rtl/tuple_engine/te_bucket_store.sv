@@ -30,6 +30,11 @@ module te_bucket_store (
   logic [127:0] way1_high_data;
   logic [63:0]  action_read_data;
   logic         access_read;
+  logic         way0_low_clk;
+  logic         way0_high_clk;
+  logic         way1_low_clk;
+  logic         way1_high_clk;
+  logic         action_macro_clk;
   logic         way0_clk;
   logic         way1_clk;
   logic         action_clk;
@@ -43,9 +48,47 @@ module te_bucket_store (
   assign action_store  = hash_write | hash_clear;
   assign action_data   = hash_clear ? 64'd0 : kept_word;
 
+  // Macro clock gates
+  // A macro's clock pin draws power on every edge, enabled or not, so each
+  // macro is clocked only with its enable. The gates are open in reset.
+  clock_gate u_way0_low_gate (
+    .clk       (clk),
+    .enable    (~reset_n | key_enable[0]),
+    .scan_en   (scan_en),
+    .gated_clk (way0_low_clk)
+  );
+
+  clock_gate u_way0_high_gate (
+    .clk       (clk),
+    .enable    (~reset_n | key_enable[0]),
+    .scan_en   (scan_en),
+    .gated_clk (way0_high_clk)
+  );
+
+  clock_gate u_way1_low_gate (
+    .clk       (clk),
+    .enable    (~reset_n | key_enable[1]),
+    .scan_en   (scan_en),
+    .gated_clk (way1_low_clk)
+  );
+
+  clock_gate u_way1_high_gate (
+    .clk       (clk),
+    .enable    (~reset_n | key_enable[1]),
+    .scan_en   (scan_en),
+    .gated_clk (way1_high_clk)
+  );
+
+  clock_gate u_action_macro_gate (
+    .clk       (clk),
+    .enable    (~reset_n | action_enable),
+    .scan_en   (scan_en),
+    .gated_clk (action_macro_clk)
+  );
+
   // Way 0 keys
   sram_256x128 u_way0_low (
-    .clk        (clk),
+    .clk        (way0_low_clk),
     .enable     (key_enable[0]),
     .write      (hash_write),
     .address    (address),
@@ -54,7 +97,7 @@ module te_bucket_store (
   );
 
   sram_256x128 u_way0_high (
-    .clk        (clk),
+    .clk        (way0_high_clk),
     .enable     (key_enable[0]),
     .write      (hash_write),
     .address    (address),
@@ -64,7 +107,7 @@ module te_bucket_store (
 
   // Way 1 keys
   sram_256x128 u_way1_low (
-    .clk        (clk),
+    .clk        (way1_low_clk),
     .enable     (key_enable[1]),
     .write      (hash_write),
     .address    (address),
@@ -73,7 +116,7 @@ module te_bucket_store (
   );
 
   sram_256x128 u_way1_high (
-    .clk        (clk),
+    .clk        (way1_high_clk),
     .enable     (key_enable[1]),
     .write      (hash_write),
     .address    (address),
@@ -83,7 +126,7 @@ module te_bucket_store (
 
   // Action words
   sram_256x64 u_action (
-    .clk        (clk),
+    .clk        (action_macro_clk),
     .enable     (action_enable),
     .write      (action_store),
     .address    (address),

@@ -4,9 +4,11 @@
 module te_compare (
   input  logic         clk,
   input  logic         reset_n,
+  input  logic         scan_en,
   input  logic         hash_lookup,
   input  logic         hash_check,
   input  logic         hash_enable,
+  input  logic         hash_acts,
   input  logic [255:0] hash_key,
   input  logic [255:0] read_way0_key,
   input  logic [255:0] read_way1_key,
@@ -25,6 +27,9 @@ module te_compare (
 
   logic              access_lookup;
   logic              access_enable;
+  logic              access_acts;
+  logic              access_clk;
+  logic              read_clk;
   logic [255:0]      access_key;
   logic              read_lookup;
   logic [255:0]      read_key;
@@ -43,6 +48,7 @@ module te_compare (
       access_lookup <= 1'b0;
       access_check  <= 1'b0;
       access_enable <= 1'b0;
+      access_acts   <= 1'b0;
       read_lookup   <= 1'b0;
       read_check    <= 1'b0;
       read_enable   <= 1'b0;
@@ -50,15 +56,34 @@ module te_compare (
       access_lookup <= hash_lookup;
       access_check  <= hash_check;
       access_enable <= hash_enable;
+      access_acts   <= hash_acts;
       read_lookup   <= access_lookup;
       read_check    <= access_check;
       read_enable   <= access_enable;
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The key follows only the slots that act in this partition
+  clock_gate u_access_gate (
+    .clk       (clk),
+    .enable    (~reset_n | hash_acts),
+    .scan_en   (scan_en),
+    .gated_clk (access_clk)
+  );
+
+  clock_gate u_read_gate (
+    .clk       (clk),
+    .enable    (~reset_n | access_acts),
+    .scan_en   (scan_en),
+    .gated_clk (read_clk)
+  );
+
+  always_ff @(posedge access_clk) begin
     access_key <= hash_key;
-    read_key   <= access_key;
+  end
+
+  always_ff @(posedge read_clk) begin
+    read_key <= access_key;
   end
 
   // Key compare

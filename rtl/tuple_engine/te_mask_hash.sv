@@ -6,6 +6,7 @@ module te_mask_hash
 (
   input  logic         clk,
   input  logic         reset_n,
+  input  logic         scan_en,
   input  logic         ingress_lookup,
   input  logic         ingress_check,
   input  logic         ingress_write,
@@ -21,9 +22,13 @@ module te_mask_hash
   output logic         hash_clear,
   output logic         hash_read,
   output logic         hash_enable,
+  output logic         hash_acts,
   output logic [255:0] hash_key,
   output logic [7:0]   hash_bucket
 );
+
+  logic slot_acts;
+  logic stage_clk;
 
   // Bucket hash
   function automatic logic [7:0] bucket_hash(input logic [255:0] key);
@@ -39,6 +44,11 @@ module te_mask_hash
   assign masked_key = ingress_key & mask;
   assign bucket     = ingress_clear ? ingress_key[7:0] : bucket_hash(masked_key);
 
+  // Acting slots
+  // A clear acts in every partition whatever the tuple enable, because the
+  // clear walk takes its bucket from these registers.
+  assign slot_acts = (ingress_lookup & enable) | ingress_check | ingress_write | ingress_clear;
+
   // Stage A
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -48,6 +58,7 @@ module te_mask_hash
       hash_clear  <= 1'b0;
       hash_read   <= 1'b0;
       hash_enable <= 1'b0;
+      hash_acts   <= 1'b0;
     end else begin
       hash_lookup <= ingress_lookup & enable;
       hash_check  <= ingress_check;
@@ -55,10 +66,18 @@ module te_mask_hash
       hash_clear  <= ingress_clear;
       hash_read   <= (ingress_lookup | ingress_check) & enable;
       hash_enable <= enable;
+      hash_acts   <= slot_acts;
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_stage_gate (
+    .clk       (clk),
+    .enable    (~reset_n | slot_acts),
+    .scan_en   (scan_en),
+    .gated_clk (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
     hash_key    <= masked_key;
     hash_bucket <= bucket;
   end

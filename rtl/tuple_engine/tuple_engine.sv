@@ -59,6 +59,7 @@ module tuple_engine
   logic         hash_clear;
   logic         hash_read;
   logic         hash_enable;
+  logic         hash_acts;
   logic [255:0] hash_key;
   logic [7:0]   hash_bucket;
 
@@ -134,6 +135,7 @@ module tuple_engine
   te_mask_hash u_mask_hash (
     .clk            (clk),
     .reset_n        (reset_n),
+    .scan_en        (scan_en),
     .ingress_lookup (ingress_lookup),
     .ingress_check  (ingress_check),
     .ingress_write  (ingress_write),
@@ -149,6 +151,7 @@ module tuple_engine
     .hash_clear     (hash_clear),
     .hash_read      (hash_read),
     .hash_enable    (hash_enable),
+    .hash_acts      (hash_acts),
     .hash_key       (hash_key),
     .hash_bucket    (hash_bucket)
   );
@@ -176,9 +179,11 @@ module tuple_engine
   te_compare u_compare (
     .clk              (clk),
     .reset_n          (reset_n),
+    .scan_en          (scan_en),
     .hash_lookup      (hash_lookup),
     .hash_check       (hash_check),
     .hash_enable      (hash_enable),
+    .hash_acts        (hash_acts),
     .hash_key         (hash_key),
     .read_way0_key    (read_way0_key),
     .read_way1_key    (read_way1_key),
