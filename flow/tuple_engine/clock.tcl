@@ -3,17 +3,27 @@
 ################################################################################
 
 # ------------------------------------------------------------------------------
-# Macro clock pins off the tree
+# Macro clock gates off the tree
 # ------------------------------------------------------------------------------
-# The tree builder would balance the macros with the registers. Their pins are
+# Each macro's clock comes through a clock gate of its own. The tree builder
+# would balance the macros with the registers, so the gates' clock pins are
 # taken off clk here and get a branch of their own once the tree stands.
-set macro_clock_pins {}
+set macro_gates {}
 foreach inst [[block] getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set pin [$inst findITerm clk]
-    lappend macro_clock_pins $pin
-    $pin disconnect
+  if {![[$inst getMaster] isBlock]} {
+    continue
   }
+  set gate ""
+  foreach iterm [[[$inst findITerm clk] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set gate [$iterm getInst]
+    }
+  }
+  if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+    error "clock: the clock pin of [$inst getName] is not driven by a clock gate"
+  }
+  [$gate findITerm CLK] disconnect
+  lappend macro_gates [list $inst $gate]
 }
 
 # ------------------------------------------------------------------------------
@@ -42,25 +52,37 @@ foreach iterm [[$clock_port getNet] getITerms] {
 # ------------------------------------------------------------------------------
 # The macro clock pins lie at the north end of the macros, 85 um from the clk
 # pin, so the branch leaves the clk net at the port: a trunk buffer at the
-# pin, one buffer at the north end of the middle channel and a leaf buffer at
-# each macro's clock pin.
+# pin, one buffer at the north end of the middle channel, and each macro's
+# clock gate with a leaf buffer at its clock pin.
 set trunk_buffer  BUFx12f_ASAP7_75t_L
 set leaf_buffer   BUFx6f_ASAP7_75t_L
 set leaf_width    [to_um [[[ord::get_db] findMaster $leaf_buffer] getWidth]]
 
+# The gate stands a few rows south of the leaf buffer and drives only that
+# buffer, which still drives the macro's clock pin.
+set gate_width [to_um [[[lindex $macro_gates 0 1] getMaster] getWidth]]
+set gate_drop  1.08
+
 set branch_net [$clock_port getNet]
 set leaves {}
-foreach pin $macro_clock_pins {
-  $pin connect $branch_net
-  set macro   [$pin getInst]
+set gate_pins {}
+foreach entry $macro_gates {
+  lassign $entry macro gate
+  set pin     [$macro findITerm clk]
   set box     [$macro getBBox]
   set pin_box [$pin getBBox]
+  set y       [expr {[to_um [$pin_box yMin]] - 2.0}]
   if {[$pin_box xMin] - [$box xMin] < [$box xMax] - [$pin_box xMax]} {
-    set x [expr {[to_um [$box xMin]] - $macro_halo - $leaf_width}]
+    set x      [expr {[to_um [$box xMin]] - $macro_halo - $leaf_width}]
+    set gate_x [expr {[to_um [$box xMin]] - $macro_halo - $gate_width}]
   } else {
-    set x [expr {[to_um [$box xMax]] + $macro_halo}]
+    set x      [expr {[to_um [$box xMax]] + $macro_halo}]
+    set gate_x $x
   }
-  lappend leaves [list [get_pins [$macro getName]/clk] $x [expr {[to_um [$pin_box yMin]] - 2.0}]]
+  [$gate findITerm CLK] connect $branch_net
+  $gate setLocation [to_dbu $gate_x] [to_dbu [expr {$y - $gate_drop}]]
+  lappend gate_pins [get_pins [$gate getName]/CLK]
+  lappend leaves [list [get_pins [$macro getName]/clk] $x $y]
 }
 
 set pin_box [lindex [[lindex [$clock_port getBPins] 0] getBoxes] 0]
@@ -70,10 +92,9 @@ set leaf_xs [lsort -real [lmap leaf $leaves {lindex $leaf 1}]]
 set north_x [lindex $leaf_xs [expr {[llength $leaf_xs] / 2}]]
 set north_y [expr {[lindex $leaves 0 2] - 4.0}]
 
-set load_pins [lmap leaf $leaves {lindex $leaf 0}]
-insert_buffer -buffer_cell $trunk_buffer -load_pins $load_pins -location [list $trunk_x $trunk_y] \
+insert_buffer -buffer_cell $trunk_buffer -load_pins $gate_pins -location [list $trunk_x $trunk_y] \
   -buffer_name macro_clock_trunk -net_name macro_clock_trunk
-insert_buffer -buffer_cell $trunk_buffer -load_pins $load_pins -location [list $north_x $north_y] \
+insert_buffer -buffer_cell $trunk_buffer -load_pins $gate_pins -location [list $north_x $north_y] \
   -buffer_name macro_clock_north -net_name macro_clock_north
 foreach leaf $leaves {
   lassign $leaf pin x y
@@ -113,7 +134,7 @@ foreach scene {slow fast} {
 puts "clock: $delays delay buffers ahead of the register tree"
 
 # Repair would take the branch and the delays for an unbalanced part of the tree.
-set branch_cells {}
+set branch_cells [lmap entry $macro_gates {[lindex $entry 1] getName}]
 foreach inst [[block] getInsts] {
   if {[string match macro_clock_* [$inst getName]] || [string match clock_delay* [$inst getName]]} {
     lappend branch_cells [$inst getName]
