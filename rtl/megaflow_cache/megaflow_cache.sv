@@ -120,6 +120,7 @@ module megaflow_cache
   logic                                   link_send;
   logic                                   link_valid;
   logic [RESULT_BITS-1:0]                 link_data;
+  logic                                   link_clk;
   logic                                   result_credit;
 
   logic                                   result_taken;
@@ -591,10 +592,15 @@ module megaflow_cache
 
   // The data holds between sends, so the wires across the die toggle only
   // with results.
-  always_ff @(posedge clk) begin
-    if (link_send) begin
-      link_data <= queue_valid ? queue_data : resolved_data;
-    end
+  clock_gate u_link_gate (
+    .clk       (clk),
+    .enable    (~reset_n | link_send),
+    .scan_en   (scan_en),
+    .gated_clk (link_clk)
+  );
+
+  always_ff @(posedge link_clk) begin
+    link_data <= queue_valid ? queue_data : resolved_data;
   end
 
   result_port #(
@@ -603,6 +609,7 @@ module megaflow_cache
   ) u_result_port (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .link_valid   (link_valid),
     .link_data    (link_data),
     .credit       (result_credit),

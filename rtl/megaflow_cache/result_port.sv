@@ -7,6 +7,7 @@ module result_port #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   // Result link from the west column
   input  logic             link_valid,
@@ -64,12 +65,18 @@ module result_port #(
   // The entries are the receive registers of the link. The west sends only
   // while it holds a credit, so the entry at the write index is always free.
   for (genvar index = 0; index < DEPTH; index++) begin : g_entry
+    logic             entry_clk;
     logic [WIDTH-1:0] entry_register;
 
-    always_ff @(posedge clk) begin
-      if (link_valid && write_index == INDEX_BITS'(index)) begin
-        entry_register <= link_data;
-      end
+    clock_gate u_gate (
+      .clk       (clk),
+      .enable    (~reset_n | (link_valid & (write_index == INDEX_BITS'(index)))),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_register <= link_data;
     end
 
     assign entry[index] = entry_register;
