@@ -233,6 +233,11 @@ include tools/flat_timing.mk
 include tools/clock_levels.mk
 
 # ------------------------------------------------------------------------------
+# Flow and sign-off hold at the worst ends of each level
+# ------------------------------------------------------------------------------
+include tools/hold_ends.mk
+
+# ------------------------------------------------------------------------------
 # Hand-off views and the late change
 # ------------------------------------------------------------------------------
 include flow/handoff.mk
@@ -258,6 +263,7 @@ signoff:
 	$(MAKE) checks || status=1; \
 	$(MAKE) flat-timing || status=1; \
 	$(MAKE) clock-levels || status=1; \
+	$(MAKE) hold-ends hold-ends-case || status=1; \
 	$(MAKE) eco-tuple_engine eco-views-tuple_engine eco-outline-tuple_engine || status=1; \
 	signoff run signoff/tuple_engine_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) eco-synth-megaflow_cache eco-megaflow_cache || status=1; \
