@@ -8,9 +8,10 @@ Harmony-MFC Megaflow Cache: Design Review
 
 The plan was reviewed in two rounds before design work, by working concrete
 cases through it (rows R and C). Rows R14 to R17 come from the review of the
-result port, a change after the RTL freeze. The table below gives every fault that held,
-its severity, the fix now in the design and the test or run that covers it.
-Bench runs are named by their ``+test`` argument.
+result port, a change after the RTL freeze, and rows R18 to R21 from the
+review of the power recovery, a change after release 1.0. The table below
+gives every fault that held, its severity, the fix now in the design and the
+test or run that covers it. Bench runs are named by their ``+test`` argument.
 
 ====  ===============================================  ========  ===============================================  ====================================
 id    failing case                                     severity  fix                                              test or run
@@ -64,6 +65,31 @@ R16   the east port registers can leave the port       moderate  the result port
 R17   a split of a crossing between launch and         minor     every crossing of the die has a budget table     budget tables (specification,
       receiving end that does not sum to the period              whose items sum to the period                    sections 9.2 to 9.4), flat timing
       hides a missing share
+R18   an enable decoded from ``slot_kind`` and         serious   the ingress registers load every cycle, and      flat timing of the slot crossings
+      ``slot_tuple`` at the ingress registers adds 50            gating starts one stage later from the           into ``u_tuple3`` and ``u_tuple7``
+      to 90 ps of decode and spread and 45 to 55 ps              registered slot kind and tuple                   at SS and FF with both shares held
+      of gate setup to a crossing whose pin wire and                                                              (``make flat-timing``)
+      register take 224 of the partition's 241 ps,
+      and the slot into the far columns fails flat
+      timing by about 100 ps
+R19   a clock gate at the end of the macro branch      serious   the gate stands ahead of the existing leaf       partition clocks and electrical
+      drives the macro clock pin (about 26 fF) with              buffer, which still drives the clock pin, and    checks at every corner, hold at the
+      an edge of about 300 ps at SS and 195 ps at TT,            the branch is balanced again at FF               macro inputs at FF (sign-off of
+      against the 60 ps clock-pin slew limit and the                                                              ``tuple_engine``)
+      macro's 227 ps maximum transition, and its
+      delay spreads by about 80 ps from SS to FF
+      against the 50 ps hold offset
+R20   with the clear slot left out of the acting set,  serious   the acting set holds a clear whatever the tuple  ``clear`` and the prefill of every
+      the bucket index register does not load on a               enable, and every new enable is taken from that  run, with the macro clock gates in
+      clear slot while the action macro's gate opens,            set                                              the netlist (gate-level simulation
+      and the clear walk writes one stale bucket 256                                                              of the sign-off)
+      times while the other buckets keep random words
+R21   output registers without reset, gated on acting  serious   the output registers load on every slot, with    four-state reset check on the RTL
+      slots, stay unknown through the four-state                 no hit and no status on a slot that does not     and synthesized netlists of both
+      reset check, a stuck-on enable changes only                act, and every new gate is open while reset is   levels (``make checks``), the
+      partition outputs that the top's ports never               asserted                                         sign-off's mutant runs
+      show, and registers with a synchronous reset
+      behind a gate closed in reset never reset
 C1    singular blocks of the seed matrix let crafted   moderate  every 8x8 block of the seed matrix is            hash matrix rank check
       flows share one bucket under every seed                    invertible, like those of the bucket matrix      (``scripts/hash_matrix.py --check``)
                                                                  (specification, section 13)

@@ -291,7 +291,9 @@ chains.
 Wide registers that load rarely, such as the stage B read registers, the
 masks, the destination table and the kept write data, stand behind the kit's
 ICG cell. Its test enable is driven by ``scan_en``, which opens the gates for
-shifting, and the gates work in both modes.
+shifting, and the gates work in both modes. Release 1.1 adds gates on the
+macro clocks, on the partition's per-slot key registers and on two register
+banks of the result link (section 17).
 
 5.3 Clock trees
 ---------------
@@ -313,7 +315,9 @@ inputs. The macros need 50 ps of hold at their inputs (55 ps with the derate
 of section 11), and the early branch covers it without delay cells on the 626
 macro input pins of a partition. The same offset gives the read data 50 ps
 more and takes 50 ps from the short path out of stage A. The channels keep
-room for delay cells in case the built tree does not reach the offset.
+room for delay cells in case the built tree does not reach the offset. From
+release 1.1 each macro's clock passes a clock gate of its own ahead of the
+leaf buffer, and the branch is balanced again at FF (section 17.4).
 
 6. Resets
 =========
@@ -614,12 +618,12 @@ at SS, measured on the routed top of run top-route-19 with the fix stage of
 release 1.0 (trial fx5 of ``runs/top-fix.rst``), are given below in ps (the
 partition's share holds its uncertainty and setup).
 
-==========================  ============  ==============  ========
+==========================  ============  ===============  ========
 crossing                    top, most     partition, most  margin
-==========================  ============  ==============  ========
+==========================  ============  ===============  ========
 slot bus, all partitions    673           224              44
 results, all partitions     655           160              126
-==========================  ============  ==============  ========
+==========================  ============  ===============  ========
 
 The margin is the period less both sides' most, taken from different paths.
 The partition needs at most 224 ps of its 241, and the top at most 673 of its
@@ -678,12 +682,17 @@ in all     3%       per rail
 =========  =======  ============================================================
 
 The top takes the larger share because its mesh carries the current of all
-eight partitions and its own logic across the die. For the IR analysis each
-256x128 macro draws 5 mW and each 256x64 macro 3 mW at one access per cycle,
-which is 23 mW of macros in each partition. Because a lookup reads all five
-macros, the analysis takes one access per cycle on each macro. The logic
-takes the activity of the testbench's workload run. The south edge of the
-partition is reported as a named worst point.
+eight partitions and its own logic across the die. Each 256x128 macro is
+stated at 5 mW and each 256x64 macro at 3 mW at one access per cycle, which
+is 23 mW of macros in each partition. Because a lookup reads all five macros,
+the stated power is taken at one access per cycle on each macro. Sign-off's
+power figure counts the stated power on top of the macros' own Liberty power,
+which is nearly all clock-pin energy, and the IR analysis takes the same sum.
+In release 1.0 that is 23 + 15.34 = 38.3 mW of macro power in each
+partition. The logic takes the activity of the testbench's workload run. The
+south edge of the partition is reported as a named worst point. The clock
+gating of release 1.1, which lowers the macros' Liberty power, is described
+in section 17.
 
 11. SRAM Timing Model
 =====================
@@ -851,3 +860,220 @@ protocol and the 16 result places are unchanged, and the latency rose from 11
 to 13 cycles. The result queue's port and skid registers of the earlier change
 are kept, and are now steered by the link credit instead of
 ``result_ready``.
+
+The power recovery of release 1.1 (section 17) is a further change after
+release 1.0. Its reason is sign-off's power check of release 1.0, which gave
+44.18 mW for a partition and 380.96 mW for the top against the locked goals
+of 40.0 mW and 350.0 mW. Findings R18 to R21 of *Harmony-MFC Megaflow
+Cache: Design Review* cover it. The ports, the protocol, the latency and the
+partition outline are unchanged.
+
+
+17. Power Recovery
+==================
+
+17.1 Power of release 1.0
+-------------------------
+
+Sign-off's power check runs at TT on the activity of the testbench's
+workload run. For release 1.0 it gave 44.18 mW for each partition and
+380.96 mW for the top with its eight partitions. The table below splits a
+partition's figure by class.
+
+=========================  ========  ==================================================
+class                      power     content
+=========================  ========  ==================================================
+stated macro power         23.00 mW  stated at one access per cycle, 5 mW for each
+                                     256x128 macro and 3 mW for the 256x64 macro
+macro Liberty power        15.34 mW  the macros' own Liberty power, nearly all of it
+                                     clock-pin energy
+registers                  3.24 mW
+clock tree                 1.06 mW
+combinational logic        1.53 mW
+total                      44.18 mW
+=========================  ========  ==================================================
+
+Sign-off counts the stated macro power on top of the macros' Liberty power,
+and the IR analysis of section 10 takes the same sum. Leakage is contained in
+the classes and comes to 0.66 mW, under 2% of the partition. A macro's clock
+pin draws about 2.9 mW at 1.0625 GHz on every edge, whether ``ce_in`` is high
+or not.
+
+The top's own logic takes the remaining 27.5 mW, split as below.
+
+=============================  =============
+part                           power
+=============================  =============
+slot repeaters                 about 14.5 mW
+repair buffers                 about 2.0 mW
+slot arbiter                   1.3 mW
+key broadcast                  1.1 mW
+rest of the top's logic        about 8.6 mW
+total                          27.5 mW
+=============================  =============
+
+Part of this power is spent in cycles in which the partition does no work.
+In the workload, lookups take 56% of the slots and commands 38%, each command
+being one check and one write. A partition's macros act only on a lookup or
+on a check or write of its own tuple, which is about 56 + 38 / 8 = 61% of
+the slots. In release 1.0 every macro clock pin toggled on every edge, and
+the 256-bit key registers of the pipeline loaded on every slot.
+
+17.2 Goals
+----------
+
+Release 1.1 recovers this power. Its goals, at TT on the workload, are locked
+and hold for the late change's levels as well.
+
+=====================================  ==========  ===========  ==========
+level                                  goal        release 1.0  to recover
+=====================================  ==========  ===========  ==========
+``tuple_engine``                       40.0 mW     44.18 mW     4.18 mW
+``megaflow_cache`` with 8 partitions   350.0 mW    380.96 mW    30.96 mW
+=====================================  ==========  ===========  ==========
+
+Eight partitions at 40.0 mW and the top's own 27.5 mW make 347.5 mW. A
+partition that meets its goal therefore brings the top within its goal with
+2.5 mW in hand, even if the top's own logic saves nothing.
+
+17.3 Acting slots
+-----------------
+
+A slot acts in a partition according to its kind, as given below. Every
+enable added in release 1.1 is taken from this one set.
+
+=========  ======================================================
+slot       acts in the partition
+=========  ======================================================
+lookup     when the tuple is enabled
+check      when it is a check of the partition's own tuple
+write      when it is a write of the partition's own tuple
+clear      always, whatever the tuple enable
+idle       never
+=========  ======================================================
+
+The set is decoded from the ingress registers in mask and hash
+(``slot_acts``), registered beside stage A as ``hash_acts`` and carried into
+the compare stage as ``access_acts``. A clear must act in every partition,
+because the clear walk takes its bucket index from the stage A register
+(section 3.1). If a clear were left out, the action macro would still be
+written on the clear slot but with a stale bucket index, so that one bucket
+would be written 256 times and the rest keep their random words (R20).
+
+17.4 Macro clock gates
+----------------------
+
+Each macro is clocked through a clock gate of its own, enabled by the same
+term that drives its ``ce_in``. The gates are in the bucket store and are
+listed below.
+
+=========================  ===============  ==================  =====================================
+gate                       macro            enable              term
+=========================  ===============  ==================  =====================================
+``u_way0_low_gate``        ``u_way0_low``   ``key_enable[0]``   read, or write of way 0
+``u_way0_high_gate``       ``u_way0_high``  ``key_enable[0]``   read, or write of way 0
+``u_way1_low_gate``        ``u_way1_low``   ``key_enable[1]``   read, or write of way 1
+``u_way1_high_gate``       ``u_way1_high``  ``key_enable[1]``   read, or write of way 1
+``u_action_macro_gate``    ``u_action``     ``action_enable``   read, clear, or write of the action
+=========================  ===============  ==================  =====================================
+
+Every gate is forced open while reset is asserted, and its test enable is
+``scan_en``, as for every clock gate of the design (section 5.2).
+
+In layout the gate is placed in the macro clock branch of section 5.3, ahead
+of the leaf buffer. The branch runs from the ``clk`` pin through the trunk
+buffer, the buffer at the north end of the middle channel and the macro's
+clock gate to the leaf buffer, which still drives the macro's clock pin. The
+gate stands a few rows south of the leaf buffer and drives only that buffer.
+The clock pin is a load of about 26 fF. Driven from the gate itself, it
+would see an edge of about 300 ps at SS and 195 ps at TT, against the 60 ps
+clock-pin slew limit and the macro's 227 ps maximum transition, and the
+gate's delay would spread by about 80 ps from SS to FF, more than the 50 ps
+hold offset at the macro inputs (R19).
+
+The gate moves the macro's clock arrival later by its own delay. The delay
+buffers ahead of the register tree balance the branch again at FF, so that
+the macro clock still arrives about 50 ps before the registers that launch
+the macro inputs. In the first layout of the changed partition, a trial run
+and not a release run, the macro clock pins saw a slew of 44 ps at SS, and
+the gate enables met setup at SS with 178 ps or more.
+
+17.5 Partition registers
+------------------------
+
+The registers that carry a slot through the partition are listed below with
+the condition on which each loads. The stage B, command and decision
+registers were already gated in release 1.0.
+
+=====================================  ===========================  ==============================
+register                               loads                        gate
+=====================================  ===========================  ==============================
+ingress registers                      every cycle                  none
+``hash_key``, ``hash_bucket``          on an acting slot            ``u_stage_gate``
+``access_key``                         on an acting slot            ``u_access_gate``
+``read_key``                           on an acting slot            ``u_read_gate``
+stage B read registers                 after a read                 ``u_way0_gate``, ``u_way1_gate``,
+                                                                    ``u_action_gate``
+command and decision registers         on a check                   ``u_command_gate``,
+                                                                    ``u_decision_gate``
+``lookup_hit``, ``lookup_priority``,   every slot                   none
+``lookup_action``, ``check_status``
+=====================================  ===========================  ==============================
+
+The ingress registers keep loading on every cycle, because an enable decoded
+from the slot pins does not fit the partition's 241 ps share of the slot
+crossing (section 9.3). The slot reaches the pins 700 ps after the mean
+clock, and the pin wire and the ingress register take 224 of the 241 ps. A
+decode of ``slot_kind`` and ``slot_tuple`` adds 50 to 90 ps of logic and
+spread, and the gate's setup 45 to 55 ps more. With 319 to 369 ps in all,
+the crossing into the far columns would fail flat timing by about 100 ps
+(R18). Gating therefore starts one stage later, from the registered slot
+kind and tuple.
+
+The output registers also load on every slot. On a slot that does not act
+they take no hit and no status, so they are known from the first slot after
+reset, and the merge sees a defined result from every partition on every
+slot. Their payload has no reset. Gated on acting slots, it would stay
+unknown through the four-state reset check, and an enable stuck high would
+change only partition outputs that the top's ports never show (R21).
+
+Every gate added in release 1.1 is open while reset is asserted. A register
+with a synchronous reset behind a gate that is closed in reset would never
+be reset.
+
+17.6 Top level
+--------------
+
+Two register banks of the top that loaded through an enable in release 1.0
+now load behind clock gates, which are open while reset is asserted. They
+are listed below.
+
+=====================================  ==========================  ==========================================
+register bank                          gate                        loads
+=====================================  ==========================  ==========================================
+link launch register ``link_data``     ``u_link_gate``             on a send over the result link
+receive entries of the result port     ``g_entry[*].u_gate``       when the link writes that entry
+=====================================  ==========================  ==========================================
+
+The skid registers of the output queues keep their enable and get no gate,
+because they load whenever they are empty, which is nearly every cycle. The
+slot bus is unchanged. The queues, the key broadcast, the slot arbiter's
+entries, the priority capture registers and the destination table were
+already gated in release 1.0.
+
+17.7 Leakage
+------------
+
+Leakage is 0.66 mW of a partition's 44.18 mW at TT. Cells are moved to a
+higher threshold voltage on the routed databases only where a run record
+shows the saving to be worth a run.
+
+17.8 Measured figures
+---------------------
+
+The power of each level under release 1.1, by the classes of section 17.1
+and against the goals of section 17.2, is measured by sign-off's power check
+on the workload at TT and recorded in ``runs/power-1.1.rst``. The setup of
+the gate enables at SS, the macro clock-pin slew and the hold at the macro
+inputs at FF of the routed partition are recorded in
+``runs/release-1.1.rst``.

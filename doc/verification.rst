@@ -55,12 +55,17 @@ The Python model (``model/mfc_model.py``) is a second reference, written from
 the same specification, and ``tests/cases/generate.py`` writes the directed
 cases with its expected results.
 
+The testbench and its stimulus are locked from release 1.1. A new run is
+added in a new file, and the locked files are not changed.
+
 2. Figures
 ==========
 
 The figures below are from the sign-off command's runs on the RTL with the
 result port at the east edge (section 16 of the specification), before its
-commit; the mutant figures are those of the default draw.
+commit; the mutant figures are those of the default draw. They are figures of
+release 1.0. Those of release 1.1, with the clock gating of section 17 of the
+specification, are recorded in ``runs/release-1.1.rst``.
 
 =====================================  ============================  ===========
 figure                                 value                         bar
@@ -142,7 +147,28 @@ take SE through inverter pairs. The spoiled netlists give ``scan_in[16]`` the D
 pin of a scan flop as a load, tie one SE pin to a functional net and feed
 ``scan_out[16]`` from ``cmd_valid``, and each fails on its own property.
 
-5. Known Gaps
+5. Power Recovery
+=================
+
+Findings R18 to R21 of *Harmony-MFC Megaflow Cache: Design Review* come from
+the power recovery of release 1.1 (section 17 of the specification). The
+runs and checks that cover them are listed below.
+
+=======  ===================================================  =================================
+finding  cover                                                run
+=======  ===================================================  =================================
+R18      flat timing of the slot crossings into ``u_tuple3``  ``make flat-timing``
+         and ``u_tuple7`` at SS and FF, with the top's and
+         the partition's shares both held
+R19      the partition's clock and electrical checks at       sign-off of ``tuple_engine``
+         every corner, and hold at the macro inputs at FF
+R20      ``clear`` and the prefill of every run, with the     gate-level simulation of the
+         macro clock gates in the netlist                     sign-off
+R21      four-state reset check of the RTL and synthesized    ``make checks``, mutant runs of
+         netlists of both levels, and the mutant runs         the sign-off
+=======  ===================================================  =================================
+
+6. Known Gaps
 =============
 
 The following are not covered, or covered only in part.
@@ -178,3 +204,6 @@ The following are not covered, or covered only in part.
   Only the layout's timing of that input shows it.
 - The ``resets`` run drives a 12 ns ``rst_n`` pulse, below the 16 ns minimum
   of the interface, so it tests a reset shorter than the one specified.
+- A clock gate of release 1.1 held open changes power only, never a port, so
+  neither the testbench nor the mutants can catch it. Only sign-off's power
+  figure shows it.
