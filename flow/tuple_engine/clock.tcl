@@ -39,6 +39,12 @@ set clock_cluster_span 40
 clock_tree_synthesis {*}[flow_hook tree_options $clock_max_skew] \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_span
 
+# ------------------------------------------------------------------------------
+# Scan chains by leaf
+# ------------------------------------------------------------------------------
+source $flow_root/flow/lib/scan_leaves.tcl
+stitch_chains_by_leaf
+
 set clock_port [[block] findBTerm clk]
 set root_buffer ""
 foreach iterm [[$clock_port getNet] getITerms] {
