@@ -111,6 +111,44 @@ while {[llength $frontier] > 0} {
   }
 }
 
+# A cell fed only by the stage that drives a port stands with the stage too.
+# Synthesis puts an inverter between some result registers, whose scan flops
+# have only QN, and their ports; left in the west column, each took a wire
+# across the die and back, and the result outputs missed setup by 359 ps.
+foreach inst [[block] getInsts] {
+  if {[dict exists $stage_set $inst] || [is_register $inst] || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  set to_port    0
+  set from_stage 1
+  set inputs     0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {[$iterm isOutputSignal]} {
+      if {[llength [$net getBTerms]] > 0} {
+        set to_port 1
+      }
+    } elseif {[$iterm isInputSignal]} {
+      incr inputs
+      set driven 0
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal] && [dict exists $stage_set [$other getInst]]} {
+          set driven 1
+        }
+      }
+      if {!$driven} {
+        set from_stage 0
+      }
+    }
+  }
+  if {$to_port && $from_stage && $inputs > 0} {
+    dict set stage_set $inst 1
+  }
+}
+
 # Logic in front of the stage that also feeds the west column would pull the
 # two ends together, so the stage must not share any.
 foreach inst [dict keys $stage_set] {
