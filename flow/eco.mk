@@ -104,7 +104,7 @@ eco-outline-tuple_engine: $(ECO_TE)/final.def $(BUILD)/tuple_engine/final.def
 # ------------------------------------------------------------------------------
 # The route stage with the boxes and capacity cuts of one of the trials in
 # flow/tuple_engine/eco_setup.tcl; it writes to trials/NAME alone.
-ECO_TRIALS := incremental mouth mouth_cut wide_cut band
+ECO_TRIALS := incremental mouth mouth_cut wide_cut band band_cut south_half
 
 $(addprefix eco-route-trial-,$(ECO_TRIALS)): eco-route-trial-%: $(ECO_TE)/placed.odb
 	$(call layout,tuple_engine,flow/tuple_engine/eco_route.tcl,$(ECO_TE)/trials/$*.log,$(ECO_TE_VARS) ECO_TRIAL=$*)

@@ -176,7 +176,7 @@ proc eco_inside {inst box} {
 # Frozen cells are locked while the new ones are spread and legalized, and
 # placed again after, so that later steps see the status they had. The new
 # cells are spread with room for their wires, with the netlist left as it is
-# and a site of room on each side. With the south band closed to them they
+# and eco_padding sites of room on each side. With the south band closed to them they
 # took the channels, and the hash stage missed setup by 623 ps after repair,
 # so they stay in the band beside the gates they replace.
 proc eco_lock {frozen} {
@@ -196,17 +196,33 @@ proc eco_unlock {locked} {
   }
 }
 
-proc eco_place {frozen density} {
+proc eco_pad {frozen padding} {
+  set kept [dict create]
+  foreach inst $frozen {
+    dict set kept [$inst getName] 1
+  }
+  set new_cells {}
+  foreach inst [[block] getInsts] {
+    if {![dict exists $kept [$inst getName]] && ![[$inst getMaster] isBlock]} {
+      lappend new_cells $inst
+    }
+  }
+  set_placement_padding -instances $new_cells -left $padding -right $padding
+}
+
+proc eco_place {frozen density padding} {
   set locked [eco_lock $frozen]
   global_placement -incremental -density $density -routability_driven \
-    -keep_resize_below_overflow 0 -pad_left 1 -pad_right 1 -random_seed $::seed
+    -keep_resize_below_overflow 0 -pad_left $padding -pad_right $padding -random_seed $::seed
+  eco_pad $frozen $padding
   detailed_placement
   eco_unlock $locked
   check_placement -verbose
 }
 
-proc eco_legalize {frozen} {
+proc eco_legalize {frozen padding} {
   set locked [eco_lock $frozen]
+  eco_pad $frozen $padding
   detailed_placement
   eco_unlock $locked
   check_placement -verbose

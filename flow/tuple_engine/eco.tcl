@@ -85,7 +85,7 @@ foreach gate [eco_gate_clocks $new_cells $frozen_gates] {
 # ------------------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------------------
-eco_place $frozen $place_density
+eco_place $frozen $place_density $eco_padding
 
 set inside 0
 foreach inst $new_cells {
@@ -101,7 +101,7 @@ foreach inst [eco_new_cells $places] {
   }
 }
 puts "eco: seed clock leaves drive [join $leaf_counts {, }] registers"
-eco_legalize $frozen
+eco_legalize $frozen $eco_padding
 
 set chain_flops [eco_chain_flops $frozen clk]
 eco_scan_enables $seed_flops $chain_flops
@@ -122,7 +122,7 @@ if {$released} {
   port_paths restored
 }
 eco_release_frozen $held
-eco_legalize $frozen
+eco_legalize $frozen $eco_padding
 set placed [eco_worst_setup $hash_stage]
 puts [format "eco: placed, hash stage %.1f ps on estimates" $placed]
 

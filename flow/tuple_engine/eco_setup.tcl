@@ -26,6 +26,12 @@ set routed_margin 20
 # path to 10 ps.
 set port_margin 10
 
+# Sites of room on each side of a new cell, in its global and detailed
+# placement. On the power-recovered partition, with the south band's capacity
+# cut below, the first route left 4,789 markers with one site and none with
+# two; with two sites and no such cut it left 4,889.
+set eco_padding 2
+
 # Seed clock: an ICGx4 gate and a BUFx4f leaf for every 12 registers at most
 # that stand closer than 15 um to each other
 set gate_master     ICGx4_ASAP7_75t_L
@@ -43,17 +49,27 @@ set leaf_gap        15.0
 set reroute_boxes {{0 0 147.4 14} {55 14 100 25}}
 
 # Global routing capacity taken away, as {box} layer share: over u_way1_low
-# and the channel beside it, just above the reserved M6 band.
-set route_adjustments {
+# and the channel beside it, just above the reserved M6 band, and on M2 and
+# M4 in the south band below u_way1_low and the channel mouth, whose pins
+# took the router's markers on the power-recovered partition.
+set mouth_adjustments {
   {55 30 80 60} M6 0.7
   {55 30 80 60} M5 0.3
 }
+set south_adjustments {
+  {55 0 80 15} M2 0.3
+  {55 0 80 15} M4 0.3
+}
+set route_adjustments [concat $mouth_adjustments $south_adjustments]
 
 # Route trials (make eco-route-trial-NAME), each with its own boxes and
 # capacity cuts, run through the route stage and its repair
 set route_trials [dict create \
   incremental [dict create boxes {}                 adjust {}] \
   mouth       [dict create boxes {{55 0 100 20}}    adjust {}] \
-  mouth_cut   [dict create boxes {{55 0 100 20}}    adjust $route_adjustments] \
-  wide_cut    [dict create boxes {{25 0 120 25}}    adjust $route_adjustments] \
-  band        [dict create boxes $reroute_boxes     adjust {}]]
+  mouth_cut   [dict create boxes {{55 0 100 20}}    adjust $mouth_adjustments] \
+  wide_cut    [dict create boxes {{25 0 120 25}}    adjust $mouth_adjustments] \
+  band        [dict create boxes $reroute_boxes     adjust {}] \
+  band_cut    [dict create boxes $reroute_boxes     adjust $mouth_adjustments] \
+  south_half  [dict create boxes $reroute_boxes     adjust [concat $mouth_adjustments \
+                                                      {{55 0 80 15} M2 0.5 {55 0 80 15} M4 0.5}]]]
