@@ -29,7 +29,7 @@ set port_margin 10
 # Sites of room on each side of a new cell, in its global and detailed
 # placement. On the power-recovered partition, with the south band's capacity
 # cut below, the first route left 4,789 markers with one site and none with
-# two; with two sites and no such cut it left 4,889.
+# two; with two sites and no such cut it left 2,312.
 set eco_padding 2
 
 # Seed clock: an ICGx4 gate and a BUFx4f leaf for every 12 registers at most
