@@ -238,6 +238,11 @@ include tools/clock_levels.mk
 include tools/hold_ends.mk
 
 # ------------------------------------------------------------------------------
+# Power by class, unit and clock gate, from a sign-off run
+# ------------------------------------------------------------------------------
+include scripts/power.mk
+
+# ------------------------------------------------------------------------------
 # Hand-off views and the late change
 # ------------------------------------------------------------------------------
 include flow/handoff.mk
