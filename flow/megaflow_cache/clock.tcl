@@ -53,34 +53,93 @@ set clock_cluster_span 30
 clock_tree_synthesis {*}[flow_hook tree_options $clock_max_skew] \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_span
 
-# Result port stage: a root buffer at the stage's middle and a tree below it.
-# The root joins the trunk further down.
+# Result port stage: a root buffer at the stage's middle and trees below it.
+# The root joins the trunk further down. The receive entries hang on clock
+# gates, and the tree builder neither builds a tree behind a gate that it is
+# not given nor balances gated branches against free ones. Built as one tree
+# with the gated nets listed, the fix stage then put some 130 cells into the
+# stage and routed 828 nets again, which left 2,614 markers at the west
+# column's edge. So the gates hang on the root, each with its own tree, the
+# other registers on a buffer of their own with a tree, and delay buffers
+# ahead of that buffer bring both to one arrival.
 set stage_box    [lindex [[[block] findRegion result_port] getBoundaries] 0]
 set stage_x      [to_um [expr {([$stage_box xMin] + [$stage_box xMax]) / 2}]]
 set stage_y      [to_um [expr {([$stage_box yMin] + [$stage_box yMax]) / 2}]]
-# The receive entries hang on the stage's clock gates, whose nets are listed
-# to the tree builder with the root's, since it builds no tree behind a gate
-# that it is not given.
 set clock_net    [[[block] findBTerm clk] getNet]
-set stage_loads  {}
-set gated_nets   {}
+set gate_loads     {}
+set register_loads {}
+set gated_nets     {}
 foreach entry $stage_clock_pins {
   lassign $entry pin net_name
   set net [[block] findNet $net_name]
   $pin connect $net
-  if {$net eq $clock_net} {
-    lappend stage_loads [get_pins [string map {[ \\[ ] \\]} [[$pin getInst] getName]]/CLK]
-  } elseif {[lsearch -exact $gated_nets $net_name] < 0} {
-    lappend gated_nets $net_name
+  set load [get_pins [string map {[ \\[ ] \\]} [[$pin getInst] getName]]/CLK]
+  if {$net ne $clock_net} {
+    if {[lsearch -exact $gated_nets $net_name] < 0} {
+      lappend gated_nets $net_name
+    }
+  } elseif {[string match ICG* [[[$pin getInst] getMaster] getName]]} {
+    lappend gate_loads $load
+  } else {
+    lappend register_loads $load
   }
 }
-insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $stage_loads -location [list $stage_x $stage_y] \
-  -buffer_name clk_result_root -net_name clk_result_root
-set stage_root [lindex [lsearch -all -inline [lmap inst [[block] getInsts] {$inst getName}] clk_result_root*] 0]
-set stage_net  [[[[block] findInst $stage_root] findITerm Y] getNet]
-clock_tree_synthesis {*}[flow_hook tree_options $clock_max_skew] -clk_nets [list [$stage_net getName] {*}$gated_nets] \
+if {[llength $gated_nets] > 0} {
+  clock_tree_synthesis {*}[flow_hook tree_options $clock_max_skew] -clk_nets $gated_nets \
+    -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_span
+}
+set register_buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $register_loads \
+  -location [list $stage_x $stage_y] -buffer_name clk_result_registers -net_name clk_result_registers]
+set register_net [[[[block] findInst [get_full_name $register_buffer]] findITerm Y] getNet]
+clock_tree_synthesis {*}[flow_hook tree_options $clock_max_skew] -clk_nets [$register_net getName] \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_span
-puts "clock: result port stage tree on its root and [llength $gated_nets] gated nets"
+set register_input [get_pins [get_full_name $register_buffer]/A]
+insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [concat $gate_loads $register_input] \
+  -location [list $stage_x $stage_y] -buffer_name clk_result_root -net_name clk_result_root
+set stage_root [lindex [lsearch -all -inline [lmap inst [[block] getInsts] {$inst getName}] clk_result_root*] 0]
+set root_input [[[block] findInst $stage_root] findITerm A]
+
+# Both groups are timed from the root, joined to clk for the while.
+proc stage_group_pins {gated} {
+  set pins {}
+  foreach entry $::stage_clock_pins {
+    set inst [[lindex $entry 0] getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    if {([lindex $entry 1] in $::gated_nets) == $gated} {
+      lappend pins [get_pins [string map {[ \\[ ] \\]} [$inst getName]]/CLK]
+    }
+  }
+  return $pins
+}
+set stage_delay_buffer BUFx4f_ASAP7_75t_L
+set stage_tolerance    8.0
+set stage_delays       0
+if {[llength $gated_nets] > 0} {
+  $root_input connect $clock_net
+  set_propagated_clock [all_clocks]
+  set last_gap 0.0
+  for {set step 0} {$step < 12} {incr step} {
+    estimate_parasitics -placement
+    set gated_mean [lindex [mean_arrival [stage_group_pins 1] slow clk] 0]
+    set free_mean  [lindex [mean_arrival [stage_group_pins 0] slow clk] 0]
+    set gap [expr {$gated_mean - $free_mean}]
+    if {$step == 0} {
+      puts [format "clock: result port entries %.1f ps after the stage's other registers before balancing" $gap]
+    }
+    if {$gap <= $stage_tolerance || ($step > 0 && $gap >= $last_gap)} {
+      break
+    }
+    set last_gap $gap
+    insert_buffer -buffer_cell $stage_delay_buffer -load_pins [get_pins [get_full_name $register_buffer]/A] \
+      -buffer_name clk_result_balance -net_name clk_result_balance
+    incr stage_delays
+  }
+  puts [format "clock: result port entries %.1f ps, other stage registers %.1f ps from the root at the slow corner, %d delay buffers" \
+    $gated_mean $free_mean $stage_delays]
+}
+puts "clock: result port stage tree on its root, its registers' buffer and [llength $gated_nets] gated nets"
 [[[block] findInst $stage_root] findITerm A] disconnect
 
 # ------------------------------------------------------------------------------
