@@ -263,7 +263,11 @@ if {[llength $case_ports] > 0} {
 #   library's driver (fix_fast_driver);
 # - the clk outputs take fix_output_hold more, for flat timing, whose
 #   reference is the mean over the registers of both levels (cmd_ready
-#   -7.4 ps at FF there, +47.7 ps in the top's sign-off, top-route-19).
+#   -7.4 ps at FF there, +47.7 ps in the top's sign-off, top-route-19);
+# - the registers behind each input of fix_extraction_hold take the hold
+#   that the layout tool's extraction reads there over sign-off's
+#   (runs/top-hold-gap.rst). Repair keeps setup, so it pads these ends only
+#   as far as their setup slack allows.
 # The trunk nets into the partitions are held from repair, and released for
 # this repair alone, so that a near partition's pin gets its padding on its
 # own branch.
@@ -283,6 +287,29 @@ if {[llength $output_ports] == 0} {
 set_output_delay -min [expr {-$fix_output_hold}] {*}[at_mean_arrival clk] $output_ports
 puts [format "fix: inputs driven by %s of %s, %d clk outputs take %.1f ps more hold" \
   $driver_cell $driver_library [llength $output_ports] $fix_output_hold]
+
+set extraction_pins {}
+if {[info exists fix_extraction_hold]} {
+  foreach {port extra} $fix_extraction_hold {
+    set clock_pins {}
+    foreach end [get_fanout -from [get_ports $port] -endpoints_only -flat] {
+      set cells [get_cells -quiet -of_objects $end]
+      if {[llength $cells] == 0} {
+        continue
+      }
+      set clock_pin [get_pins -quiet [string map {[ \\[ ] \\]} [get_full_name $cells]]/CLK]
+      if {$clock_pin ne ""} {
+        lappend clock_pins $clock_pin
+      }
+    }
+    if {[llength $clock_pins] == 0} {
+      error "fix: no register captures $port"
+    }
+    set_clock_uncertainty -hold [expr {$hold_uncertainty + $extra}] $clock_pins
+    lappend extraction_pins {*}$clock_pins
+    puts [format "fix: %d registers behind %s take %.1f ps more hold" [llength $clock_pins] $port $extra]
+  }
+}
 
 set held_patterns {}
 foreach {kind patterns clock extra} $budget_hold {
@@ -323,6 +350,9 @@ if {[flow_hook hold_repair $fix_hold_margin] eq ""} {
 }
 foreach net $held_inputs {
   $net setDoNotTouch 1
+}
+if {[llength $extraction_pins] > 0} {
+  unset_clock_uncertainty -hold $extraction_pins
 }
 budget_hold off
 read_constraints_after_tree

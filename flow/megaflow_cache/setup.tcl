@@ -112,11 +112,22 @@ set fix_budget_hold {
 # over both levels' registers came 55 ps after the top's own at FF
 # (top-route-19; cmd_ready read -7.4 ps there and +47.7 ps in the top's
 # sign-off). 60 ps padded status_code with a delay cell that then missed
-# setup at SS by 3.3 ps in flat timing.
+# setup at SS by 3.3 ps in flat timing. The command outputs (cmd_ready,
+# status_valid, status_code) take only the margin now: on the
+# power-recovered top the 50 ps put two delay cells on status_code[2], 131 ps
+# at SS, and flat timing missed setup there by 23.9 ps (run top-p3), while
+# the mean over both levels came within 3 ps of the top's own at FF. Without
+# them flat hold keeps +4.5 ps (run top-p4). 20 ps on every output left the
+# fix stage's route with 27 markers at the west column's edge.
 set fix_fast_driver {BUFx4_ASAP7_75t_L asap7sc7p5t_INVBUF_LVT_FF_nldm_211120}
-set fix_hold_outputs {key_ready result_valid result_tag* result_hit result_action* result_dest* cmd_ready
-                      status_valid status_code*}
+set fix_hold_outputs {key_ready result_valid result_tag* result_hit result_action* result_dest*}
 set fix_output_hold 50
+
+# The layout tool's extraction reads the east clock trunk 16.5 ps faster than
+# sign-off's, and hold at the result port's registers behind result_ready up
+# to 19.2 ps better (runs/top-hold-gap.rst). The fix stage gives those ends
+# the larger gap on top of its margin.
+set fix_extraction_hold {result_ready 19.2}
 
 # The ECO assembly puts eco_hold_buffer ahead of each register behind an
 # input listed here whose hold at FF reads under the given ps
