@@ -91,3 +91,10 @@ release4-te,tuple_engine,final,29.4,0.0,10.0,,0,1428.1,7700,1.2,2026-12-25,628af
 release4-top,megaflow_cache,final,25.3,0.0,10.7,,0,5075.5,26660,23.2,2026-12-25,628af82,release-1.0.rst,release 1.0; same files as release-top; SIGNOFF PASS under the release bars (30 checks); floorplan check and flat timing pass
 release4-eco-te,tuple_engine_eco,final,17.5,0.0,10.1,,0,1613.5,9419,10.8,2026-12-25,628af82,release-1.0.rst,release 1.0; late change routed incrementally; same files as eco-te-07; SIGNOFF PASS under the release bars (30 checks)
 release4-eco-top,megaflow_cache_eco,final,5.8,0.0,2.0,,0,5075.5,26661,23.2,2026-12-25,628af82,release-1.0.rst,release 1.0; same files as eco-top-07; SIGNOFF PASS under the release bars (31 checks; sign-off setup +26.4 ps and hold +1.6 ps); flat timing passes
+te-p1,tuple_engine,final,26.7,0.0,10.1,,0,1495.9,8413,2.2,2026-12-25,b0fca1a,power-recovery.rst,macro clock gates and gated key registers; 2010 hold cells; sign-off passes but record (setup +25.1 ps hold +8.8 ps; 37.66 mW)
+te-p2,tuple_engine,final,28.3,0.0,10.1,,0,1428.7,7541,2.6,2026-12-25,bb489fd,power-recovery.rst,scan chains stitched again by leaf; 1176 hold cells; sign-off passes but record (setup +29.5 ps hold +7.0 ps; 37.53 mW)
+eco-te-p2,tuple_engine_eco,final,13.1,0.0,10.1,,0,,,,2026-12-25,0ff6688,power-recovery.rst,late change on te-p2; two sites of padding and 30% of M2 and M4 cut below the channel mouth; first route 0 markers; hash stage +26.6 ps
+top-p1,megaflow_cache,groute_repaired,-470.2,-7156.4,-1.0,,,4854.6,23724,27.4,2026-12-25,1bf77e1,power-recovery.rst,gated result port entries; 20 output inverters outside the stage took credit wires; fix stage 1155 markers
+top-p2,megaflow_cache,groute_repaired,-93.5,-760.1,0.9,,,4840.8,24137,24.3,2026-12-25,40d3e53,power-recovery.rst,stage tree in one run with the gated nets; fix stage 2614 markers at the west column's edge
+top-p3,megaflow_cache,final,26.0,0.0,-4.0,,0,4965.1,25217,24.4,2026-12-25,9b81642,power-recovery.rst,stage gates on the root; sign-off passes but levels and record (setup +7.8 ps hold +11.7 ps; 327.39 mW); flat setup -23.9 ps at status_code[2]
+top-p4,megaflow_cache,final,26.2,0.0,-4.1,,0,4964.6,25211,24.4,2026-12-25,efa98b8,power-recovery.rst,command outputs take only the fix margin; fix stage 0 markers; flat timing passes; late change's assembly 0 markers
