@@ -359,6 +359,49 @@ read_constraints_after_tree
 release_added_cells
 
 # ------------------------------------------------------------------------------
+# Slew after hold repair
+# ------------------------------------------------------------------------------
+# Hold repair hangs delay cells on register outputs, and where the west
+# column is full they stand in the channel beside it, away from their
+# drivers: two on the scan path of destination table registers saw 326 and
+# 320 ps at SS in sign-off against 320 ps (run top-p4). A net that drives a
+# cell added here with an input over fix_slew_limit on placement estimates
+# gets a buffer beside its driver.
+set fix_slew_buffer BUFx4f_ASAP7_75t_L
+estimate_parasitics -placement
+set slow_nets [dict create]
+foreach inst [[block] getInsts] {
+  if {[dict exists $cells_before [$inst getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set name [string map {[ \\[ ] \\]} [$inst getName]]/[[$iterm getMTerm] getName]
+    if {[get_property [get_pins $name] slew_max] > $fix_slew_limit} {
+      dict set slow_nets [[$iterm getNet] getName] [$iterm getNet]
+    }
+  }
+}
+dict for {name net} $slow_nets {
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq ""} {
+    error "fix: net $name over the slew limit has no driving cell"
+  }
+  insert_buffer -buffer_cell $fix_slew_buffer -net [get_nets [string map {[ \\[ ] \\]} $name]] \
+    -location [inst_centre $driver] -buffer_name slew_buffer -net_name slew_buffer_net
+  dict set rerouted_nets $name 1
+}
+puts [format "fix: %d nets into cells added here over %.0f ps, a buffer beside each driver" \
+  [dict size $slow_nets] $fix_slew_limit]
+
+# ------------------------------------------------------------------------------
 # Placement of the changed cells
 # ------------------------------------------------------------------------------
 # Cells that kept their master stay where they are.
