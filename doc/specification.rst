@@ -1061,14 +1061,33 @@ slot bus is unchanged. The queues, the key broadcast, the slot arbiter's
 entries, the priority capture registers and the destination table were
 already gated in release 1.0.
 
-17.7 Leakage
+The result port stage at the east edge has a clock tree of its own (section
+8.3). Its entry gates hang directly on the stage's root buffer, each with a
+tree below it, and the stage's other registers hang on a buffer of their
+own behind delay buffers, so that both groups see the clock at one time
+within 8 ps at SS. The tree builder balances no gated branch against a free
+one when it is given the nets, and the stage came out unbalanced when it
+was built in one run. A cell that is fed only by the stage and drives a port
+is placed with the stage, because synthesis leaves an inverter between some
+result registers and their ports once the entries are gated.
+
+17.7 Scan chains
+----------------
+
+At both levels the scan chains are stitched by location before the clock
+tree and stitched again by clock leaf once the tree stands. In the partition
+the gated key banks sit on trees of their own, and a chain that crossed from
+one bank's leaves to another's took some 300 hold cells on its scan inputs,
+which stitching by leaf removes.
+
+17.8 Leakage
 ------------
 
 Leakage is 0.66 mW of a partition's 44.18 mW at TT. Cells are moved to a
 higher threshold voltage on the routed databases only where a run record
 shows the saving to be worth a run.
 
-17.8 Measured figures
+17.9 Measured figures
 ---------------------
 
 The power of each level under release 1.1, by the classes of section 17.1

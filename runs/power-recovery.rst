@@ -120,8 +120,14 @@ top-p3    gates on the stage's root, the      fix stage 0 markers; sign-   two d
           and delay buffers of their own      and ``record``; flat timing  hold on status_code[2]
           (commit ``9b81642``)                setup -23.9 ps at            (131 ps at SS)
                                               ``status_code[2]``
-top-p4    command outputs take only the fix   fix stage 0 markers in one   
-          stage's margin (commit ``efa98b8``) call; flat timing passes
+top-p4    command outputs take only the fix   fix stage 0 markers in one   two hold cells beside
+          stage's margin (commit ``efa98b8``) call; flat timing passes;    the full west column,
+                                              sign-off slew 326 and 320    far from their driver
+                                              ps at SS against 320 ps
+top-p5    a buffer beside the driver of a     fix stage 0 markers after    
+          net over the slew limit into a      three calls; flat timing
+          cell that the fix stage added       passes; sign-off's
+          (commit ``5f97d08``)                electrical check passes
 ========  ==================================  ===========================  ========================
 
 In top-p3 the stage's entries came 5.0 ps after its other registers at SS
@@ -141,7 +147,17 @@ hold +4.5 ps). The late change's assembly on it found 57 markers on the new
 abstract, routed their 41 nets again to 0 markers, and added no cell. The
 four own checks (scan shift, four-state reset, SLVT share, scan exceptions)
 and the top's floorplan check passed on top-p4, each failing on its spoiled
-case. Sign-off of top-p4 was left to the release run.
+case. Its sign-off found the two slew misses of the table and was stopped
+there.
+
+top-p5 ran the new fix stage on the same routed database. On placement
+estimates the new step found no net over its 300 ps limit and added no
+buffer, yet the detailed route of the changed nets differed (2, 2, then 0
+markers over three calls) and sign-off's electrical check, run alone, passed
+at every corner. The step therefore guards against the misses of top-p4 only
+where the estimates see them, and the routed slew of such nets is still
+judged by sign-off alone. Flat timing passed (setup +27.8 ps at SS, hold
++3.3 ps).
 
 5. Not Run
 ==========

@@ -97,4 +97,5 @@ eco-te-p2,tuple_engine_eco,final,13.1,0.0,10.1,,0,,,,2026-12-25,0ff6688,power-re
 top-p1,megaflow_cache,groute_repaired,-470.2,-7156.4,-1.0,,,4854.6,23724,27.4,2026-12-25,1bf77e1,power-recovery.rst,gated result port entries; 20 output inverters outside the stage took credit wires; fix stage 1155 markers
 top-p2,megaflow_cache,groute_repaired,-93.5,-760.1,0.9,,,4840.8,24137,24.3,2026-12-25,40d3e53,power-recovery.rst,stage tree in one run with the gated nets; fix stage 2614 markers at the west column's edge
 top-p3,megaflow_cache,final,26.0,0.0,-4.0,,0,4965.1,25217,24.4,2026-12-25,9b81642,power-recovery.rst,stage gates on the root; sign-off passes but levels and record (setup +7.8 ps hold +11.7 ps; 327.39 mW); flat setup -23.9 ps at status_code[2]
-top-p4,megaflow_cache,final,26.2,0.0,-4.1,,0,4964.6,25211,24.4,2026-12-25,efa98b8,power-recovery.rst,command outputs take only the fix margin; fix stage 0 markers; flat timing passes; late change's assembly 0 markers
+top-p4,megaflow_cache,final,26.2,0.0,-4.1,,0,4964.6,25211,24.4,2026-12-25,efa98b8,power-recovery.rst,command outputs take only the fix margin; fix stage 0 markers; flat timing passes; late change's assembly 0 markers; sign-off slew 326 ps at SS on a hold cell (limit 320)
+top-p5,megaflow_cache,final,25.9,0.0,-5.5,,0,,,,2026-12-25,5f97d08,power-recovery.rst,fix stage slew step after hold repair (no net found on estimates); 0 markers after three router calls; flat timing passes; sign-off electrical passes
