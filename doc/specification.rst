@@ -1090,9 +1090,23 @@ shows the saving to be worth a run.
 17.9 Measured figures
 ---------------------
 
+The gate timing below is taken from the routed partition of the record run
+of release 1.1 (``runs/release-1.1.rst``), on the flow's extraction. The
+enable of a macro gate is launched from registers on the register tree and
+must arrive before the gate's clock, which runs about 100 ps ahead of the
+registers at SS (the macro offset of section 5.3).
+
+================================  ===========  ==========  ==========
+item                              SS setup     FF hold     limit
+================================  ===========  ==========  ==========
+macro gate enables                +181.1 ps    +175.3 ps   0 or more
+key register gate enables         +289.8 ps    +100.0 ps   0 or more
+macro inputs                      +279.1 ps    +38.4 ps    0 or more
+macro clock-pin slew at SS        44.3 ps                  60 ps
+macro offset at FF                55.1 ps                  50 ps
+================================  ===========  ==========  ==========
+
 The power of each level under release 1.1, by the classes of section 17.1
-and against the goals of section 17.2, is measured by sign-off's power check
-on the workload at TT and recorded in ``runs/power-1.1.rst``. The setup of
-the gate enables at SS, the macro clock-pin slew and the hold at the macro
-inputs at FF of the routed partition are recorded in
-``runs/release-1.1.rst``.
+and against the goals of section 17.2, is recorded in
+``runs/power-1.1.rst``. A partition takes 37.53 mW, of which the stated
+macro power is still 23.00 mW and the macros' own Liberty power 9.17 mW.
