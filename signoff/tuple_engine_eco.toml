@@ -18,33 +18,35 @@ gds   = "build/tuple_engine_eco/final.gds"
 # sequential cells. The netlist patch removes gates and repeaters of the old
 # hash cones, named here as the patch of the present synthesis leaves them.
 # The layout database of the flow is read from its DEF.
+# The except list is written by scripts/frozen_except.py from the cells that the
+# change's netlist patch removed (build/tuple_engine_eco/reports/eco/cells_removed.txt).
 [frozen]
 start  = "build/tuple_engine/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_registers.seed*", "u_registers.u_seed_gate*",
-          "_07320_", "_07321_", "_07322_", "_07336_", "_07337_", "_07341_", "_07355_", "_07356_",
-          "_07365_", "_07366_", "_07379_", "_07384_", "_07385_", "_07392_", "_07393_", "_07401_",
-          "_07409_", "_07414_", "_07415_", "_07416_", "_07419_", "_07427_", "_07433_", "_07434_",
-          "_07435_", "_07442_", "_07446_", "_07453_", "_07454_", "_07466_", "_07467_", "_07505_",
-          "_07508_", "_07509_", "_07521_", "_07533_", "_07534_", "_07538_", "_07539_", "_07554_",
-          "_07555_", "_07565_", "_07578_", "_07579_", "_07580_", "_07581_", "_07588_", "_07589_",
-          "_07595_", "_07612_", "_07613_", "_07623_", "_07624_", "_07631_", "_07632_", "_07638_",
-          "_07645_", "_07654_", "_07655_", "_07656_", "_07657_", "_07658_", "_07659_", "_07665_",
-          "_07684_", "_07687_", "_07706_", "_07709_", "_07713_", "_07714_", "_07715_", "_07721_",
-          "_07727_", "_07728_", "_07734_", "_07735_", "_07736_", "_07738_", "_07739_", "_07740_",
-          "_07747_", "_07751_", "_07752_", "_07754_", "_07764_", "_07765_", "_07766_", "_07769_",
-          "_07771_", "_07772_", "_07774_", "_07776_", "_07777_", "_07778_", "_07781_", "_07784_",
-          "_07785_", "_07789_", "_07790_", "_07791_", "_07795_", "_07798_", "_07799_", "_07800_",
-          "_07801_", "_07804_", "_07805_", "_07806_", "_07809_", "_07810_", "_07811_", "_07815_",
-          "_07816_", "_07820_", "_07821_", "_07822_", "_07823_", "_07824_", "_07825_", "_07830_",
-          "_07832_", "_07833_", "_07834_", "_07840_", "_07841_", "_07842_", "_07843_", "_07846_",
-          "_07847_", "_07848_", "_07849_", "_07850_", "_07851_", "_07852_", "_07853_", "_07854_",
-          "_07855_", "_07856_", "_07857_", "_07859_", "_07860_", "_07861_", "_07862_", "_07863_",
-          "_07866_", "_07868_", "_07869_", "_07870_", "_07871_", "_07872_", "_07873_", "_07874_",
-          "_07875_", "_07876_", "_07877_", "_07878_", "_07879_", "_07880_", "_07881_", "_08180_",
-          "_08181_", "_08182_", "_08183_", "rebuffer1165", "rebuffer1171", "rebuffer1172", "rebuffer1173", "rebuffer1181",
-          "rebuffer1182", "rebuffer1184", "rebuffer1190", "rebuffer1193", "rebuffer1194", "rebuffer451", "rebuffer555"]
-reason = "the late change adds the seed register, its clock gate and leaf buffers, and its netlist patch removes 175 gates and repeaters of the old hash cones"
+except = ["u_registers.seed*", "u_registers.u_seed_gate*", "_07301_", "_07314_", "_07317_", "_07321_", "_07325_", "_07334_",
+          "_07338_", "_07339_", "_07340_", "_07352_", "_07353_", "_07364_", "_07372_", "_07373_",
+          "_07390_", "_07400_", "_07401_", "_07402_", "_07405_", "_07413_", "_07420_", "_07421_",
+          "_07428_", "_07432_", "_07440_", "_07467_", "_07468_", "_07478_", "_07489_", "_07490_",
+          "_07492_", "_07493_", "_07505_", "_07506_", "_07509_", "_07513_", "_07514_", "_07527_",
+          "_07532_", "_07536_", "_07537_", "_07538_", "_07539_", "_07540_", "_07551_", "_07559_",
+          "_07565_", "_07567_", "_07569_", "_07570_", "_07577_", "_07578_", "_07579_", "_07589_",
+          "_07593_", "_07600_", "_07602_", "_07603_", "_07609_", "_07610_", "_07617_", "_07618_",
+          "_07623_", "_07630_", "_07636_", "_07637_", "_07638_", "_07639_", "_07645_", "_07653_",
+          "_07668_", "_07669_", "_07670_", "_07671_", "_07687_", "_07694_", "_07695_", "_07696_",
+          "_07697_", "_07703_", "_07705_", "_07708_", "_07709_", "_07715_", "_07716_", "_07717_",
+          "_07719_", "_07720_", "_07721_", "_07722_", "_07726_", "_07729_", "_07732_", "_07733_",
+          "_07740_", "_07741_", "_07747_", "_07748_", "_07751_", "_07757_", "_07758_", "_07759_",
+          "_07762_", "_07764_", "_07765_", "_07767_", "_07769_", "_07770_", "_07771_", "_07775_",
+          "_07779_", "_07780_", "_07781_", "_07784_", "_07785_", "_07786_", "_07787_", "_07790_",
+          "_07791_", "_07792_", "_07796_", "_07797_", "_07801_", "_07802_", "_07803_", "_07804_",
+          "_07805_", "_07806_", "_07811_", "_07812_", "_07813_", "_07814_", "_07815_", "_07816_",
+          "_07817_", "_07822_", "_07823_", "_07824_", "_07825_", "_07826_", "_07827_", "_07830_",
+          "_07832_", "_07833_", "_07834_", "_07835_", "_07836_", "_07838_", "_07839_", "_07840_",
+          "_07841_", "_07843_", "_07844_", "_07845_", "_07846_", "_07847_", "_07848_", "_07849_",
+          "_07851_", "_07852_", "_07853_", "_07854_", "_07855_", "_07856_", "_07857_", "rebuffer1106",
+          "rebuffer1169", "rebuffer1204", "rebuffer1243", "rebuffer1244", "rebuffer1245", "rebuffer1246", "rebuffer476", "remap1305",
+          "remap1306", "remap1308"]
+reason = "the late change adds the seed register, its clock gate and leaf buffers, and its netlist patch removes 176 gates and repeaters of the old hash cones"
 
 # ============================================================================
 # Macros
