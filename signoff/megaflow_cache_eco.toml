@@ -24,8 +24,8 @@ gds   = "build/megaflow_cache_eco/final.gds"
 [frozen]
 start  = "build/megaflow_cache/final.def"
 keep   = ["ports", "netlist", "placement", "clock_tree", "pins", "pin_order", "outline"]
-except = ["eco_hold_input*", "u_result_port.result_data*"]
-reason = "the late change is inside the partition, which keeps its abstract's pins and outline; the assembly adds only hold buffers ahead of result port registers behind result_ready, whose hold the new views leave under the flow's margin"
+except = ["eco_slew_buffer*", "u_destination_table.g_list?31?.list_register?11?*"]
+reason = "the late change is inside the partition, which keeps its abstract's pins and outline; the assembly adds only a buffer beside a destination table register whose net into a hold cell of the fix stage reads over the slew limit with the new views"
 
 # ============================================================================
 # Macros

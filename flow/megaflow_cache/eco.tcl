@@ -325,6 +325,45 @@ if {[llength $hold_pins] > 0 && [llength $missed] == 0} {
 }
 
 # ------------------------------------------------------------------------------
+# Slew on extracted wires
+# ------------------------------------------------------------------------------
+# The frozen top's hold cells beside the full west column hang on long wires
+# from small registers, and with the new views and the wires routed again one
+# of them read 320.1 ps at SS in sign-off against 320 ps (record run of
+# release 1.1). A net with an input over eco_slew_limit gets a buffer beside
+# its driver. The constants are lifted while the edges are read, as sign-off
+# counts the edges of nets held by case analysis too.
+set eco_slew_buffer BUFx4f_ASAP7_75t_L
+set eco_slew_limit  300.0
+set case_ports [get_ports -quiet scan_en]
+if {[llength $case_ports] > 0} {
+  unset_case_analysis $case_ports
+}
+set slew_nets [dict create]
+foreach net [[block] getNets] {
+  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    set name [string map {[ \\[ ] \\]} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
+    if {[get_property [get_pins $name] slew_max] > $eco_slew_limit} {
+      dict set slew_nets [$net getName] $net
+      break
+    }
+  }
+}
+if {[llength $case_ports] > 0} {
+  read_constraints_after_tree
+}
+puts [format "eco: %d nets with an input over %.0f ps" [dict size $slew_nets] $eco_slew_limit]
+if {[dict size $slew_nets] > 0} {
+  lappend missed "slew of [dict size $slew_nets] nets"
+}
+
+# ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
 # Only ends that miss are mended. The cells that stand are locked while the
@@ -346,6 +385,21 @@ if {[llength $missed] > 0} {
   }
 
   global_route -start_incremental
+  dict for {name net} $slew_nets {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      error "eco: net $name over the slew limit has no driving cell"
+    }
+    set box [$driver getBBox]
+    insert_buffer -buffer_cell $eco_slew_buffer -net [get_nets [string map {[ \\[ ] \\]} $name]] \
+      -location [list [to_um [expr {([$box xMin] + [$box xMax]) / 2}]] [to_um [expr {([$box yMin] + [$box yMax]) / 2}]]] \
+      -buffer_name slew_buffer -net_name slew_buffer_net
+  }
   foreach pin_name $hold_pins {
     insert_buffer -buffer_cell $eco_hold_buffer -load_pins [get_pins [string map {[ \\[ ] \\]} $pin_name]] \
       -buffer_name hold_input -net_name hold_input_net
