@@ -24,8 +24,8 @@ gds   = "build/megaflow_cache_eco/final.gds"
 [frozen]
 start  = "build/megaflow_cache/final.def"
 keep   = ["ports", "netlist", "placement", "clock_tree", "pins", "pin_order", "outline"]
-except = ["eco_slew_buffer*", "u_destination_table.g_list?31?.list_register?11?*"]
-reason = "the late change is inside the partition, which keeps its abstract's pins and outline; the assembly adds only a buffer beside a destination table register whose net into a hold cell of the fix stage reads over the slew limit with the new views"
+except = ["eco_slew_buffer*", "hold13180", "_14063_", "_16424_"]
+reason = "the late change is inside the partition, which keeps its abstract's pins and outline; the assembly adds only a buffer beside a destination table register whose net into a hold cell of the fix stage reads over the slew limit with the new views, and that net's three loads take the buffer's output"
 
 # ============================================================================
 # Macros
