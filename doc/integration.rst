@@ -401,3 +401,29 @@ tighter than the SDC on those paths.
 
 Because the macros have a typical view only, the Liberty views and all timing
 figures through a macro are estimates (specification, section 11).
+
+14. Power
+=========
+
+The power below is sign-off's power check at TT on the testbench's
+sustained workload, in the record run of release 1.1 (``runs/power-1.1.rst``).
+A macro's figure is the specification's stated power at one access per cycle
+(5 mW for a 256x128 macro, 3 mW for the 256x64 macro) on top of the macro's
+own Liberty power at the workload's activity, and the IR analysis draws the
+same sum. At the top, each partition counts with the power of its own
+sign-off run.
+
+======================  ==========  ===============================================
+level                   power       of which
+======================  ==========  ===============================================
+``tuple_engine``        37.53 mW    stated macro power 23.00 mW, the macros'
+                                    Liberty power 9.17 mW, cells 5.36 mW
+``megaflow_cache``      327.38 mW   eight partitions 300.21 mW, the top's own
+                                    cells 27.17 mW
+======================  ==========  ===============================================
+
+Each macro is clocked only when its chip enable is high, through a clock
+gate whose test enable is ``scan_en``, so in shift mode every macro clock
+runs. A workload with more lookups or commands per cycle than the testbench's
+clocks the macros more often: at one access per cycle a macro's Liberty power
+returns to its release 1.0 figure of about 3.0 mW.

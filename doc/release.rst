@@ -3,10 +3,62 @@
 .. ----------------------------------------------------------------------------
 
 ==================================================
-Harmony-MFC Megaflow Cache: Release 1.0 State
+Harmony-MFC Megaflow Cache: Release State
 ==================================================
 
-1. Release 1.0
+1. Release 1.1
+==============
+
+Release 1.1 recovers power (specification, section 17) and keeps every
+target of release 1.0. It is defined, as release 1.0 is, by one
+``make signoff`` with the release bars from a clean checkout that gives
+SIGNOFF PASS at every level with every project check passing, and with the
+power goals met (40.0 mW a partition, 350.0 mW for the top with its eight
+partitions). Sign-off's ``record`` check compares each level with
+``runs/signoff.csv``, and ``signoff run`` refuses ``--record`` beside
+``--release``, so the figures are first recorded by a run of their own.
+
+The record run of commit ``5f97d08`` (``runs/release-1.1.rst``) gave SIGNOFF
+PASS at both frozen levels (partition 37.53 mW, top 327.38 mW), and every
+own check, flat timing, the clock check across the levels and the hold table
+passed. The late change's two levels failed in that run on sign-off
+configuration and one slew, and were judged again in its folder after
+commits ``43ccab0`` and ``fadce56``: the partition then gave SIGNOFF PASS
+(38.30 mW), and the assembly's result is in ``runs/release-1.1.rst``. Flat
+timing of the late change's assembly still misses one budget: the top's
+part of the hold of the ring inputs into ``u_tuple0`` is -2.7 ps against
+0 ps, while the whole crossing holds by +37.5 ps. The release run of
+release 1.1, from the commit that holds the recorded figures, has not been
+made, so release 1.0 (commit ``628af82``) remains the released commit and
+still builds.
+
+The table below gives what release 1.1 changes against release 1.0.
+
+=============================  ================================================
+item                           change
+=============================  ================================================
+partition RTL                  a clock gate for each macro, key registers
+                               gated on the slots that act in the partition
+top RTL                        result link launch register and result port
+                               entries behind clock gates
+partition clock tree           each macro's gate ahead of its leaf buffer;
+                               scan chains stitched again by clock leaf
+top clock tree                 result port stage: gates on the root, other
+                               registers behind a buffer and delay buffers
+top floorplan                  a cell fed only by the stage that drives a
+                               port stands with the stage
+top fix stage                  19.2 ps more hold behind ``result_ready``; the
+                               command outputs take only the margin; a
+                               buffer beside the driver of a net over the
+                               slew limit into a cell that the stage added
+late change                    two sites of room beside each new cell, M2
+                               and M4 capacity cut below the channel mouth;
+                               the frozen check's exceptions rewritten
+checks                         ``make hold-ends`` and its spoiled case;
+                               ``make power-record`` and its spoiled case
+=============================  ================================================
+
+2. Release 1.0
 ==============
 
 Release 1.0 is defined as a commit from whose clean checkout one
@@ -30,22 +82,22 @@ stage and route trials), the top's floorplan check as a step of
 and on ``59a4dc7`` (10 of 10 steps, 8 minutes); its run on the commits
 after ``628af82`` is given in the README.
 
-2. Runs behind it
-=================
+3. Runs behind Release 1.0
+==========================
 
 The verdict of each level in the release run of ``628af82`` is given in the
 table below.
 
-======================  =============================================  =========================================
-level                   layout                                          sign-off (``--release``)
-======================  =============================================  =========================================
-``tuple_engine``        te-route-07, rebuilt file for file              SIGNOFF PASS, 29 checks
-``megaflow_cache``      top-route-19 with the fix stage, file for file  SIGNOFF PASS, 30 checks
-``tuple_engine_eco``    the late change on the release partition,       SIGNOFF PASS, 30 checks
+======================  ================================================  =========================================
+level                   layout                                            sign-off (``--release``)
+======================  ================================================  =========================================
+``tuple_engine``        te-route-07, rebuilt file for file                SIGNOFF PASS, 29 checks
+``megaflow_cache``      top-route-19 with the fix stage, file for file    SIGNOFF PASS, 30 checks
+``tuple_engine_eco``    the late change on the release partition,         SIGNOFF PASS, 30 checks
                         routed incrementally (run eco-te-07)
-``megaflow_cache_eco``  the late change on the release top, with one    SIGNOFF PASS, 31 checks
+``megaflow_cache_eco``  the late change on the release top, with one      SIGNOFF PASS, 31 checks
                         hold buffer (run eco-top-07)
-======================  =============================================  =========================================
+======================  ================================================  =========================================
 
 The own checks of the same run passed: the top's floorplan check (and its
 spoiled case failed), ``make checks`` (scan shift, four-state reset, SLVT
@@ -55,8 +107,8 @@ levels at SS, TT and FF, and the outline check of the late change's
 partition. ``make handoff HANDOFF_ECO=1`` then built the hand-off views of
 all four levels from the run's databases.
 
-3. Known Weaknesses
-===================
+4. Known Weaknesses of Release 1.0
+==================================
 
 - The top's tightest end is ``result_ready`` into the result port's output
   registers: hold +0.5 ps at FF in sign-off, with setup +52.4 ps at SS.

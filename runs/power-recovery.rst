@@ -2,9 +2,9 @@
 .. power-recovery.rst : layouts of the power recovery before its release run
 .. ----------------------------------------------------------------------------
 
-==========================================
+===========================================
 Power Recovery: Partition, Late Change, Top
-==========================================
+===========================================
 
 1. Change
 =========
@@ -102,33 +102,33 @@ and ``south_half`` (the 50% cut) stay as route trials.
 Four runs of the top were needed, each on te-p2's views after the first.
 The table below gives what each one found.
 
-========  ==================================  ===========================  ========================
-run       change                              finding                      cause
-========  ==================================  ===========================  ========================
-top-p1    result port entries gated           setup -470 ps after the      20 inverters between
-                                              global route's repair; fix   result registers and
-                                              stage left 1,155 markers     ports stood outside the
-                                                                           stage and took credit
-                                                                           wires across the die
-top-p2    a cell fed only by the stage that   setup -93.5 ps after the     the stage's tree built
-          drives a port joins the stage       global route's repair; fix   in one run with the
-          (commit ``40d3e53``)                stage left 2,614 markers at  gated nets listed, which
-                                              the west column's edge       leaves gated branches
-                                                                           unbalanced
-top-p3    gates on the stage's root, the      fix stage 0 markers; sign-   two delay cells of the
-          other registers behind a buffer     off passes but ``levels``    fix stage's 50 ps output
-          and delay buffers of their own      and ``record``; flat timing  hold on status_code[2]
-          (commit ``9b81642``)                setup -23.9 ps at            (131 ps at SS)
+========  ==================================  =============================  ========================
+run       change                              finding                        cause
+========  ==================================  =============================  ========================
+top-p1    result port entries gated           setup -470 ps after the        20 inverters between
+                                              global route's repair; fix     result registers and
+                                              stage left 1,155 markers       ports stood outside the
+                                                                             stage and took credit
+                                                                             wires across the die
+top-p2    a cell fed only by the stage that   setup -93.5 ps after the       the stage's tree built
+          drives a port joins the stage       global route's repair; fix     in one run with the
+          (commit ``40d3e53``)                stage left 2,614 markers at    gated nets listed, which
+                                              the west column's edge         leaves gated branches
+                                                                             unbalanced
+top-p3    gates on the stage's root, the      fix stage 0 markers; sign-     two delay cells of the
+          other registers behind a buffer     off passes but ``levels``      fix stage's 50 ps output
+          and delay buffers of their own      and ``record``; flat timing    hold on status_code[2]
+          (commit ``9b81642``)                setup -23.9 ps at              (131 ps at SS)
                                               ``status_code[2]``
-top-p4    command outputs take only the fix   fix stage 0 markers in one   two hold cells beside
-          stage's margin (commit ``efa98b8``) call; flat timing passes;    the full west column,
-                                              sign-off slew 326 and 320    far from their driver
+top-p4    command outputs take only the       fix stage 0 markers in one     two hold cells beside
+          fix stage's margin                  call; flat timing passes;      the full west column,
+          (commit ``efa98b8``)                sign-off slew 326 and 320      far from their driver
                                               ps at SS against 320 ps
-top-p5    a buffer beside the driver of a     fix stage 0 markers after    
+top-p5    a buffer beside the driver of a     fix stage 0 markers after      none
           net over the slew limit into a      three calls; flat timing
           cell that the fix stage added       passes; sign-off's
           (commit ``5f97d08``)                electrical check passes
-========  ==================================  ===========================  ========================
+========  ==================================  =============================  ========================
 
 In top-p3 the stage's entries came 5.0 ps after its other registers at SS
 with one delay buffer. Its sign-off read setup +7.8 ps at SS
