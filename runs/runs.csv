@@ -99,3 +99,7 @@ top-p2,megaflow_cache,groute_repaired,-93.5,-760.1,0.9,,,4840.8,24137,24.3,2026-
 top-p3,megaflow_cache,final,26.0,0.0,-4.0,,0,4965.1,25217,24.4,2026-12-25,9b81642,power-recovery.rst,stage gates on the root; sign-off passes but levels and record (setup +7.8 ps hold +11.7 ps; 327.39 mW); flat setup -23.9 ps at status_code[2]
 top-p4,megaflow_cache,final,26.2,0.0,-4.1,,0,4964.6,25211,24.4,2026-12-25,efa98b8,power-recovery.rst,command outputs take only the fix margin; fix stage 0 markers; flat timing passes; late change's assembly 0 markers; sign-off slew 326 ps at SS on a hold cell (limit 320)
 top-p5,megaflow_cache,final,25.9,0.0,-5.5,,0,,,,2026-12-25,5f97d08,power-recovery.rst,fix stage slew step after hold repair (no net found on estimates); 0 markers after three router calls; flat timing passes; sign-off electrical passes
+record11-te,tuple_engine,final,28.3,0.0,10.1,,0,1428.7,7541,2.6,2026-12-25,5f97d08,release-1.1.rst,record run of 1.1 from a clean checkout; same files as te-p2; SIGNOFF PASS (28 checks; record written); 37.53 mW
+record11-top,megaflow_cache,final,25.9,0.0,-5.7,,0,4964.6,25211,24.4,2026-12-25,5f97d08,release-1.1.rst,record run of 1.1; same flow figures as top-p5; SIGNOFF PASS (29 checks; setup +7.9 ps hold +10.5 ps; 327.38 mW); own checks; flat timing and clock levels pass
+record11-eco-te,tuple_engine_eco,final,13.1,0.0,10.1,,0,1617.0,,,2026-12-25,43ccab0,release-1.1.rst,late change on record11-te; first route 0 markers; SIGNOFF PASS (29 checks) after the frozen exceptions were rewritten; 38.30 mW
+record11-eco-top,megaflow_cache_eco,final,25.9,0.0,-5.7,,0,4965.8,25212,24.4,2026-12-25,97aa20d,release-1.1.rst,late change's assembly on record11-top; one slew buffer; SIGNOFF PASS (30 checks; setup +7.4 ps hold +9.6 ps; 333.61 mW); flat timing misses the top's part of the ring input hold into u_tuple0 by 2.7 ps

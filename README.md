@@ -11,116 +11,125 @@ are loaded over a register ring on a 250 MHz clock of its own.
 
 ![Routed top level](runs/megaflow_cache_final.png)
 
-The routed top level of release 1.0 (run top-route-19 with its fix stage,
-rebuilt file for file in the release run): eight partitions in four columns
-and two rows, the top's logic in the west column, the repeater bands under
-each row and between the rows, and the result port stage at the east edge,
-with the placement density laid over it in 4 um squares, since its standard
-cells are under a pixel. The partition (run te-route-07) is drawn in
+The routed top level of the record run of release 1.1 (commit `5f97d08`,
+runs top-p5 and te-p2 rebuilt file for file): eight partitions in four
+columns and two rows, the top's logic in the west column, the repeater bands
+under each row and between the rows, and the result port stage at the east
+edge, with the placement density laid over it in 4 um squares, since its
+standard cells are under a pixel. The partition is drawn in
 [runs/tuple_engine_final.png](runs/tuple_engine_final.png).
 
 ## Targets and results
 
 The table gives each target of the specification against the measured
-figure of the release run of release 1.0: one `make signoff` with the
-release bars from a clean checkout of commit `628af82`, recorded in
-[runs/release-1.0.rst](runs/release-1.0.rst), which gave SIGNOFF PASS at
-all four levels. Its frozen databases equal, file for file, those of the
-three release runs before it (of `bce7f14`, `4a2e01c` and `fc493e4`), and
-its late change's databases those of runs eco-te-07 and eco-top-07. The
-later commits change documents and run records only. Every figure that
-rests on the SRAMs' typical-only timing view or on the stated macro power
-is an estimate.
+figure of the record run of release 1.1: one `make signoff` from a clean
+checkout of commit `5f97d08` with `SIGNOFF_FLAGS=--record`, which writes each
+level's figures to `runs/signoff.csv` (recorded in
+[runs/release-1.1.rst](runs/release-1.1.rst)). That run is not yet the
+release run, which must compare with the record and so runs apart from it
+(see State). Release 1.0's figures are in
+[runs/release-1.0.rst](runs/release-1.0.rst). Every figure that rests on the
+SRAMs' typical-only timing view or on the stated macro power is an estimate.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | lookup rate with 200 M commands/s | at least 595 M/s | 595.1 M/s, with 200.0 M commands/s | bench `+test=workload` |
 | latency, key accepted to result valid | at most 15 cycles | 13 cycles (workload worst 15) | bench `+test=latency` |
-| RTL line and branch coverage | at least 90% each | 100%, 100% partition; 99.8%, 99.5% top | release run, sign-off coverage |
-| mutants caught, partition and top (all, control) | 85%, 70% | 93%, 90% partition; 97%, 95% top | release run, sign-off mutants |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, release bars | release run |
-| partition setup at SS, routed | 0 or more, 150 ps in the hash stage | +25.7 ps, hash stage +150.9 ps | release run (te-route-07) |
-| partition hold at FF, routed | 0 or more | +9.2 ps | release run |
-| partition outline | frozen 147.366 x 98.280 um die | as frozen, a locked goal | release run |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, release bars | release run |
-| top setup at SS, routed and extracted | 0 or more | +28.3 ps | release run |
-| top hold at FF | 0 or more | +0.5 ps (`result_ready` into the result port) | release run |
-| top LVS, routing rules, rule deck, IR drop | clean; IR at most 2.0% | pass | release run |
-| top slew and capacitance, clock-pin slew, port register skew | Liberty's limits; 60 ps; 5% of the period | pass | release run |
-| flat timing across both levels | setup and hold met, partition budgets held | pass: setup +13.0 ps at SS, hold +8.5 ps; slot crossing top 673 of 700 ps, partition 224 of 241 ps | release run, `make flat-timing` |
-| clock skew across levels | project's bound 50 ps | pass at SS, TT and FF | release run, `make clock-levels` |
-| scan shift, four-state reset, SLVT share, scan exceptions | pass; SLVT at most 35% | pass; SLVT 28.4% top, 7.9% partition | release run, `make checks` |
-| late change, partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, release bars; setup +22.2 ps, hold +8.0 ps; hash stage +29.3 ps | release run |
-| late change, assembly sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks, release bars; setup +26.4 ps, hold +1.6 ps | release run |
-| late change, flat timing | setup and hold met, partition budgets held | pass: setup +13.3 ps at SS, hold +2.0 ps at FF | release run, `make eco-flat-timing` |
-| cells | about 169,000 placed (estimate) | 88,260 routed: 26,660 top and 7,700 a partition | release run |
+| RTL line and branch coverage | at least 90% each | 100%, 100% partition; 99.8%, 99.5% top | record run, sign-off coverage |
+| mutants caught, partition and top (all, control) | 85%, 70% | 93%, 90% partition; 97%, 95% top | record run, sign-off mutants |
+| power at TT, partition | at most 40.0 mW | 37.53 mW (44.18 in release 1.0) | record run, sign-off power |
+| power at TT, top with eight partitions | at most 350.0 mW | 327.38 mW (380.96 in release 1.0) | record run, sign-off power |
+| partition power by class | none | stated macro power 23.00, macros' Liberty 9.17, registers 2.75, clock tree 1.08, combinational 1.53 mW | record run, [runs/power-1.1.rst](runs/power-1.1.rst) |
+| top power by class | none | partitions 300.21, registers 4.10, clock tree 2.87, combinational 20.20 mW | record run, [runs/power-1.1.rst](runs/power-1.1.rst) |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks (`record` written, not compared) | record run |
+| partition setup at SS, routed | 0 or more | +29.5 ps | record run |
+| partition hold at FF, routed | 0 or more | +7.0 ps | record run |
+| partition outline | frozen 147.366 x 98.280 um die | as frozen, a locked goal | record run |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (`record` written, not compared) | record run |
+| top setup at SS, routed and extracted | 0 or more | +7.9 ps (`cmd_key[45]` into the slot arbiter) | record run |
+| top hold at FF | 0 or more | +10.5 ps (`cmd_key[131]` into the slot arbiter) | record run |
+| top LVS, routing rules, rule deck, IR drop | clean; IR at most 2.0% | pass | record run |
+| top slew and capacitance, clock-pin slew, port register skew | Liberty's limits; 60 ps; 5% of the period | pass | record run |
+| flat timing across both levels | setup and hold met, partition budgets held | pass: setup +27.8 ps at SS, hold +3.3 ps; slot crossing top 680 of 700 ps, partition 207 of 241 ps | record run, `make flat-timing` |
+| clock skew across levels | project's bound 50 ps | pass at SS, TT and FF | record run, `make clock-levels` |
+| scan shift, four-state reset, SLVT share, scan exceptions | pass; SLVT at most 35% | pass; SLVT 29.0% top, 7.3% partition | record run, `make checks` |
+| late change, partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; setup +13.3 ps, hold +8.0 ps; hash stage +26.6 ps in the flow | sign-off of its own in the record run's folder, after `43ccab0` |
+| late change, assembly sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks; setup +7.4 ps, hold +9.6 ps | sign-off of its own in the record run's folder, after `97aa20d` |
+| late change, flat timing | setup and hold met, partition budgets held | fail: setup +22.3 ps at SS and hold +9.1 ps met, but the top's part of the ring input hold into `u_tuple0` is -2.7 ps against its 0 ps (the crossing holds by +37.5 ps) | record run, `make eco-flat-timing` |
+| late change, power at TT | 40.0 mW, 350.0 mW | 38.30 mW partition, 333.61 mW assembly | the same two sign-off runs |
+| cells | about 169,000 placed (estimate) | 85,539 routed: 25,211 top and 7,541 a partition | record run |
 
 ## State
 
-The RTL was frozen (specification, section 16) and then changed once, at the
-result interface: the result port stage stands at the east edge beside the
-result pins, fed over a registered link with credits (specification,
-section 8.3), and the latency is 13 cycles. The partition outline is fixed
-at 147.366 x 98.280 um (specification, section 7.1) and is a locked goal.
-The late change (a seeded bucket hash, specification section 13) is applied
-as an ECO on the signed-off partition and assembly (`make eco-tuple_engine`,
-`make eco-megaflow_cache`), with its RTL, model, tests and documents as
-patches in `eco/`.
+Release 1.0 is commit `628af82` ([doc/release.rst](doc/release.rst)), and
+it still builds: one `make signoff` with the release bars from its clean
+checkout gave SIGNOFF PASS at all four levels.
 
-Release 1.0 is commit `628af82` ([doc/release.rst](doc/release.rst)). One
-`make signoff` with the release bars from its clean checkout gave SIGNOFF
-PASS at all four levels, the late change's included, and every own check
-passed. Three earlier release runs built the same frozen databases with the
-late change's partition routed again whole: the first two failed only on
-the late change's assembly (on hold by 0.36 ps at FF, and then on the
-frozen netlist check of the buffer that mends that end), and the third, of
-`fc493e4`, signed off every level and was release 1.0 until the late
-change's partition was routed incrementally. CI (`bash .ci/run`) passed
-10 of 10 steps in 14 minutes on a clean clone of `412c3f1`, the commit that
-records the release; the commits after it change documents only.
+Release 1.1 recovers the power that the design spent without doing work
+(specification, section 17). Each macro has its own clock gate ahead of the
+leaf buffer of its clock branch, the masked key, bucket and compare key
+registers load only on the slots that act in the partition, and the top's
+result link and result port entries load behind clock gates. Every new gate
+is open while reset is asserted. The partition went from 44.18 to 37.53 mW
+and the top from 380.96 to 327.38 mW. The bench and its stimulus are locked
+from this release and are unchanged. The layouts that led to the release's
+flow are recorded in [runs/power-recovery.rst](runs/power-recovery.rst).
 
 Closed:
 
-- Both frozen levels: SIGNOFF PASS under the release bars, from a clean
-  checkout, with flat timing, the clock check across the levels and every
-  own check passing. Both levels repeat file for file: the partition from
-  synthesis on, and the top's routed database equals one built before from
-  another checkout.
-- The late change's partition: SIGNOFF PASS under the release bars, with the
-  outline and every pin proved unchanged by `make eco-outline-tuple_engine`,
-  and routed incrementally: the route stage takes the wires off the change's
-  nets and the frozen nets of the south band and channel mouth, and the
-  first detailed route leaves 0 markers
-  ([runs/eco-partition.rst](runs/eco-partition.rst)).
-- The late change's assembly: SIGNOFF PASS under the release bars, and its
-  flat timing passes.
-- Release 1.0: all four levels signed off from one clean `make signoff`.
-- The specification, interface, review table (R1 to R17), verification
-  notes, the bench (12 runs), hand-off views (`make handoff`) and
-  integration notes, and CI.
+- The RTL of the recovery, through the bench's 12 runs, coverage, mutants,
+  equivalence and the four-state reset check at both levels.
+- Both frozen levels of release 1.1: SIGNOFF PASS from a clean checkout
+  (record run of `5f97d08`), with flat timing, the clock check across the
+  levels, the hold table of the worst ends, the top's floorplan check and
+  every own check passing. Both repeat file for file the scratch runs te-p2
+  and top-p5.
+- The power goals at both frozen levels, and the power records of releases
+  1.0 and 1.1 by class, unit and clock gate
+  ([runs/power-1.0.rst](runs/power-1.0.rst),
+  [runs/power-1.1.rst](runs/power-1.1.rst)).
+- The review rows R18 to R21 with their cover (doc/design_review.rst), the
+  specification's section 17, and the verification notes.
+- The flow's and sign-off's hold at the ten worst ends of each level, side
+  by side (`make hold-ends`, a step of `make signoff`), and a fix stage that
+  gives the ends behind `result_ready` the measured extraction gap: the
+  top's hold at `result_ready` is no longer its worst end.
+- CI (`bash .ci/run`) passed 11 of 11 steps in 12 minutes on a clean clone
+  of `fadce56`; the commits after it change run records, documents and the
+  late change's sign-off configuration only.
 
-Open, or weak (each also in [doc/release.rst](doc/release.rst)):
+Open:
 
-- The top's tightest end, `result_ready` into the result port, holds by
-  +0.5 ps at FF. The flow reads it 17 ps better than sign-off, 16.5 ps of
-  it because the layout tool's extraction gives the east clock trunk less
-  coupling than sign-off's ([runs/top-hold-gap.rst](runs/top-hold-gap.rst)).
-  The fix stage still repairs hold on that extraction, and a delay cell
-  there costs three to four times as much at SS
-  ([runs/top-fix.rst](runs/top-fix.rst)).
-- The late change's incremental route covers the whole south band, where
-  most of the partition's logic stands: 4,882 frozen nets are routed again
-  with the change, 2,895 keep their wires, and sign-off finds 6,160 nets
-  whose wires differ from the frozen layout (6,918 after the whole new
-  global route of release run `fc493e4`). A route limited to the channel
-  mouth closed only with detours that left the hash stage at -67.9 ps. The
-  hash stage keeps 29.3 ps, not the 95 ps that section 13 of the
-  specification expected.
-- The late change's assembly holds by +1.6 ps at FF inside the top; the
-  flow reads +2.0 ps and repairs only ends that miss, besides those behind
-  `result_ready` ([runs/eco-assembly.rst](runs/eco-assembly.rst)).
-- The top's floorplan check runs in `make signoff` since commit `11e1c9e`;
-  CI runs only the partition's.
+- The release run of release 1.1. `signoff run` refuses `--record` together
+  with `--release`, so the record run had to come first and the release run,
+  one `make signoff` with `SIGNOFF_FLAGS=--release` from a clean checkout of
+  the commit that holds the recorded `runs/signoff.csv`, is still to be
+  made; the README's figures are the record run's. Release 1.0 stays the
+  released commit until then.
+- Flat timing of the late change's assembly misses one budget: the top's
+  part of the hold of the ring inputs into `u_tuple0` is -2.7 ps against
+  its 0 ps, while the whole crossing holds by +37.5 ps and the partition's
+  part by +40.2 ps. In the frozen assembly the top's part is +2.4 ps. The
+  late change's assembly repairs only ends that miss in the flow, and no
+  budget split of a crossing ([runs/release-1.1.rst](runs/release-1.1.rst)).
+- The late change's two levels were judged again in the record run's folder
+  after two commits to their sign-off configuration and the assembly's
+  script (`43ccab0`, `fadce56`, `97aa20d`); the record run itself failed
+  them on the frozen check's exceptions and one slew of 320.1 ps.
+- Leakage recovery by threshold voltage was not run: leakage is 0.66 mW of
+  a partition's 37.53 mW at TT.
+- The top's setup is +7.9 ps at SS, at the command key inputs into the slot
+  arbiter, where the fix stage's hold padding on the inputs takes setup
+  (release 1.0: +28.3 ps).
+- The fix stage's new slew step reads slew on placement estimates and found
+  no net over its limit in the record run; the routed slew of the nets into
+  its hold cells is judged by sign-off alone
+  ([runs/power-recovery.rst](runs/power-recovery.rst)).
+- A clock gate held open changes only power, so neither the bench nor the
+  mutants can catch it (verification notes).
+- The late change's route covers the whole south band and cuts capacity
+  below the channel mouth; its hash stage keeps +26.6 ps in the flow, not
+  the 95 ps that section 13 of the specification expected.
 - `signoff/pending` lists no open item.
 
 ## Use
@@ -139,12 +148,14 @@ tools named in [tools/README.rst](tools/README.rst).
 | `make views-tuple_engine` | the partition's LEF and Liberty views for the top |
 | `make flat-timing` | flat timing of both levels with their parasitics |
 | `make checks` | scan shift through every chain, four-state reset, SLVT share, scan exception proof |
+| `make hold-ends` | the flow's and sign-off's hold at FF at each level's ten worst ends, side by side |
+| `make power-record SIGNOFF_DIR=...` | power by class, unit and clock gate from a sign-off run |
 | `make handoff` | hand-off views of each level: GDS, LEF, Liberty by corner, netlist, SPEF, SDC |
 | `make eco-source`, `make eco-bench` | the late change's patches applied to a copy, and its bench |
 | `make eco-tuple_engine`, `make eco-views-tuple_engine`, `make eco-outline-tuple_engine` | the late change on the routed partition, its views, and the proof that its outline and pins are unchanged |
 | `make eco-route-trial-NAME` | the late change's route stage with one of the route trials' settings, into its own folder |
 | `make eco-megaflow_cache`, `make eco-flat-timing` | the assembly on the changed partition's views, and its flat timing |
-| `make signoff` | every level built and judged whole, then the own checks, then the late change's levels (outside CI); `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make signoff` | every level built and judged whole, then the own checks and the hold table, then the late change's levels (outside CI); `SIGNOFF_FLAGS=--release` applies the release bars, and `SIGNOFF_FLAGS=--record` writes the figures that the release bars compare with |
 | `make model` | the Murphi models of the slot pipeline (outside CI) |
 
 `build/` is a link, made by hand, to a folder under `/var/cache`.
