@@ -38,9 +38,8 @@ level                 verdict       setup SS  hold FF   power TT    cells
 ====================  ============  ========  ========  ==========  =======
 
 The partition passed 28 checks and the top 29, with ``record`` written and
-not compared. The partition's databases equal, file for file, those of the
-scratch run te-p2, and its flow figures those of run top-p5 for the top
-(``runs/power-recovery.rst``). The top's worst setup end is ``cmd_key[45]``
+not compared. The final DEF files of both levels equal, file for file, those
+of the scratch runs te-p2 and top-p5 (``runs/power-recovery.rst``). The top's worst setup end is ``cmd_key[45]``
 into ``u_slot_arbiter.g_command_entry[1].key_register[45]``, and its worst
 hold end ``cmd_key[131]`` into ``g_command_entry[0].key_register[131]``.
 

@@ -82,8 +82,8 @@ Closed:
 - Both frozen levels of release 1.1: SIGNOFF PASS from a clean checkout
   (record run of `5f97d08`), with flat timing, the clock check across the
   levels, the hold table of the worst ends, the top's floorplan check and
-  every own check passing. Both repeat file for file the scratch runs te-p2
-  and top-p5.
+  every own check passing. Their final DEF files equal, file for file, those
+  of the scratch runs te-p2 and top-p5.
 - The power goals at both frozen levels, and the power records of releases
   1.0 and 1.1 by class, unit and clock gate
   ([runs/power-1.0.rst](runs/power-1.0.rst),
@@ -113,7 +113,7 @@ Open:
   late change's assembly repairs only ends that miss in the flow, and no
   budget split of a crossing ([runs/release-1.1.rst](runs/release-1.1.rst)).
 - The late change's two levels were judged again in the record run's folder
-  after two commits to their sign-off configuration and the assembly's
+  after three commits to their sign-off configuration and the assembly's
   script (`43ccab0`, `fadce56`, `97aa20d`); the record run itself failed
   them on the frozen check's exceptions and one slew of 320.1 ps.
 - Leakage recovery by threshold voltage was not run: leakage is 0.66 mW of
