@@ -94,9 +94,9 @@ Closed:
   by side (`make hold-ends`, a step of `make signoff`), and a fix stage that
   gives the ends behind `result_ready` the measured extraction gap: the
   top's hold at `result_ready` is no longer its worst end.
-- CI (`bash .ci/run`) passed 11 of 11 steps in 12 minutes on a clean clone
-  of `fadce56`; the commits after it change run records, documents and the
-  late change's sign-off configuration only.
+- CI (`bash .ci/run`) passed 11 of 11 steps in 11 minutes on a clean clone
+  of `37d9d34`, the commit that holds the recorded figures; the commits
+  after it change documents only.
 
 Open:
 
