@@ -32,11 +32,16 @@ ECO_PARTITION_DEPS ?= $(ECO_PARTITION_VIEW_FILES) $(ECO_PARTITION)/final.gds
 # has run (make eco-outline-tuple_engine)
 ECO_FROZEN_PINS ?= $(wildcard $(ECO_PARTITION)/reports/eco/frozen_pins.txt)
 
+# The partition's final figures give its mean register insertion, from
+# which the top's part of hold at its inputs counts.
+ECO_PARTITION_FIGURES ?= $(ECO_PARTITION)/reports/final/figures.txt
+
 # ECO_REPAIR=0 only reports the ends that miss, and fails on them.
 ECO_REPAIR   ?= 1
 ECO_TOP_VARS  = $(BACKEND_VARS) FLOW_BUILD=$(ECO_TOP) FLOW_FROZEN=$(ECO_TOP_FROZEN) \
                 FLOW_FROZEN_VIEWS=$(VIEWS) FLOW_PARTITION_VIEWS=$(ECO_PARTITION)/views FLOW_ECO_REPAIR=$(ECO_REPAIR) \
-                FLOW_FROZEN_PINS=$(ECO_FROZEN_PINS) FLOW_ECO_FROM=$(FINAL_FROM_megaflow_cache)
+                FLOW_FROZEN_PINS=$(ECO_FROZEN_PINS) FLOW_ECO_FROM=$(FINAL_FROM_megaflow_cache) \
+                FLOW_PARTITION_FIGURES=$(ECO_PARTITION_FIGURES)
 
 # ------------------------------------------------------------------------------
 # Synthesis of the patched top
@@ -74,7 +79,8 @@ eco_held_nets = $(call layout,megaflow_cache,flow/megaflow_cache/eco.tcl,$(1)/lo
 $(ECO_TOP)/sig/eco.sig: FORCE $(ECO_PARTITION_DEPS)
 	@scripts/signature.sh $@ "$(STAGE_CONFIG)" $(ECO_TOP_FROZEN)/$(FINAL_FROM_megaflow_cache).def \
 	  $(ECO_TOP_FROZEN)/$(FINAL_FROM_megaflow_cache).odb \
-	  $(FINAL_VIEWS) $(ECO_PARTITION_VIEW_FILES) flow/megaflow_cache/eco.tcl $(call BACKEND_COMMON,megaflow_cache)
+	  $(FINAL_VIEWS) $(ECO_PARTITION_VIEW_FILES) $(ECO_PARTITION_FIGURES) flow/megaflow_cache/eco.tcl \
+	  $(call BACKEND_COMMON,megaflow_cache)
 
 $(ECO_TOP)/route.odb: $(ECO_TOP)/sig/eco.sig
 	$(call eco_held_nets,$(ECO_TOP))
@@ -139,6 +145,7 @@ eco-assembly-case-timing:
 	$(call eco_held_nets,$(ECO_CASE_DIR)/timing)
 	$(call layout,megaflow_cache,flow/megaflow_cache/eco.tcl,$(ECO_CASE_DIR)/timing/logs/eco.log,$(ECO_TOP_VARS) \
 	  FLOW_BUILD=$(ECO_CASE_DIR)/timing FLOW_PARTITION_VIEWS=$(VIEWS) FLOW_ECO_HELD_NETS=$(ECO_CASE_DIR)/timing/held_nets.txt \
+	  FLOW_PARTITION_FIGURES=$(BUILD)/tuple_engine/reports/final/figures.txt \
 	  FLOW_ECO_REPAIR=0 FLOW_ECO_TIMING_CASE=$(ECO_TIMING_CASE))
 
 # ------------------------------------------------------------------------------

@@ -325,6 +325,124 @@ if {[llength $hold_pins] > 0 && [llength $missed] == 0} {
 }
 
 # ------------------------------------------------------------------------------
+# Top's part of hold at the partition inputs
+# ------------------------------------------------------------------------------
+# The top's repair sees only whole paths through the partition's timing
+# view, so a new view whose paths inside are shorter can leave the top's own
+# part of an input under its budget while every end holds. That part is the
+# earliest data arrival at the pin, less the partition's clock pin arrival
+# (midway between early and late, as the SDC's mean) and the partition's mean
+# register insertion from its final figures. Flat timing measures the same
+# part from the mean over the partition's registers in place: on the record
+# run's new partition it read the insertion 9.3 ps shorter at FF than these
+# figures give, so the part read here is the more cautious. Only inputs that
+# a top register drives count, as in flat timing. A pin under
+# eco_budget_margin gets eco_hold_buffer ahead of the top cell that drives
+# it, so that only top cells change, and one more while it stays under.
+set figures_file $::env(FLOW_PARTITION_FIGURES)
+if {![file readable $figures_file]} {
+  error "eco: no partition figures at $figures_file"
+}
+set handle [open $figures_file]
+set figures_text [read $handle]
+close $handle
+set insertion [dict create]
+foreach {pattern clock} $eco_budget_inputs {
+  foreach scene {slow fast} {
+    if {![regexp -line "^${clock}_${scene}_ps\\s+(-?\[0-9.\]+)" $figures_text -> mean]} {
+      error "eco: no ${clock}_${scene}_ps in $figures_file"
+    }
+    dict set insertion $clock $scene $mean
+  }
+}
+
+proc early_data_arrival {pin scene clock} {
+  with_output_to_variable text {report_arrival -scene $scene -digits 3 $pin}
+  set early ""
+  foreach {- rise fall} [regexp -all -inline "\\($clock \\^\\) r (\\S+):\\S+ f (\\S+):\\S+" $text] {
+    foreach value [list $rise $fall] {
+      if {[string is double -strict $value] && ($early eq "" || $value < $early)} {
+        set early $value
+      }
+    }
+  }
+  return $early
+}
+
+# Returns {pin clock} of each listed input that a top register drives.
+proc budget_inputs {} {
+  set inputs {}
+  foreach cell [get_cells -filter "ref_name == $::partition" *] {
+    set name [get_full_name $cell]
+    foreach {pattern clock} $::eco_budget_inputs {
+      set pins [get_pins -quiet -filter "direction == input" $name/$pattern]
+      if {[llength $pins] == 0} {
+        error "eco: no input of $name matches $pattern"
+      }
+      foreach pin $pins {
+        foreach start [get_fanin -to $pin -startpoints_only -only_cells] {
+          if {[get_property $start ref_name] ne $::partition && [get_property $start is_sequential]} {
+            lappend inputs [list [get_full_name $pin] $clock]
+            break
+          }
+        }
+      }
+    }
+  }
+  if {[llength $inputs] == 0} {
+    error "eco: no partition input that a top register drives"
+  }
+  return $inputs
+}
+
+# The top's part of one input at one corner
+proc top_part {pin_name clock scene} {
+  set pin [get_pins [string map {[ \\[ ] \\]} $pin_name]]
+  set instance [lindex [split $pin_name /] 0]
+  set arrival [early_data_arrival $pin $scene $clock]
+  set clock_at [clock_arrival [get_pins $instance/$clock] $scene $clock]
+  if {$arrival eq "" || $clock_at eq ""} {
+    error "eco: no $clock arrival at $pin_name or at its clock pin ($scene)"
+  }
+  return [expr {$arrival - $clock_at - [dict get $::insertion $clock $scene]}]
+}
+
+# Returns the least part over both corners of each input, and prints the
+# least of each corner.
+proc top_parts {inputs label} {
+  set parts [dict create]
+  foreach scene {slow fast} {
+    set least ""
+    foreach entry $inputs {
+      lassign $entry pin_name clock
+      set part [top_part $pin_name $clock $scene]
+      if {![dict exists $parts $pin_name] || $part < [dict get $parts $pin_name]} {
+        dict set parts $pin_name $part
+      }
+      if {$least eq "" || $part < [lindex $least 0]} {
+        set least [list $part $pin_name]
+      }
+    }
+    puts [format "eco: %s, top's part of hold at %d partition inputs at least %.1f ps at %s (%s)" \
+      $label [llength $inputs] {*}[lrange $least 0 0] $scene [lindex $least 1]]
+  }
+  return $parts
+}
+
+set budget_inputs [budget_inputs]
+set budget_pins {}
+dict for {pin_name part} [top_parts $budget_inputs "new views"] {
+  if {$part < $eco_budget_margin} {
+    lappend budget_pins $pin_name
+  }
+}
+puts [format "eco: %d partition inputs with the top's part under %.1f ps%s" [llength $budget_pins] \
+  $eco_budget_margin [expr {[llength $budget_pins] ? ": [join $budget_pins { }]" : ""}]]
+if {[llength $budget_pins] > 0} {
+  lappend missed "top's part of hold at [llength $budget_pins] partition inputs"
+}
+
+# ------------------------------------------------------------------------------
 # Slew on extracted wires
 # ------------------------------------------------------------------------------
 # The frozen top's hold cells beside the full west column hang on long wires
@@ -404,6 +522,29 @@ if {[llength $missed] > 0} {
     insert_buffer -buffer_cell $eco_hold_buffer -load_pins [get_pins [string map {[ \\[ ] \\]} $pin_name]] \
       -buffer_name hold_input -net_name hold_input_net
   }
+  foreach pin_name $budget_pins {
+    set clock [lindex [lsearch -exact -inline -index 0 $budget_inputs $pin_name] 1]
+    for {set count 1} {$count <= 3} {incr count} {
+      set pin [get_pins [string map {[ \\[ ] \\]} $pin_name]]
+      set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+      if {[llength $driver] != 1} {
+        error "eco: the net into $pin_name has no single driving pin"
+      }
+      set cell [get_cells -of_objects $driver]
+      set cell_inputs [get_pins -of_objects $cell -filter "direction == input"]
+      if {[llength $cell_inputs] != 1 || [get_property $cell ref_name] eq $::partition} {
+        error "eco: $pin_name is driven by [get_full_name $cell], not by a top buffer or inverter"
+      }
+      insert_buffer -buffer_cell $eco_hold_buffer -load_pins $cell_inputs \
+        -buffer_name budget_hold -net_name budget_hold_net
+      set part [expr {min([top_part $pin_name $clock slow], [top_part $pin_name $clock fast])}]
+      puts [format "eco: buffer %d ahead of %s into %s, top's part %.1f ps unrouted" $count \
+        [get_full_name $cell] $pin_name $part]
+      if {$part >= $eco_budget_margin} {
+        break
+      }
+    }
+  }
 
   # The top's own cells keep their sizes, so repair can only add buffers.
   set_dont_touch [get_cells *]
@@ -474,6 +615,11 @@ if {[llength $missed] > 0} {
 
   time_extracted eco_repaired
   set missed [misses]
+  dict for {pin_name part} [top_parts $budget_inputs "repaired"] {
+    if {$part < 0} {
+      lappend missed [format "top's part of hold at %s %.1f ps" $pin_name $part]
+    }
+  }
   if {[llength $missed] > 0} {
     error "the repaired top still misses: [join $missed {, }]"
   }

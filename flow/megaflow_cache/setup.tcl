@@ -135,6 +135,21 @@ set fix_extraction_hold {result_ready 19.2}
 set eco_hold_inputs {result_ready 20}
 set eco_hold_buffer BUFx2_ASAP7_75t_L
 
+# The port budgets give the top's side of hold at a partition input no less
+# than zero: data from a top register reaches the pin no earlier than the
+# partition's mean register clock arrival. The ECO assembly measures that
+# part for each input listed here with its clock, at both corners, and puts
+# eco_hold_buffer ahead of a pin whose part reads under eco_budget_margin
+# (ps). Flat timing of the record run of release 1.1 read the top's part of
+# ring_in_data[24] into u_tuple0 at -2.7 ps at FF on the new partition
+# (-1.8 ps on the frozen one), where the new views' paths inside are shorter
+# and every end still held.
+set eco_budget_inputs {
+  slot_*    clk
+  ring_in_* ring_clk
+}
+set eco_budget_margin 5
+
 # Partition input pins whose edge at SS is over fix_pin_slew (ps) get a
 # buffer of their own beside them in the fix stage.
 set fix_pin_ports  {slot_*}
