@@ -34,7 +34,7 @@ megaflow_cache_eco,bench_seeded_latency_cycles,13
 megaflow_cache_eco,bench_workload_end_ns,15859.6
 megaflow_cache_eco,bench_workload_latency_max_cycles,15
 megaflow_cache_eco,bench_workload_start_ns,6261.4
-megaflow_cache_eco,cell_area_um2,4965.77
+megaflow_cache_eco,cell_area_um2,4966.36
 megaflow_cache_eco,core_area_um2,167986
 megaflow_cache_eco,die_area_um2,169993
 megaflow_cache_eco,excepted_endpoints,452
@@ -47,7 +47,7 @@ megaflow_cache_eco,power_mw,333.611
 megaflow_cache_eco,setup_slack_ns,0.007411
 megaflow_cache_eco,synth_cells,11611
 megaflow_cache_eco,timed_endpoints,28636
-megaflow_cache_eco,wire_length_um,1.00012e+06
+megaflow_cache_eco,wire_length_um,1.00011e+06
 tuple_engine,bench_command_mps,200
 tuple_engine,bench_cycles,17302
 tuple_engine,bench_full_rate_result_mps,1062.7
