@@ -30,11 +30,18 @@ again once the DEF is read. The steps are listed below.
    incrementally.
 3. The top is extracted, the SPEF written and read back, and setup and hold
    are reported at SS and FF.
-4. Only an end that misses is repaired (hold or setup buffers, the top's
-   cells held at their size, new cells legalized with the others locked,
-   their nets routed again). The new cells and nets take the prefix
-   ``eco_``.
-5. The flow's final stage fills, checks and extracts the result, and the GDS
+4. The top's own part of hold at each partition input that a top register
+   drives is measured at SS and FF: the earliest data arrival at the pin,
+   less the partition's clock pin arrival and the partition's mean
+   register insertion from its final figures. A pin under 5 ps gets a
+   buffer ahead of the top cell that drives it, one more while it stays
+   under (added in release 1.1, see below).
+5. Only an end that misses, or a pin of step 4, is repaired (hold or setup
+   buffers, the top's cells held at their size, new cells legalized with
+   the others locked, their nets routed again). The new cells and nets take
+   the prefix ``eco_``. After the route the repaired top fails if any end
+   misses or any part of step 4 is under zero.
+6. The flow's final stage fills, checks and extracts the result, and the GDS
    is streamed with the changed partition's GDS.
 
 The top's RTL is not changed by the patches. The patched sources, synthesized
@@ -321,7 +328,46 @@ FF func   +183.6 / +2.0
 FF shift  +862.1 / +2.0
 ========  ================
 
-8. Open Items
+8. Release 1.1: the Top's Part at the Partition Inputs
+=====================================================
+
+On the power-recovered databases of release 1.1 flat timing of the
+assembly read the top's part of the hold of the ring inputs into
+``u_tuple0`` at -2.7 ps against its 0 ps budget at FF, while the crossing
+held by +37.5 ps (record run of ``5f97d08``): the new partition's paths from
+those pins are shorter, and the top's repair sees only whole paths through
+the partition's timing view. Step 4 of section 1 now measures that part in
+the assembly's own session. A probe that timed every pin of the same
+databases in flat timing (a copy of the flat timing script that reports
+each pin, not in the repository) read the top's part of
+``ring_in_data[24]`` at -2.7 ps and of ``ring_in_data[21]`` at +1.5 ps at
+FF, and of every other ring input at +10.2 ps or more. Before repair this
+step read the least part, of ``ring_in_data[24]``, at -12.2 ps at FF and
++15.5 ps at SS.
+
+This step reads the partition's mean register insertion from the
+partition's own final figures (78.9 ps of ``ring_clk`` at FF), where flat
+timing, counting over the same registers in place, reads it 9.3 ps shorter,
+so the step's part is the more cautious. It buffered six ring inputs of
+``u_tuple0`` (``ring_in_data[1]``, ``[8]``, ``[21]``, ``[24]``, ``[26]``,
+``[31]``) with eight ``BUFx2`` cells ahead of the top cells that drive them,
+and after the route read at least +5.4 ps at FF and +48.3 ps at SS over
+2,403 partition inputs. ``make eco-flat-timing`` then passed every
+session, with the top's part of the ring input hold into ``u_tuple0`` at
++20.8 ps at FF and the setup and hold of the whole design as before
+(+22.3 / +9.9 ps at SS, +178.5 / +9.1 ps at FF). These figures are from a
+copy of the record run's build in which only this stage and the ones after
+it ran again (commit ``0d987f4``); the release run of ``46e1af0`` built the
+same final DEF file and gave the same lines.
+
+On the frozen partition's views, in the spoiled timing case of
+``make -f flow/eco_assembly.mk eco-assembly-case`` run in the release run's
+folder, the step read five ring inputs of ``u_tuple0`` under 5 ps, the
+least ``ring_in_data[24]`` at -10.9 ps at FF, where the probe read the
+frozen top's part at -1.8 ps. Both spoiled cases still failed on their own
+findings. The frozen top itself was not changed.
+
+9. Open Items
 =============
 
 - Sign-off reads the credit path into ``u_slot_arbiter.results_owed`` and
@@ -334,3 +380,7 @@ FF shift  +862.1 / +2.0
 - The assembly on the incrementally routed partition holds by +1.6 ps at
   FF inside the top (flow +2.0 ps). The change repairs only the ends that
   miss in the flow, and the end behind ``result_ready``.
+- The step of section 8 counts from the partition's own figures, 9.3 ps
+  more insertion at FF than flat timing reads in place, so it buffers more
+  pins than flat timing asks for. Its error after the route, when a part is
+  still under zero, has not been seen to fire.

@@ -1,10 +1,10 @@
 .. ----------------------------------------------------------------------------
-.. release-1.1.rst : record run of release 1.1 from a clean checkout
+.. release-1.1.rst : record and release runs of release 1.1
 .. ----------------------------------------------------------------------------
 
-==================================
-Record Run of Release 1.1
-==================================
+==========================================
+Record and Release Runs of Release 1.1
+==========================================
 
 1. Runs
 =======
@@ -21,9 +21,12 @@ with ``--record`` alone::
 
     make signoff CPUS=0-14 THREADS=4 SIGNOFF_JOBS=10 SIGNOFF_FLAGS=--record
 
-It started at 17:29 UTC on 25 December. The release run with
-``SIGNOFF_FLAGS=--release``, from the commit that holds the recorded figures,
-has not been made.
+It started at 17:29 UTC on 25 December. The late change's assembly then
+gained a step (section 5) and its figures were recorded again. The release
+run, of commit ``46e1af0``, which holds all recorded figures, ran with the
+release bars alone (section 6)::
+
+    make signoff CPUS=0-14 THREADS=4 SIGNOFF_JOBS=10 SIGNOFF_FLAGS=--release
 
 2. Frozen Levels
 ================
@@ -153,9 +156,67 @@ Its setup at SS is +22.3 ps and its hold +9.1 ps. The assembly's extra
 buffer did not change this, as a second run of ``make eco-flat-timing``
 showed.
 
-6. Not Checked
+The assembly's script now measures the top's own part of hold at each
+partition input that a top register drives and buffers the top cells that
+drive a pin under 5 ps (commit ``0d987f4``, ``runs/eco-assembly.rst``,
+section 8). On a copy of the record run's build it put eight buffers ahead
+of six ring inputs of ``u_tuple0``, and ``make eco-flat-timing`` passed
+every session, with the top's part of the ring input hold at +20.8 ps at
+FF. Its frozen check then allowed 18 changes (commit ``af2db1f``). The
+assembly was judged again on that copy with ``--record``, beside the
+partition's sign-off folder of the record run, whose GDS is the same file:
+SIGNOFF PASS, 30 checks, setup +7.4 ps, hold +9.6 ps, 333.61 mW, cell area
+4,966.36 um2 (commit ``46e1af0``). A first judgement on the copy without
+that folder failed ``levels`` (no run of the partition's own had judged its
+GDS) and counted the top's power alone (27.19 mW); the figures it wrote
+were discarded.
+
+6. Release Run
 ==============
 
-The release bars were not applied, so open items would not have failed this
-run; ``signoff/pending`` lists none. Leakage recovery by threshold voltage
-was not run.
+The release run of commit ``46e1af0`` started at 21:26 UTC on 25 December
+from a clean clone and an empty build folder, took 88 minutes, and ended
+with status 0. Every level gave SIGNOFF PASS with the release bars, with
+``record`` compared with ``runs/signoff.csv`` (within 2%), as the table
+below gives.
+
+======================  ============  ======  ========  ========  ==========
+level                   verdict       checks  setup SS  hold FF   power TT
+======================  ============  ======  ========  ========  ==========
+``tuple_engine``        SIGNOFF PASS  29      +29.5 ps  +7.0 ps   37.53 mW
+``megaflow_cache``      SIGNOFF PASS  30      +7.9 ps   +10.5 ps  327.38 mW
+``tuple_engine_eco``    SIGNOFF PASS  30      +13.3 ps  +8.0 ps   38.30 mW
+``megaflow_cache_eco``  SIGNOFF PASS  31      +7.4 ps   +9.6 ps   333.61 mW
+======================  ============  ======  ========  ========  ==========
+
+The final DEF files of the frozen levels and of the late change's
+partition equal, file for file, those of the record run, and the late
+change's assembly's equals that of the copy of section 5. The own checks of
+the same run passed: the top's floorplan check (23 and 30 checks, its
+spoiled case failing), ``make checks`` (each check failing on its spoiled
+case), flat timing of the frozen assembly (setup +27.8 ps and hold +3.3 ps
+at SS, +183.2 and +6.0 ps at FF), the clock check across the levels at SS,
+TT and FF, the hold table of the worst ends and its spoiled case, the late
+change's outline check (die and 479 pin shapes as frozen, its spoiled case
+failing) and flat timing of the late change's assembly (+22.3 and +9.9 ps at
+SS, +178.5 and +9.1 ps at FF). The lines below are from the run's log.
+
+::
+
+    SIGNOFF PASS tuple_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS megaflow_cache: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS tuple_engine_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS megaflow_cache_eco: 31 passed; not applicable: antenna, rebuilt, faults
+    eco: 6 partition inputs with the top's part under 5.0 ps: u_tuple0/ring_in_data[1] ...
+    eco: repaired, top's part of hold at 2403 partition inputs at least 5.4 ps at fast (u_tuple0/ring_in_data[30])
+    PASS flat timing: SS.func SS.shift FF.func FF.shift
+    make signoff rc=0
+
+7. Not Checked
+==============
+
+``signoff/pending`` lists no open item. Leakage recovery by threshold voltage
+was not run. Flat timing judges each group of partition pins on its path of
+least slack; a probe that timed every pin found one part over budget in
+each assembly that the check does not see (verification notes, known
+gaps).

@@ -103,3 +103,8 @@ record11-te,tuple_engine,final,28.3,0.0,10.1,,0,1428.7,7541,2.6,2026-12-25,5f97d
 record11-top,megaflow_cache,final,25.9,0.0,-5.7,,0,4964.6,25211,24.4,2026-12-25,5f97d08,release-1.1.rst,record run of 1.1; same flow figures as top-p5; SIGNOFF PASS (29 checks; setup +7.9 ps hold +10.5 ps; 327.38 mW); own checks; flat timing and clock levels pass
 record11-eco-te,tuple_engine_eco,final,13.1,0.0,10.1,,0,1617.0,,,2026-12-25,43ccab0,release-1.1.rst,late change on record11-te; first route 0 markers; SIGNOFF PASS (29 checks) after the frozen exceptions were rewritten; 38.30 mW
 record11-eco-top,megaflow_cache_eco,final,25.9,0.0,-5.7,,0,4965.8,25212,24.4,2026-12-25,97aa20d,release-1.1.rst,late change's assembly on record11-top; one slew buffer; SIGNOFF PASS (30 checks; setup +7.4 ps hold +9.6 ps; 333.61 mW); flat timing misses the top's part of the ring input hold into u_tuple0 by 2.7 ps
+eco11-top,megaflow_cache_eco,final,25.9,0.0,-5.7,,0,4965.3,25220,24.4,2026-12-25,0d987f4,eco-assembly.rst,late change's assembly measures the top's part of hold at partition inputs: eight buffers on six ring inputs of u_tuple0; flat timing passes (top's ring part +20.8 ps at FF); SIGNOFF PASS (30 checks; setup +7.4 ps hold +9.6 ps; 333.61 mW) recorded at 46e1af0
+release11-te,tuple_engine,final,28.3,0.0,10.1,,0,1428.7,7541,2.6,2026-12-25,46e1af0,release-1.1.rst,release run of 1.1 from a clean checkout; same files as record11-te; SIGNOFF PASS with the release bars (29 checks; record compared); 37.53 mW
+release11-top,megaflow_cache,final,25.9,0.0,-5.7,,0,4964.6,25211,24.4,2026-12-25,46e1af0,release-1.1.rst,release run of 1.1; same files as record11-top; SIGNOFF PASS (30 checks; setup +7.9 ps hold +10.5 ps; 327.38 mW); own checks; flat timing; clock levels and hold table pass
+release11-eco-te,tuple_engine_eco,final,13.1,0.0,10.1,,0,1617.0,,,2026-12-25,46e1af0,release-1.1.rst,release run of 1.1; same files as record11-eco-te; SIGNOFF PASS (30 checks); 38.30 mW; outline check passes
+release11-eco-top,megaflow_cache_eco,final,25.9,0.0,-5.7,,0,4965.3,25220,24.4,2026-12-25,46e1af0,release-1.1.rst,release run of 1.1; same files as eco11-top; SIGNOFF PASS (31 checks; setup +7.4 ps hold +9.6 ps; 333.61 mW); flat timing passes; make signoff status 0 in 88 minutes
