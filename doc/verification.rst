@@ -207,3 +207,19 @@ The following are not covered, or covered only in part.
 - A clock gate of release 1.1 held open changes power only, never a port, so
   neither the testbench nor the mutants can catch it. Only sign-off's power
   figure shows it.
+- Flat timing judges the split of each crossing between the levels on the
+  path of least slack through each group of partition pins (such as
+  ``slot_*`` of one instance), not on every pin. A probe that timed every
+  pin (a copy of the flat timing script, not in the repository) on the
+  record run's databases of release 1.1 found two parts over budget that
+  the check does not see. In the frozen assembly the top's part of the hold
+  of ``ring_in_data[24]`` into ``u_tuple0`` is -1.8 ps at FF, while the
+  group's path of least slack, ``ring_in_data[21]``, gives +2.4 ps. In the
+  late change's assembly the partition's part of the setup of ``slot_key``
+  into ``u_tuple4``, ``u_tuple5`` and ``u_tuple6`` is up to 243.6 ps at SS
+  against its 241 ps (four pins), counted from the instance's mean register
+  clock arrival; the partition's own sign-off, which counts from a
+  reference register with its own driving cell, reads +17.3 ps of slack on
+  ``slot_key[110]``. The same probe on the late change's assembly after
+  its new step (``runs/eco-assembly.rst``, section 8) found the ring inputs
+  within budget and the same four slot pins over.
