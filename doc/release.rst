@@ -18,19 +18,19 @@ partitions). Sign-off's ``record`` check compares each level with
 ``runs/signoff.csv``, and ``signoff run`` refuses ``--record`` beside
 ``--release``, so the figures are first recorded by a run of their own.
 
-The record run of commit ``5f97d08`` (``runs/release-1.1.rst``) gave SIGNOFF
-PASS at both frozen levels (partition 37.53 mW, top 327.38 mW), and every
-own check, flat timing, the clock check across the levels and the hold table
-passed. The late change's two levels failed in that run on sign-off
-configuration and one slew, and were judged again in its folder after
-commits ``43ccab0`` and ``fadce56``: the partition then gave SIGNOFF PASS
-(38.30 mW), and the assembly's result is in ``runs/release-1.1.rst``. Flat
-timing of the late change's assembly still misses one budget: the top's
-part of the hold of the ring inputs into ``u_tuple0`` is -2.7 ps against
-0 ps, while the whole crossing holds by +37.5 ps. The release run of
-release 1.1, from the commit that holds the recorded figures, has not been
-made, so release 1.0 (commit ``628af82``) remains the released commit and
-still builds.
+Release 1.1 is commit ``46e1af0``. Its release run (``runs/release-1.1.rst``)
+took 88 minutes from a clean checkout and ended with status 0: SIGNOFF PASS
+with the release bars at all four levels (29, 30, 30 and 31 checks, each
+compared with the record), with the power goals met (partition 37.53 mW,
+top 327.38 mW, the late change's 38.30 and 333.61 mW), and every own check,
+flat timing of both assemblies, the clock check across the levels and the
+hold table passing. The figures it compared with are those of the record
+run of commit ``5f97d08`` for three levels, and for the late change's
+assembly those of its judgement after the step that holds the top's part
+of hold at the partition inputs (commit ``0d987f4``), which cured a miss of
+2.7 ps in its flat timing. ``make handoff HANDOFF_ECO=1`` built the
+hand-off views of all four levels from the run's databases. Release 1.0
+(commit ``628af82``) still builds.
 
 The table below gives what release 1.1 changes against release 1.0.
 
@@ -53,10 +53,29 @@ top fix stage                  19.2 ps more hold behind ``result_ready``; the
                                slew limit into a cell that the stage added
 late change                    two sites of room beside each new cell, M2
                                and M4 capacity cut below the channel mouth;
-                               the frozen check's exceptions rewritten
+                               the frozen check's exceptions rewritten; the
+                               assembly buffers the top's side of partition
+                               inputs whose top part of hold is under 5 ps
 checks                         ``make hold-ends`` and its spoiled case;
                                ``make power-record`` and its spoiled case
 =============================  ================================================
+
+The known weaknesses of release 1.1 are listed below.
+
+- Flat timing judges each group of partition pins on its path of least
+  slack. A probe that timed every pin found the frozen top's part of the
+  hold of ``ring_in_data[24]`` into ``u_tuple0`` at -1.8 ps at FF, and the
+  late change's partition's part of the setup of four ``slot_key`` pins at
+  up to 2.6 ps over its 241 ps at SS (verification notes, known gaps).
+- The top's setup is +7.9 ps at SS at the command key inputs, where the
+  fix stage's hold padding takes setup (+28.3 ps in release 1.0).
+- Leakage recovery by threshold voltage was not run (0.66 mW of a
+  partition's 37.53 mW).
+- A clock gate held open changes only power, so no bench run or mutant can
+  catch it.
+- The late change's hash stage keeps +26.6 ps in the flow, not the 95 ps
+  that the specification expected, and its route covers the whole south
+  band.
 
 2. Release 1.0
 ==============

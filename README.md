@@ -11,8 +11,9 @@ are loaded over a register ring on a 250 MHz clock of its own.
 
 ![Routed top level](runs/megaflow_cache_final.png)
 
-The routed top level of the record run of release 1.1 (commit `5f97d08`,
-runs top-p5 and te-p2 rebuilt file for file): eight partitions in four
+The routed top level of release 1.1 (record run of commit `5f97d08`; the
+release run of `46e1af0` and runs top-p5 and te-p2 built the same files):
+eight partitions in four
 columns and two rows, the top's logic in the west column, the repeater bands
 under each row and between the rows, and the result port stage at the east
 edge, with the placement density laid over it in 4 um squares, since its
@@ -22,12 +23,12 @@ standard cells are under a pixel. The partition is drawn in
 ## Targets and results
 
 The table gives each target of the specification against the measured
-figure of the record run of release 1.1: one `make signoff` from a clean
-checkout of commit `5f97d08` with `SIGNOFF_FLAGS=--record`, which writes each
-level's figures to `runs/signoff.csv` (recorded in
-[runs/release-1.1.rst](runs/release-1.1.rst)). That run is not yet the
-release run, which must compare with the record and so runs apart from it
-(see State). Release 1.0's figures are in
+figure of the release run of release 1.1: one `make signoff` from a clean
+checkout of commit `46e1af0` with `SIGNOFF_FLAGS=--release`, which compares
+each level's figures with those recorded in `runs/signoff.csv` by the
+record run of `5f97d08` and, for the late change's assembly, by its
+judgement of section 5 of [runs/release-1.1.rst](runs/release-1.1.rst).
+The release run's figures equal the record's. Release 1.0's figures are in
 [runs/release-1.0.rst](runs/release-1.0.rst). Every figure that rests on the
 SRAMs' typical-only timing view or on the stated macro power is an estimate.
 
@@ -35,35 +36,38 @@ SRAMs' typical-only timing view or on the stated macro power is an estimate.
 |---|---|---|---|
 | lookup rate with 200 M commands/s | at least 595 M/s | 595.1 M/s, with 200.0 M commands/s | bench `+test=workload` |
 | latency, key accepted to result valid | at most 15 cycles | 13 cycles (workload worst 15) | bench `+test=latency` |
-| RTL line and branch coverage | at least 90% each | 100%, 100% partition; 99.8%, 99.5% top | record run, sign-off coverage |
-| mutants caught, partition and top (all, control) | 85%, 70% | 93%, 90% partition; 97%, 95% top | record run, sign-off mutants |
-| power at TT, partition | at most 40.0 mW | 37.53 mW (44.18 in release 1.0) | record run, sign-off power |
-| power at TT, top with eight partitions | at most 350.0 mW | 327.38 mW (380.96 in release 1.0) | record run, sign-off power |
-| partition power by class | none | stated macro power 23.00, macros' Liberty 9.17, registers 2.75, clock tree 1.08, combinational 1.53 mW | record run, [runs/power-1.1.rst](runs/power-1.1.rst) |
-| top power by class | none | partitions 300.21, registers 4.10, clock tree 2.87, combinational 20.20 mW | record run, [runs/power-1.1.rst](runs/power-1.1.rst) |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks (`record` written, not compared) | record run |
-| partition setup at SS, routed | 0 or more | +29.5 ps | record run |
-| partition hold at FF, routed | 0 or more | +7.0 ps | record run |
-| partition outline | frozen 147.366 x 98.280 um die | as frozen, a locked goal | record run |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (`record` written, not compared) | record run |
-| top setup at SS, routed and extracted | 0 or more | +7.9 ps (`cmd_key[45]` into the slot arbiter) | record run |
-| top hold at FF | 0 or more | +10.5 ps (`cmd_key[131]` into the slot arbiter) | record run |
-| top LVS, routing rules, rule deck, IR drop | clean; IR at most 2.0% | pass | record run |
-| top slew and capacitance, clock-pin slew, port register skew | Liberty's limits; 60 ps; 5% of the period | pass | record run |
-| flat timing across both levels | setup and hold met, partition budgets held | pass: setup +27.8 ps at SS, hold +3.3 ps; slot crossing top 680 of 700 ps, partition 207 of 241 ps | record run, `make flat-timing` |
-| clock skew across levels | project's bound 50 ps | pass at SS, TT and FF | record run, `make clock-levels` |
-| scan shift, four-state reset, SLVT share, scan exceptions | pass; SLVT at most 35% | pass; SLVT 29.0% top, 7.3% partition | record run, `make checks` |
-| late change, partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; setup +13.3 ps, hold +8.0 ps; hash stage +26.6 ps in the flow | sign-off of its own in the record run's folder, after `43ccab0` |
-| late change, assembly sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks; setup +7.4 ps, hold +9.6 ps | sign-off of its own in the record run's folder, after `97aa20d` |
-| late change, flat timing | setup and hold met, partition budgets held | fail: setup +22.3 ps at SS and hold +9.1 ps met, but the top's part of the ring input hold into `u_tuple0` is -2.7 ps against its 0 ps (the crossing holds by +37.5 ps) | record run, `make eco-flat-timing` |
-| late change, power at TT | 40.0 mW, 350.0 mW | 38.30 mW partition, 333.61 mW assembly | the same two sign-off runs |
-| cells | about 169,000 placed (estimate) | 85,539 routed: 25,211 top and 7,541 a partition | record run |
+| RTL line and branch coverage | at least 90% each | 100%, 100% partition; 99.8%, 99.5% top | release run, sign-off coverage |
+| mutants caught, partition and top (all, control) | 85%, 70% | 93%, 90% partition; 97%, 95% top | release run, sign-off mutants |
+| power at TT, partition | at most 40.0 mW | 37.53 mW (44.18 in release 1.0) | release run, sign-off power |
+| power at TT, top with eight partitions | at most 350.0 mW | 327.38 mW (380.96 in release 1.0) | release run, sign-off power |
+| partition power by class | none | stated macro power 23.00, macros' Liberty 9.17, registers 2.75, clock tree 1.08, combinational 1.53 mW | record and release runs, [runs/power-1.1.rst](runs/power-1.1.rst) |
+| top power by class | none | partitions 300.21, registers 4.10, clock tree 2.87, combinational 20.20 mW | record and release runs, [runs/power-1.1.rst](runs/power-1.1.rst) |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 29 checks (`record` compared) | release run |
+| partition setup at SS, routed | 0 or more | +29.5 ps | release run |
+| partition hold at FF, routed | 0 or more | +7.0 ps | release run |
+| partition outline | frozen 147.366 x 98.280 um die | as frozen, a locked goal | release run |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 30 checks (`record` compared) | release run |
+| top setup at SS, routed and extracted | 0 or more | +7.9 ps (`cmd_key[45]` into the slot arbiter) | release run |
+| top hold at FF | 0 or more | +10.5 ps (`cmd_key[131]` into the slot arbiter) | release run |
+| top LVS, routing rules, rule deck, IR drop | clean; IR at most 2.0% | pass | release run |
+| top slew and capacitance, clock-pin slew, port register skew | Liberty's limits; 60 ps; 5% of the period | pass | release run |
+| flat timing across both levels | setup and hold met, partition budgets held | pass: setup +27.8 ps at SS, hold +3.3 ps; slot crossing top 680 of 700 ps, partition 207 of 241 ps; judged on each group's path of least slack (see Open) | release run, `make flat-timing` |
+| clock skew across levels | project's bound 50 ps | pass at SS, TT and FF | release run, `make clock-levels` |
+| scan shift, four-state reset, SLVT share, scan exceptions | pass; SLVT at most 35% | pass; SLVT 29.0% top, 7.3% partition | release run, `make checks` |
+| late change, partition sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 30 checks; setup +13.3 ps, hold +8.0 ps; hash stage +26.6 ps in the flow | release run |
+| late change, assembly sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 31 checks; setup +7.4 ps, hold +9.6 ps | release run |
+| late change, flat timing | setup and hold met, partition budgets held | pass: setup +22.3 ps at SS, hold +9.1 ps at FF; the top's part of the ring input hold into `u_tuple0` +20.8 ps (-2.7 ps before the assembly's new step); judged on each group's path of least slack (see Open) | release run, `make eco-flat-timing` |
+| late change, power at TT | 40.0 mW, 350.0 mW | 38.30 mW partition, 333.61 mW assembly | release run |
+| cells | about 169,000 placed (estimate) | 85,539 routed: 25,211 top and 7,541 a partition | release run |
 
 ## State
 
-Release 1.0 is commit `628af82` ([doc/release.rst](doc/release.rst)), and
-it still builds: one `make signoff` with the release bars from its clean
-checkout gave SIGNOFF PASS at all four levels.
+Release 1.1 is commit `46e1af0` ([doc/release.rst](doc/release.rst)): one
+`make signoff` with the release bars from its clean checkout gave SIGNOFF
+PASS at all four levels and ended with status 0 in 88 minutes
+([runs/release-1.1.rst](runs/release-1.1.rst)). Release 1.0 is commit
+`628af82`, and it still builds: one `make signoff` with the release bars
+from its clean checkout gave SIGNOFF PASS at all four levels.
 
 Release 1.1 recovers the power that the design spent without doing work
 (specification, section 17). Each macro has its own clock gate ahead of the
@@ -79,13 +83,23 @@ Closed:
 
 - The RTL of the recovery, through the bench's 12 runs, coverage, mutants,
   equivalence and the four-state reset check at both levels.
-- Both frozen levels of release 1.1: SIGNOFF PASS from a clean checkout
-  (record run of `5f97d08`), with flat timing, the clock check across the
-  levels, the hold table of the worst ends, the top's floorplan check and
-  every own check passing. Their final DEF files equal, file for file, those
-  of the scratch runs te-p2 and top-p5.
-- The power goals at both frozen levels, and the power records of releases
-  1.0 and 1.1 by class, unit and clock gate
+- All four levels of release 1.1: SIGNOFF PASS with the release bars from a
+  clean checkout of `46e1af0` (29, 30, 30 and 31 checks, `record` compared),
+  with the power goals met (37.53 and 327.38 mW; the late change's 38.30
+  and 333.61 mW), and the top's floorplan check, `make checks`, flat timing
+  of both assemblies, the clock check across the levels, the hold table of
+  the worst ends and the late change's outline check passing. The final
+  DEF files of the frozen levels equal, file for file, those of the record
+  run and of the scratch runs te-p2 and top-p5.
+- The late change's assembly measures the top's own part of hold at each
+  partition input that a top register drives, and buffers the top cells
+  that drive a pin under 5 ps: flat timing of the assembly, which missed
+  that budget on the ring inputs into `u_tuple0` by 2.7 ps, now passes
+  ([runs/eco-assembly.rst](runs/eco-assembly.rst), section 8).
+- `runs/signoff.csv` holds the figures of the record run for three levels
+  and of the late change's assembly with its new step, and the release run
+  compared every level with them.
+- The power records of releases 1.0 and 1.1 by class, unit and clock gate
   ([runs/power-1.0.rst](runs/power-1.0.rst),
   [runs/power-1.1.rst](runs/power-1.1.rst)).
 - The review rows R18 to R21 with their cover (doc/design_review.rst), the
@@ -94,28 +108,24 @@ Closed:
   by side (`make hold-ends`, a step of `make signoff`), and a fix stage that
   gives the ends behind `result_ready` the measured extraction gap: the
   top's hold at `result_ready` is no longer its worst end.
-- CI (`bash .ci/run`) passed 11 of 11 steps in 11 minutes on a clean clone
-  of `37d9d34`, the commit that holds the recorded figures; the commits
-  after it change documents only.
+- The hand-off views of all four levels, built by `make handoff
+  HANDOFF_ECO=1` from the release run's databases.
+- CI: see the last line of this section.
 
 Open:
 
-- The release run of release 1.1. `signoff run` refuses `--record` together
-  with `--release`, so the record run had to come first and the release run,
-  one `make signoff` with `SIGNOFF_FLAGS=--release` from a clean checkout of
-  the commit that holds the recorded `runs/signoff.csv`, is still to be
-  made; the README's figures are the record run's. Release 1.0 stays the
-  released commit until then.
-- Flat timing of the late change's assembly misses one budget: the top's
-  part of the hold of the ring inputs into `u_tuple0` is -2.7 ps against
-  its 0 ps, while the whole crossing holds by +37.5 ps and the partition's
-  part by +40.2 ps. In the frozen assembly the top's part is +2.4 ps. The
-  late change's assembly repairs only ends that miss in the flow, and no
-  budget split of a crossing ([runs/release-1.1.rst](runs/release-1.1.rst)).
-- The late change's two levels were judged again in the record run's folder
-  after three commits to their sign-off configuration and the assembly's
-  script (`43ccab0`, `fadce56`, `97aa20d`); the record run itself failed
-  them on the frozen check's exceptions and one slew of 320.1 ps.
+- Flat timing judges the split of each crossing on the path of least slack
+  through each group of partition pins, not on every pin. A probe that
+  timed every pin (not in the repository) found, in the frozen assembly,
+  the top's part of the hold of `ring_in_data[24]` into `u_tuple0` at
+  -1.8 ps at FF, and, in the late change's assembly, the partition's part
+  of the setup of four `slot_key` pins into `u_tuple4`, `u_tuple5` and
+  `u_tuple6` at up to 2.6 ps over its 241 ps at SS, counted from the mean
+  register arrival (the partition's own sign-off reads +17.3 ps on the same
+  port from its reference register). The late change's new step, run on
+  the frozen partition's views, reads the frozen top's part of that ring
+  input under its margin too; the frozen top was not changed
+  (verification notes, known gaps).
 - Leakage recovery by threshold voltage was not run: leakage is 0.66 mW of
   a partition's 37.53 mW at TT.
 - The top's setup is +7.9 ps at SS, at the command key inputs into the slot
@@ -130,7 +140,13 @@ Open:
 - The late change's route covers the whole south band and cuts capacity
   below the channel mouth; its hash stage keeps +26.6 ps in the flow, not
   the 95 ps that section 13 of the specification expected.
+- The late change's assembly reads the partition's mean register insertion
+  from the partition's own figures, 9.3 ps longer at FF than flat timing
+  reads it in place, so it buffers more than flat timing would ask.
 - `signoff/pending` lists no open item.
+
+CI (`bash .ci/run`) passed 11 of 11 steps in 11 minutes on a clean clone
+of `37d9d34`; its run on the commits of this state is not yet recorded.
 
 ## Use
 
