@@ -17,6 +17,7 @@ FLAT_TOP_NETLIST       ?= $(BUILD)/megaflow_cache/final.v
 FLAT_TOP_SPEF          ?= $(BUILD)/megaflow_cache/final.spef
 FLAT_BUDGETS           ?= signoff/tuple_engine.toml
 FLAT_SESSIONS          := SS.func SS.shift FF.func FF.shift
+FLAT_EVERY_PIN         ?= 0
 
 # ------------------------------------------------------------------------------
 # One session
@@ -31,7 +32,7 @@ FLOW_THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
 FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_SDC=constraints/megaflow_cache.$(2).sdc \
 FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
 FLAT_PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) FLAT_PARTITION_SPEF=$(3) \
-FLAT_BUDGETS=$(4) FLAT_REPORT_DIR=$(5) \
+FLAT_BUDGETS=$(4) FLAT_REPORT_DIR=$(5) FLAT_EVERY_PIN=$(FLAT_EVERY_PIN) \
 $(PIN) $(LAYOUT_TOOL) -no_splash -exit -threads $(THREADS) scripts/flat_timing.tcl > $(5)/flat.log 2>&1
 endef
 
@@ -81,6 +82,14 @@ flat-timing-case:
 	fi; \
 	echo "PASS flat timing, tight budget: the run fails on it"
 
-.PHONY: flat-timing flat-timing-case
+# ------------------------------------------------------------------------------
+# Every pin
+# ------------------------------------------------------------------------------
+# The same sessions with every pin of each budget judged on its own path.
+# Not a step of make signoff.
+flat-timing-pins:
+	@$(MAKE) --no-print-directory -f Makefile flat-timing FLAT_EVERY_PIN=1 FLAT_DIR=$(FLAT_DIR)_pins
+
+.PHONY: flat-timing flat-timing-case flat-timing-pins
 
 endif
