@@ -155,12 +155,16 @@ eco-assembly-case-timing:
 ECO_FLAT_BUDGETS ?= signoff/tuple_engine_eco.toml
 
 eco-flat-timing: $(ECO_TOP)/final.def
-	@$(MAKE) --no-print-directory -f Makefile flat-timing FLAT_DIR=$(ECO_TOP)/flat_timing \
+	@$(MAKE) --no-print-directory -f Makefile flat-timing FLAT_DIR=$(ECO_TOP)/flat_timing$(if $(filter 1,$(FLAT_EVERY_PIN)),_pins) \
 	  FLAT_TOP_NETLIST=$(ECO_TOP)/final.v FLAT_TOP_SPEF=$(ECO_TOP)/final.spef \
 	  FLAT_PARTITION_NETLIST=$(ECO_PARTITION)/final.v FLAT_PARTITION_SPEF=$(ECO_PARTITION)/final.spef \
-	  FLAT_BUDGETS=$(ECO_FLAT_BUDGETS)
+	  FLAT_BUDGETS=$(ECO_FLAT_BUDGETS) FLAT_EVERY_PIN=$(FLAT_EVERY_PIN)
+
+# The same with every pin judged on its own path; not a step of make signoff
+eco-flat-timing-pins:
+	@$(MAKE) --no-print-directory -f flow/eco_assembly.mk eco-flat-timing FLAT_EVERY_PIN=1
 
 .PHONY: eco-synth-megaflow_cache eco-megaflow_cache eco-assembly-case eco-assembly-case-pins \
-        eco-assembly-case-timing eco-flat-timing
+        eco-assembly-case-timing eco-flat-timing eco-flat-timing-pins
 
 endif

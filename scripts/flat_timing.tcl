@@ -1,6 +1,10 @@
 ################################################################################
 # flat_timing.tcl : flat timing of the top and its partitions
 ################################################################################
+# Each port budget of the partition splits the crossings of its pins between
+# the levels. By default each group of pins is judged on its path of least
+# slack; with FLAT_EVERY_PIN=1 every pin is judged on its own path, and each
+# row names the pin with the least margin.
 
 set corner             $::env(FLAT_CORNER)
 set mode               $::env(FLAT_MODE)
@@ -11,6 +15,7 @@ set partition_spef     $::env(FLAT_PARTITION_SPEF)
 set sdc_file           $::env(FLAT_SDC)
 set budget_file        $::env(FLAT_BUDGETS)
 set report_dir         $::env(FLAT_REPORT_DIR)
+set every_pin          [expr {[info exists ::env(FLAT_EVERY_PIN)] && $::env(FLAT_EVERY_PIN) eq "1"}]
 set session            "$corner $mode"
 set failures           {}
 
@@ -350,63 +355,89 @@ foreach name $partition_names {
       set from [dict get $partition_registers $name]
       set to $top_registers
     }
+    # Each pin is a group of its own when every pin is judged; otherwise the
+    # group of the entry is judged on its path of least slack.
+    set groups [expr {$every_pin ? [lmap pin $pins {list $pin}] : [list $pins]}]
     foreach {kind side} {setup max hold min} {
-      tee -variable text -quiet [list report_checks -path_delay $side -from $from -through $pins -to $to \
-        -format full -fields {input_pins} -digits 1]
-      if {![regexp {Startpoint:} $text]} {
+      set rows {}
+      set group_failures {}
+      foreach group $groups {
+        tee -variable text -quiet [list report_checks -path_delay $side -from $from -through $group -to $to \
+          -format full -fields {input_pins} -digits 1]
+        if {![regexp {Startpoint:} $text]} {
+          continue
+        }
+        set label [expr {$every_pin ? [get_full_name [lindex $group 0]] : "$name $pattern"}]
+        set points [path_points $text $name $direction]
+        if {[llength $points] == 0} {
+          fail "$label $kind: crossing path not parsed"
+          continue
+        }
+        lassign $points slack edge_time launch capture_edge capture startpoint endpoint launch_clock capture_clock
+
+        # The upstream side's share counts from the partition's mean clock
+        # arrival: on the way in, of the capture clock, up to the pin; on the
+        # way out, of the launch clock, up to the pin. The other side takes
+        # the rest.
+        set period [expr {$kind eq "setup" ? $capture_edge : 0.0}]
+        set mean [partition_mean $name [expr {$direction eq "input" ? $capture_clock : $launch_clock}]]
+        if {$mean eq ""} {
+          continue
+        }
+        if {$direction eq "input"} {
+          set top_share [expr {$edge_time - $mean}]
+          set partition_share [expr {$kind eq "setup" ? $period - $slack - $top_share : $slack - $top_share}]
+        } else {
+          set partition_share [expr {$edge_time - $mean}]
+          set top_share [expr {$kind eq "setup" ? $period - $slack - $partition_share : $slack - $partition_share}]
+        }
+
+        # Setup shares are upper bounds. Hold shares are lower bounds, the
+        # least delay for the upstream side and its negative downstream.
+        if {$kind eq "setup"} {
+          set top_budget $most
+          set partition_budget [expr {$period - $most}]
+          set top_margin [expr {$top_budget - $top_share}]
+          set partition_margin [expr {$partition_budget - $partition_share}]
+        } else {
+          set top_budget [expr {$direction eq "input" ? $least : 0.0 - $least}]
+          set partition_budget [expr {0.0 - $top_budget}]
+          set top_margin [expr {$top_share - $top_budget}]
+          set partition_margin [expr {$partition_share - $partition_budget}]
+        }
+
+        set verdict met
+        if {$slack < 0} {
+          set verdict violated
+          lappend group_failures "$label $kind: slack $slack ps from $startpoint to $endpoint"
+        } elseif {$top_margin < 0 || $partition_margin < 0} {
+          set verdict "over budget"
+          lappend group_failures [format "%s %s: top %.1f ps against %.1f, partition %.1f ps against %.1f" \
+            $label $kind $top_share $top_budget $partition_share $partition_budget]
+        }
+        set worst [expr {min($slack, $top_margin, $partition_margin)}]
+        lappend rows [list $worst $label $slack $top_share $top_budget $partition_share $partition_budget \
+          $verdict $text]
+      }
+      if {[llength $rows] == 0} {
         puts $crossing_file "$name $pattern $kind: no path from a register on the other side"
         puts [format "flat: %-8s %-16s %-6s %-5s %s" $name $pattern $direction $kind "no register path"]
         continue
       }
-      puts $crossing_file $text
-      set points [path_points $text $name $direction]
-      if {[llength $points] == 0} {
-        fail "$name $pattern $kind: crossing path not parsed"
-        continue
+      foreach message $group_failures {
+        fail $message
       }
-      lassign $points slack edge_time launch capture_edge capture startpoint endpoint launch_clock capture_clock
       dict incr crossing_paths $direction
       incr crossing_rows
 
-      # The upstream side's share counts from the partition's mean clock
-      # arrival: on the way in, of the capture clock, up to the pin; on the
-      # way out, of the launch clock, up to the pin. The other side takes
-      # the rest.
-      set period [expr {$kind eq "setup" ? $capture_edge : 0.0}]
-      set mean [partition_mean $name [expr {$direction eq "input" ? $capture_clock : $launch_clock}]]
-      if {$mean eq ""} {
-        continue
-      }
-      if {$direction eq "input"} {
-        set top_share [expr {$edge_time - $mean}]
-        set partition_share [expr {$kind eq "setup" ? $period - $slack - $top_share : $slack - $top_share}]
-      } else {
-        set partition_share [expr {$edge_time - $mean}]
-        set top_share [expr {$kind eq "setup" ? $period - $slack - $partition_share : $slack - $partition_share}]
-      }
-
-      # Setup shares are upper bounds. Hold shares are lower bounds, the
-      # least delay for the upstream side and its negative downstream.
-      if {$kind eq "setup"} {
-        set top_budget $most
-        set partition_budget [expr {$period - $most}]
-        set top_margin [expr {$top_budget - $top_share}]
-        set partition_margin [expr {$partition_budget - $partition_share}]
-      } else {
-        set top_budget [expr {$direction eq "input" ? $least : 0.0 - $least}]
-        set partition_budget [expr {0.0 - $top_budget}]
-        set top_margin [expr {$top_share - $top_budget}]
-        set partition_margin [expr {$partition_share - $partition_budget}]
-      }
-
-      set verdict met
-      if {$slack < 0} {
-        set verdict violated
-        fail "$name $pattern $kind: slack $slack ps from $startpoint to $endpoint"
-      } elseif {$top_margin < 0 || $partition_margin < 0} {
-        set verdict "over budget"
-        fail [format "%s %s %s: top %.1f ps against %.1f, partition %.1f ps against %.1f" \
-          $name $pattern $kind $top_share $top_budget $partition_share $partition_budget]
+      # The row of the group, or of its pin with the least margin
+      lassign [lindex [lsort -real -index 0 $rows] 0] worst label slack top_share top_budget \
+        partition_share partition_budget verdict text
+      puts $crossing_file $text
+      set over [llength $group_failures]
+      if {$every_pin} {
+        set verdict [format "%s, %d of %d pins over, least at %s" $verdict $over [llength $rows] \
+          [lindex [split $label /] end]]
       }
       puts [format "flat: %-8s %-16s %-6s %-5s %8.1f %8.1f %8.1f %9.1f %8.1f  %s" \
         $name $pattern $direction $kind $slack $top_share $top_budget \
