@@ -63,10 +63,12 @@ checks                         ``make hold-ends`` and its spoiled case;
 The known weaknesses of release 1.1 are listed below.
 
 - Flat timing judges each group of partition pins on its path of least
-  slack. A probe that timed every pin found the frozen top's part of the
-  hold of ``ring_in_data[24]`` into ``u_tuple0`` at -1.8 ps at FF, and the
-  late change's partition's part of the setup of four ``slot_key`` pins at
-  up to 2.6 ps over its 241 ps at SS (verification notes, known gaps).
+  slack. Judged on every pin (``make flat-timing-pins`` and ``make
+  eco-flat-timing-pins``, not steps of ``make signoff``), it finds the
+  frozen top's part of the hold of ``ring_in_data[24]`` into ``u_tuple0``
+  at -1.8 ps at FF, and the late change's partition's part of the setup of
+  four ``slot_key`` pins at up to 2.6 ps over its 241 ps at SS
+  (verification notes, known gaps).
 - The top's setup is +7.9 ps at SS at the command key inputs, where the
   fix stage's hold padding takes setup (+28.3 ps in release 1.0).
 - Leakage recovery by threshold voltage was not run (0.66 mW of a

@@ -209,10 +209,10 @@ The following are not covered, or covered only in part.
   figure shows it.
 - Flat timing judges the split of each crossing between the levels on the
   path of least slack through each group of partition pins (such as
-  ``slot_*`` of one instance), not on every pin. A probe that timed every
-  pin (a copy of the flat timing script, not in the repository) on the
-  record run's databases of release 1.1 found two parts over budget that
-  the check does not see. In the frozen assembly the top's part of the hold
+  ``slot_*`` of one instance), not on every pin. Judged on every pin
+  (``make flat-timing-pins``, ``make eco-flat-timing-pins``, not steps of
+  ``make signoff``), on the databases of release 1.1, it finds two parts
+  over budget that the default judgement does not see. In the frozen assembly the top's part of the hold
   of ``ring_in_data[24]`` into ``u_tuple0`` is -1.8 ps at FF, while the
   group's path of least slack, ``ring_in_data[21]``, gives +2.4 ps. In the
   late change's assembly the partition's part of the setup of ``slot_key``
@@ -220,6 +220,7 @@ The following are not covered, or covered only in part.
   against its 241 ps (four pins), counted from the instance's mean register
   clock arrival; the partition's own sign-off, which counts from a
   reference register with its own driving cell, reads +17.3 ps of slack on
-  ``slot_key[110]``. The same probe on the late change's assembly after
-  its new step (``runs/eco-assembly.rst``, section 8) found the ring inputs
-  within budget and the same four slot pins over.
+  ``slot_key[110]``. Before the late change's assembly had its new step
+  (``runs/eco-assembly.rst``, section 8), the same judgement read the top's
+  part of ``ring_in_data[24]`` there at -2.7 ps at FF; after it, the ring
+  inputs are within budget and the same four slot pins over.

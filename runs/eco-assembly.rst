@@ -337,9 +337,9 @@ assembly read the top's part of the hold of the ring inputs into
 held by +37.5 ps (record run of ``5f97d08``): the new partition's paths from
 those pins are shorter, and the top's repair sees only whole paths through
 the partition's timing view. Step 4 of section 1 now measures that part in
-the assembly's own session. A probe that timed every pin of the same
-databases in flat timing (a copy of the flat timing script that reports
-each pin, not in the repository) read the top's part of
+the assembly's own session. Flat timing with every pin judged on its own
+path (first a copy of the flat timing script, later
+``make eco-flat-timing-pins``) read on the same databases the top's part of
 ``ring_in_data[24]`` at -2.7 ps and of ``ring_in_data[21]`` at +1.5 ps at
 FF, and of every other ring input at +10.2 ps or more. Before repair this
 step read the least part, of ``ring_in_data[24]``, at -12.2 ps at FF and
@@ -363,8 +363,8 @@ same final DEF file and gave the same lines.
 On the frozen partition's views, in the spoiled timing case of
 ``make -f flow/eco_assembly.mk eco-assembly-case`` run in the release run's
 folder, the step read five ring inputs of ``u_tuple0`` under 5 ps, the
-least ``ring_in_data[24]`` at -10.9 ps at FF, where the probe read the
-frozen top's part at -1.8 ps. Both spoiled cases still failed on their own
+least ``ring_in_data[24]`` at -10.9 ps at FF, where ``make
+flat-timing-pins`` reads the frozen top's part at -1.8 ps. Both spoiled cases still failed on their own
 findings. The frozen top itself was not changed.
 
 9. Open Items

@@ -217,6 +217,10 @@ SS, +178.5 and +9.1 ps at FF). The lines below are from the run's log.
 
 ``signoff/pending`` lists no open item. Leakage recovery by threshold voltage
 was not run. Flat timing judges each group of partition pins on its path of
-least slack; a probe that timed every pin found one part over budget in
-each assembly that the check does not see (verification notes, known
-gaps).
+least slack. Judged on every pin (``make flat-timing-pins`` and
+``make eco-flat-timing-pins``, run afterwards on the same databases, not
+steps of ``make signoff``), each assembly has parts over budget that the
+default judgement does not see: the frozen top's part of the hold of
+``ring_in_data[24]`` into ``u_tuple0`` (-1.8 ps at FF), and the late
+change's partition's part of the setup of four ``slot_key`` pins (up to
+243.6 of 241 ps at SS) (verification notes, known gaps).

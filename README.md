@@ -114,17 +114,20 @@ Closed:
 
 Open:
 
-- Flat timing judges the split of each crossing on the path of least slack
-  through each group of partition pins, not on every pin. A probe that
-  timed every pin (not in the repository) found, in the frozen assembly,
-  the top's part of the hold of `ring_in_data[24]` into `u_tuple0` at
-  -1.8 ps at FF, and, in the late change's assembly, the partition's part
-  of the setup of four `slot_key` pins into `u_tuple4`, `u_tuple5` and
-  `u_tuple6` at up to 2.6 ps over its 241 ps at SS, counted from the mean
-  register arrival (the partition's own sign-off reads +17.3 ps on the same
-  port from its reference register). The late change's new step, run on
-  the frozen partition's views, reads the frozen top's part of that ring
-  input under its margin too; the frozen top was not changed
+- Flat timing, as a step of `make signoff`, judges the split of each
+  crossing on the path of least slack through each group of partition
+  pins. Judged on every pin (`make flat-timing-pins`,
+  `make eco-flat-timing-pins`, not steps of `make signoff`), it fails on
+  the release run's databases: in the frozen assembly the top's part of
+  the hold of `ring_in_data[24]` into `u_tuple0` is -1.8 ps at FF, and in
+  the late change's assembly the partition's part of the setup of four
+  `slot_key` pins into `u_tuple4`, `u_tuple5` and `u_tuple6` is up to
+  243.6 ps against its 241 ps at SS, counted from the mean register
+  arrival (the partition's own sign-off reads +17.3 ps on the same port
+  from its reference register); the partition's input buffer and its two
+  hold buffers take 155 ps of that path. The late change's new step, run
+  on the frozen partition's views, reads the frozen top's part of that
+  ring input under its margin too; the frozen top was not changed
   (verification notes, known gaps).
 - Leakage recovery by threshold voltage was not run: leakage is 0.66 mW of
   a partition's 37.53 mW at TT.
@@ -163,6 +166,7 @@ tools named in [tools/README.rst](tools/README.rst).
 | `make final-image-B` | the picture of a routed level |
 | `make views-tuple_engine` | the partition's LEF and Liberty views for the top |
 | `make flat-timing` | flat timing of both levels with their parasitics |
+| `make flat-timing-pins`, `make eco-flat-timing-pins` | the same with every partition pin judged on its own path (outside `make signoff`; both fail on the items under Open) |
 | `make checks` | scan shift through every chain, four-state reset, SLVT share, scan exception proof |
 | `make hold-ends` | the flow's and sign-off's hold at FF at each level's ten worst ends, side by side |
 | `make power-record SIGNOFF_DIR=...` | power by class, unit and clock gate from a sign-off run |
