@@ -613,7 +613,10 @@ timing holds both levels to these shares. The scan chain ends of chain 0 keep
 
 Flat timing splits each crossing at the partition's input pin and counts the
 partition's share from the instance's mean register clock arrival at that
-corner, the reference of its own port constraints. The needs of both sides
+corner, the reference of its own port constraints. As a step of
+``make signoff`` it judges each group of pins of a budget on the group's
+path of least slack; ``make flat-timing-pins`` judges every pin on its own
+path. The needs of both sides
 at SS, measured on the routed top of run top-route-19 with the fix stage of
 release 1.0 (trial fx5 of ``runs/top-fix.rst``), are given below in ps (the
 partition's share holds its uncertainty and setup).

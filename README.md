@@ -110,7 +110,7 @@ Closed:
   top's hold at `result_ready` is no longer its worst end.
 - The hand-off views of all four levels, built by `make handoff
   HANDOFF_ECO=1` from the release run's databases.
-- CI: see the last line of this section.
+- CI on the commits of this state: see the last line of this section.
 
 Open:
 
@@ -149,7 +149,8 @@ Open:
 - `signoff/pending` lists no open item.
 
 CI (`bash .ci/run`) passed 11 of 11 steps in 11 minutes on a clean clone
-of `37d9d34`; its run on the commits of this state is not yet recorded.
+of `62b43ca`, as on `eaf1c3c` before it; the commits after `62b43ca` change
+documents only.
 
 ## Use
 
