@@ -38,7 +38,8 @@
       "+test=reset_crossing",
       "+test=buckets",
       "+test=seed +cases=build/eco/source/tests/cases",
-      "+test=clear"
+      "+test=clear",
+      "+test=seed_groups"
     ]
   },
   "spec": "build/eco/source/doc/specification.rst",

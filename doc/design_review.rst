@@ -90,9 +90,10 @@ R21   output registers without reset, gated on acting  serious   the output regi
       partition outputs that the top's ports never               asserted                                         sign-off's mutant runs
       show, and registers with a synchronous reset
       behind a gate closed in reset never reset
-C1    singular blocks of the seed matrix let crafted   moderate  every 8x8 block of the seed matrix is            hash matrix rank check
-      flows share one bucket under every seed                    invertible, like those of the bucket matrix      (``scripts/hash_matrix.py --check``)
-                                                                 (specification, section 13)
+C1    singular blocks of the seed matrix let crafted   moderate  every 8x8 block of the seed matrix, and of its   hash matrix rank check
+      flows share one bucket under every seed                    sum with the bucket matrix, is invertible, like  (``scripts/hash_matrix.py --check``),
+                                                                 those of the bucket matrix (specification,       ECO bench run ``seed_groups``
+                                                                 section 13)
 C2    a resent ring write overtakes a later write to   serious   the master keeps one transfer outstanding per    ``ring``
       the same register                                          node (interface, section 6.3)
 C3    old entries left by a mask or seed change block  moderate  software deletes the tuple's entries, or runs a  ``clear``

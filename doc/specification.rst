@@ -742,13 +742,15 @@ changed design therefore behaves as the frozen one until software writes a
 seed.
 
 Each 8 x 8 block of M (columns 8\ *g* to 8\ *g* + 7) must be invertible, as
-those of H are. Two keys that collide under H and differ by *d* land in
+those of H are, and so must each block of H XOR M, which applies to a group
+whose seed bit is set. Two keys that collide under H and differ by *d* land in
 buckets that differ by the XOR of M\ :sub:`g` d\ :sub:`g` over the groups *g*
 whose seed bit is set. With invertible blocks, a seed that selects exactly
 one group in which the keys differ separates them. If some blocks were
 singular, keys that collide under H and differ only inside those blocks, by
-vectors in their null spaces, would share one bucket under every seed. The hash matrix rank check (``scripts/hash_matrix.py --check``)
-tests all 32 blocks of each matrix.
+vectors in their null spaces, would share one bucket under every seed. The
+hash matrix rank check (``scripts/hash_matrix.py --check``) tests all 32
+blocks of H, of M and of H XOR M.
 
 The table below gives the cost and what the frozen design keeps for it.
 

@@ -127,17 +127,18 @@
    // ==========================================================================
    // Dispatch
    // ==========================================================================
-@@ -2105,6 +2111,7 @@
+@@ -2105,6 +2111,8 @@
        "buckets":        test_buckets();
        "cases":          test_cases();
        "clear":          test_clear();
 +      "seed":           test_seed();
++      "seed_groups":    test_seed_groups();
        default: begin
          fail($sformatf("unknown test %s", test_name));
          power_up();
 --- a/tb/megaflow_cache_tb_seed.svh
 +++ b/tb/megaflow_cache_tb_seed.svh
-@@ -0,0 +1,249 @@
+@@ -0,0 +1,291 @@
 +// ----------------------------------------------------------------------------
 +// megaflow_cache_tb_seed.svh : hash seed tests of the megaflow cache testbench
 +// ----------------------------------------------------------------------------
@@ -212,6 +213,48 @@
 +      for (int i = 0; i < 9; i++)
 +        expect_command(OP_DELETE, t, probes[i], 8'd0, 23'd0, STATUS_DELETED);
 +      wait_until_idle();
++    end
++  endtask
++
++  // Keys that differ only inside one seeded group. With seed bit g set, two
++  // such keys land in buckets that differ by the product of the group's block
++  // of HASH_ROWS XOR SEED_ROWS with their difference, so all 256 values of the
++  // group's byte take buckets of their own and every insert succeeds. Group 5
++  // and group 1 are each run on a random tuple with one random base key.
++  task automatic test_seed_groups();
++    int           groups [2] = '{5, 1};
++    int           t;
++    int           group;
++    logic [255:0] base;
++    logic [255:0] key;
++
++    power_up();
++    for (int pass = 0; pass < 2; pass++) begin
++      t     = $urandom_range(TUPLES - 1);
++      group = groups[pass];
++      base  = random_key();
++      configure_tuple(t, ALL_ONES, 1'b1);
++      ring_write(seed_address(t), 32'd1 << group);
++      for (int value = 0; value < 256; value++) begin
++        key = base;
++        key[8*group +: 8] = 8'(value);
++        expect_command(OP_INSERT, t, key, random_priority(), 23'h200 + 23'(value), STATUS_INSERTED);
++      end
++      wait_until_idle();
++      for (int value = 0; value < 256; value++) begin
++        key = base;
++        key[8*group +: 8] = 8'(value);
++        expect_lookup(key, hit_result(23'h200 + 23'(value)));
++      end
++      wait_until_idle();
++      for (int value = 0; value < 256; value++) begin
++        key = base;
++        key[8*group +: 8] = 8'(value);
++        expect_command(OP_DELETE, t, key, 8'd0, 23'd0, STATUS_DELETED);
++      end
++      wait_until_idle();
++      ring_write(seed_address(t), 32'd0);
++      configure_tuple(t, ALL_ONES, 1'b0);
 +    end
 +  endtask
 +

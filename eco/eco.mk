@@ -34,8 +34,10 @@ eco-source: $(ECO_SOURCE)/applied.txt
 # ------------------------------------------------------------------------------
 # Hash matrices and directed cases
 # ------------------------------------------------------------------------------
-# The package must be what the script writes, both of its matrices must pass
-# the rank check, and each spoiled case must fail it on its own matrix.
+# The package must be what the script writes, both of its matrices and their
+# sum must pass the rank check, and each spoiled case must fail it on its own
+# matrix: the bucket matrix, the seed matrix, or a seed matrix of full rank
+# whose sum with the bucket matrix is singular.
 ECO_CHECKS := $(ECO_DIR)/checks
 
 eco-hash-check: $(ECO_SOURCE)/applied.txt
@@ -43,12 +45,12 @@ eco-hash-check: $(ECO_SOURCE)/applied.txt
 	cd $(ECO_SOURCE) && python3 scripts/hash_matrix.py > $(abspath $(ECO_CHECKS))/mfc_hash_pkg.sv
 	cmp $(ECO_CHECKS)/mfc_hash_pkg.sv $(ECO_SOURCE)/rtl/common/mfc_hash_pkg.sv
 	cd $(ECO_SOURCE) && python3 scripts/hash_matrix.py --check rtl/common/mfc_hash_pkg.sv
-	@cd $(ECO_SOURCE) && for case in hash_rows_singular:HASH_ROWS seed_rows_singular:SEED_ROWS; do \
+	@cd $(ECO_SOURCE) && for case in hash_rows_singular:HASH_ROWS seed_rows_singular:SEED_ROWS seed_sum_singular:HASH_ROWS^SEED_ROWS; do \
 	  file=tests/cases/$${case%%:*}.sv; \
 	  if python3 scripts/hash_matrix.py --check $$file > $(abspath $(ECO_CHECKS))/$${case%%:*}.log; then \
 	    cat $(abspath $(ECO_CHECKS))/$${case%%:*}.log; echo "eco: $$file passed the rank check"; exit 1; \
 	  fi; \
-	  grep "$${case##*:} groups without full rank" $(abspath $(ECO_CHECKS))/$${case%%:*}.log \
+	  grep -F ": $${case##*:} groups without full rank" $(abspath $(ECO_CHECKS))/$${case%%:*}.log \
 	    || { echo "eco: $$file failed for another reason"; exit 1; }; \
 	done
 
