@@ -455,6 +455,174 @@ foreach direction {input output} {
 }
 
 # ------------------------------------------------------------------------------
+# Resets
+# ------------------------------------------------------------------------------
+# rst_n and ring_rst_n reach the first stage of every reset synchronizer of
+# both levels, each bounded by a maximum delay and not by a port budget. A
+# synchronizer takes a change of the raw reset at the first edge of its clock
+# at the port that comes at least its offset after the change: the arrival at
+# its first stage, plus that flop's setup, less the clock arrival at the flop.
+# Two synchronizers of one clock therefore take one change at most one edge
+# apart, a late resolve aside, while their offsets spread over less than the
+# period. That is what the documents state for the result port against the
+# west column, and what the clear walk's wait counts on for the partitions.
+# The arrival at the first pin inside a partition is the top's share. Judged
+# in the functional mode; FLAT_RESET_SPREAD_PS replaces the period as the
+# bound.
+proc reset_path {port pin} {
+  tee -variable text -quiet [list report_checks -path_delay max -from [get_ports $port] -to [get_pins $pin] \
+    -format full -fields {input_pins} -digits 1]
+  if {![regexp {Startpoint:} $text]} {
+    return none
+  }
+  set port_time ""
+  set arrival ""
+  set setup ""
+  set inside ""
+  set inside_pin ""
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+[v^]\s+(\S+)} $line -> incr time point]} {
+      if {$point eq $port && $port_time eq ""} {
+        set port_time $time
+      }
+      set owner [lindex [split $point /] 0]
+      if {$inside eq "" && [string first / $point] > 0 && $owner in $::partition_names} {
+        set inside $time
+        set inside_pin $point
+      }
+    } elseif {$arrival eq "" && [regexp {^\s*(-?[0-9.]+)\s+data arrival time} $line -> time]} {
+      # The first of the two lines; the slack section repeats it negated.
+      set arrival $time
+    } elseif {[regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+library setup time} $line -> incr time]} {
+      set setup [expr {0.0 - $incr}]
+    }
+  }
+  if {$port_time eq "" || $arrival eq "" || $setup eq ""} {
+    return {}
+  }
+  return [list [expr {$arrival - $port_time}] $setup \
+    [expr {$inside eq "" ? "" : $inside - $port_time}] $inside_pin]
+}
+
+proc reset_section {} {
+  if {$::mode ne "func"} {
+    return
+  }
+  set clock_times [dict create]
+  set periods [dict create]
+  foreach clock {clk ring_clk} {
+    dict set periods $clock [get_property [get_clocks $clock] period]
+    set sinks [::clock_arrival::sinks $clock]
+    if {[dict size $sinks] != 1} {
+      fail "resets: clock arrivals of $clock: [dict size $sinks] corners loaded, one expected"
+      return
+    }
+    dict for {pin time} [lindex [dict values $sinks] 0] {
+      dict set clock_times [file dirname [get_full_name $pin]] [list $clock $time]
+    }
+  }
+  set bound_given [expr {[info exists ::env(FLAT_RESET_SPREAD_PS)] && $::env(FLAT_RESET_SPREAD_PS) ne ""}]
+  set report [open $::report_dir/resets.rpt w]
+  puts [format "flat: reset %-10s %-8s %-58s %8s %8s %8s %6s %8s" port clock synchronizer arrival top clock setup offset]
+  foreach port {rst_n ring_rst_n} {
+    # First stages of synchronizers; those of the ring nodes' handshakes
+    # have no path from the port and are left out below.
+    set stages {}
+    foreach register [all_registers] {
+      set name [get_full_name $register]
+      if {[string match {*_sync.first_stage*} [file tail $name]]} {
+        lappend stages $name/D
+      }
+    }
+    if {[llength $stages] == 0} {
+      fail "resets: no synchronizer first stage in the design"
+      continue
+    }
+    set groups [dict create]
+    set pins [dict create]
+    foreach name [lsort -dictionary $stages] {
+      set register [file dirname $name]
+      if {![dict exists $clock_times $register]} {
+        fail "resets: no clock arrival at $register"
+        continue
+      }
+      lassign [dict get $clock_times $register] clock clock_time
+      set path [reset_path $port $name]
+      if {$path eq "none"} {
+        continue
+      }
+      if {[llength $path] == 0} {
+        fail "resets: path from $port to $name not parsed"
+        continue
+      }
+      lassign $path arrival setup top_share inside_pin
+      set offset [expr {$arrival + $setup - $clock_time}]
+      dict lappend groups $clock [list $offset $register]
+      set owner [lindex [split $register /] 0]
+      if {$top_share ne ""} {
+        dict lappend pins $owner [list $top_share $inside_pin [expr {$arrival - $top_share}]]
+      }
+      puts $report [format "%s %s %s arrival %.1f top %s clock %.1f setup %.1f offset %.1f" $port $clock $register \
+        $arrival [expr {$top_share eq "" ? "-" : [format %.1f $top_share]}] $clock_time $setup $offset]
+      puts [format "flat: reset %-10s %-8s %-58s %8.1f %8s %8.1f %6.1f %8.1f" $port $clock $register $arrival \
+        [expr {$top_share eq "" ? "-" : [format %.1f $top_share]}] $clock_time $setup $offset]
+    }
+    if {[dict size $groups] == 0} {
+      fail "resets: no synchronizer first stage reached from $port"
+    }
+    dict for {clock rows} $groups {
+      set rows [lsort -real -index 0 $rows]
+      lassign [lindex $rows 0] least least_name
+      lassign [lindex $rows end] most most_name
+      set spread [expr {$most - $least}]
+      set bound [expr {$bound_given ? $::env(FLAT_RESET_SPREAD_PS) : [dict get $periods $clock]}]
+      set verdict [expr {$spread < $bound ? "met" : "over"}]
+      puts [format "flat: reset %s on %s: %d synchronizers, offsets %.1f (%s) to %.1f (%s), spread %.1f ps against %.1f: %s" \
+        $port $clock [llength $rows] $least $least_name $most $most_name $spread $bound $verdict]
+      if {$verdict ne "met"} {
+        fail [format "reset %s on %s: synchronizers spread %.1f ps, bound %.1f ps" $port $clock $spread $bound]
+      }
+    }
+    # The documents count the result port's reset from the west column's:
+    # it takes a change at the same edge or one edge later.
+    if {$port eq "rst_n" && [dict exists $groups clk]} {
+      set west ""
+      set east ""
+      foreach row [dict get $groups clk] {
+        lassign $row offset register
+        if {[string match {u_reset_sync.u_sync.first_stage*} $register]} {
+          set west $offset
+        } elseif {[string match {u_result_port.u_reset_sync.u_sync.first_stage*} $register]} {
+          set east $offset
+        }
+      }
+      if {$west eq "" || $east eq ""} {
+        fail "resets: the west column's or the result port's synchronizer of rst_n not found"
+      } else {
+        set lag [expr {$east - $west}]
+        set bound [expr {$bound_given ? $::env(FLAT_RESET_SPREAD_PS) : [dict get $periods clk]}]
+        set verdict [expr {$lag >= 0 && $lag < $bound ? "met" : "over"}]
+        puts [format "flat: reset rst_n on clk: result port %.1f ps after the west column, within 0 to %.1f: %s" \
+          $lag $bound $verdict]
+        if {$verdict ne "met"} {
+          fail [format "reset rst_n on clk: result port %.1f ps after the west column, bound 0 to %.1f ps" $lag $bound]
+        }
+      }
+    }
+    dict for {owner shares} $pins {
+      set shares [lsort -real -index 0 $shares]
+      lassign [lindex $shares end] top_share inside_pin
+      set inside [tcl::mathfunc::max {*}[lmap share $shares {lindex $share 2}]]
+      puts [format "flat: reset %s into %s: top %.1f ps to %s, partition up to %.1f ps" \
+        $port $owner $top_share $inside_pin $inside]
+    }
+  }
+  close $report
+}
+
+reset_section
+
+# ------------------------------------------------------------------------------
 # Verdict
 # ------------------------------------------------------------------------------
 if {[llength $failures] > 0} {
