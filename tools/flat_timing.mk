@@ -36,7 +36,7 @@ FLAT_BUDGETS=$(4) FLAT_REPORT_DIR=$(5) FLAT_EVERY_PIN=$(FLAT_EVERY_PIN) \
 $(PIN) $(LAYOUT_TOOL) -no_splash -exit -threads $(THREADS) scripts/flat_timing.tcl > $(5)/flat.log 2>&1
 endef
 
-flat_summary = grep -E '^(flat timing|flat: (setup|hold|parasitics)|fail:)' $(1)
+flat_summary = grep -E '^(flat timing|flat: (setup|hold|parasitics|reset [a-z_]+ (on|into) )|fail:)' $(1)
 
 # ------------------------------------------------------------------------------
 # Four sessions
@@ -62,7 +62,8 @@ flat-timing:
 # Spoiled cases
 # ------------------------------------------------------------------------------
 # Each must fail on the finding that its note names: a missing partition SPEF,
-# and the top's share of the slot bus cut to 200 ps.
+# the top's share of the slot bus cut to 200 ps, and the reset synchronizers'
+# spread bounded at 100 ps in place of the period.
 FLAT_CASE_DIR  = $(FLAT_DIR)/cases
 FLAT_TIGHT     = tests/cases/flat_timing_tight_budget.toml
 
@@ -81,6 +82,14 @@ flat-timing-case:
 	  echo "FAIL flat timing, tight budget: the case passed"; exit 1; \
 	fi; \
 	echo "PASS flat timing, tight budget: the run fails on it"
+	@echo "flat timing, tight reset spread: SS func"
+	@export FLAT_RESET_SPREAD_PS=100; \
+	$(call flat_timing_session,SS,func,$(FLAT_PARTITION_SPEF),$(FLAT_BUDGETS),$(FLAT_CASE_DIR)/tight_reset); \
+	result=$$?; $(call flat_summary,$(FLAT_CASE_DIR)/tight_reset/flat.log) | grep 'reset\|flat timing'; \
+	if [ $$result -eq 0 ] || ! grep -q '^fail: reset rst_n on clk: synchronizers spread .*bound 100.0 ps' $(FLAT_CASE_DIR)/tight_reset/flat.log; then \
+	  echo "FAIL flat timing, tight reset spread: the case passed"; exit 1; \
+	fi; \
+	echo "PASS flat timing, tight reset spread: the run fails on it"
 
 # ------------------------------------------------------------------------------
 # Every pin
