@@ -83,7 +83,9 @@ set_output_delay {*}$ring_outside -min 0    [get_ports ring_out_*]
 # ============================================================================
 
 # Both resets are asynchronous and are synchronized inside. The bound keeps every synchronizer within
-# one clk period of the top's reset port, of which the top takes 550 ps. A hold check has no meaning here.
+# 391 ps of the partition pin. The top's share up to the pin, and the spread of the block's synchronizers,
+# as flat timing measures them on the routed assembly, are in the integration notes, section 10.4. A hold
+# check has no meaning here.
 set_max_delay 391 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 

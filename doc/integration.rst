@@ -35,10 +35,13 @@ north  ``cmd_*``, ``status_*``, ``ring_*``,        slow-path engine, ring
        ``ring_clk``, ``ring_rst_n``, ``scan_*``    master, test controller
 =====  ==========================================  ===========================
 
-Each instance needs a ring of its own. Because the ring addresses carry no
-instance field and the first node that decodes an address takes the transfer,
-a second instance on the same ring could not be reached. The ring master
-therefore drives two ring ports, or each instance has a separate master.
+Each instance needs a ring of its own. The ring addresses carry no instance
+field, so on a shared ring both instances' nodes would take every transfer:
+the first instance's node forwards the first pass unchanged (section 6.2 of
+the interface), the second instance's node takes the same transfer and
+applies it, and it stays busy after the first returns the transfer done. The
+ring master therefore drives two ring ports, or each instance has a separate
+master.
 
 The block routes signals on M1 to M7, and its supply mesh is on M8 and M9.
 The chip grid connects to that mesh. The IR drop limit of the specification
@@ -51,8 +54,9 @@ those pins comes on top of it.
 Each instance takes ``clk`` from its packet pipeline and ``ring_clk`` from any
 source asynchronous to it, and one ``ring_clk`` source can serve both
 instances. Their frequencies are given in section 2.1 of the interface, and
-the shift mode in section 8. Both clocks must run while either reset is
-asserted, because both resets act synchronously (specification, section 6).
+the shift mode in section 8. Both clocks run without stopping in functional
+mode, and they must run while either reset is asserted, because both resets
+act synchronously (specification, section 6).
 
 4. Resets
 =========
@@ -245,8 +249,13 @@ shift mode every scan port takes 5.0 ns outside.
 
 Three inputs carry a bound instead of a budget, with no hold check.
 ``rst_n`` and ``ring_rst_n`` must reach every synchronizer within 391 ps of
-the partition pin, because the top takes 550 ps of the ``clk`` period to the
-pin. ``tuple_id`` is bounded by 941 ps. ``scan_en`` is held by case analysis,
+the partition pin, and the partition's routed reset paths take at most
+59 ps. The top bounds the raw resets at 1.5 ns, and its routed share up to
+the partition pins is at most 630 ps for ``rst_n`` (``u_tuple7``) and
+957 ps for ``ring_rst_n`` (``u_tuple3``) at SS on the frozen assembly. What
+the design needs is that the synchronizers of each clock take a change at
+most one edge apart, which flat timing measures across both levels
+(specification, section 6). ``tuple_id`` is bounded by 941 ps. ``scan_en`` is held by case analysis,
 0 in the functional mode and 1 in shift mode.
 
 10.5 Clock insertion and balance point

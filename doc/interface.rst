@@ -247,6 +247,8 @@ case                                      outcome
 lookup in an earlier slot than the check  sees the bucket before the command
 lookup 1 or 2 slots after the check       sees the bucket before the command's write
 lookup 4 or more slots after the check    sees the bucket after the command's write
+lookup of a key accepted after the        sees the bucket after the command's write
+command's status was offered
 two commands on one bucket                applied in command order; the second sees the first's write
 two inserts of one masked key             the first inserts, the second updates the same way
 ========================================  ===========================================================
@@ -277,13 +279,15 @@ The top registers are listed below. Every register resets with ``rst_n``.
 ==========  ===============  ======  =======  =====================================================
 address     name             access  reset    function
 ==========  ===============  ======  =======  =====================================================
-0x0000      STATUS           R       0        bit 0 READY: the clear walk has finished; bits 7:4 ``TUPLES``
-0x0001      CONTROL          R/W     0        bit 0 CLEAR: writing 1 starts a clear walk; reads 0
+0x0000      STATUS           R       0x80     bit 0 READY: the clear walk has finished; bits 7:4 ``TUPLES``
+0x0001      CONTROL          R/W     0        bit 0 CLEAR: writing 1 starts a clear walk; the register reads 0,
+                                              and bits 31:1 are ignored
 0x0040+n    DEST *n*         R/W     0        destination list *n* (32-bit bitmap), *n* from 0 to 47
 other                        R/W     0        reads 0, writes are ignored
 ==========  ===============  ======  =======  =====================================================
 
-STATUS reads 0x81 after the clear walk with ``TUPLES`` of 8.
+STATUS reads 0x80 during a clear walk, the one after ``rst_n`` included, and
+0x81 once it has ended, with ``TUPLES`` of 8.
 
 The registers of tuple *t* are at ``0x1t00`` onwards and are listed below.
 
@@ -291,7 +295,8 @@ The registers of tuple *t* are at ``0x1t00`` onwards and are listed below.
 offset      name             access  reset    function
 ==========  ===============  ======  =======  =====================================================
 0x00+w      MASK *w*         R/W     0        mask bits ``32w+31`` to ``32w``, *w* from 0 to 7
-0x08        ENABLE           R/W     0        bit 0: the tuple takes part in lookups and commands
+0x08        ENABLE           R/W     0        bit 0: the tuple takes part in lookups and commands; bits 31:1
+                                              read 0, writes are ignored
 0x09        (seed)           R/W     0        kept free for the hash seed; reads 0, writes ignored
 other                        R/W     0        reads 0, writes are ignored
 ==========  ===============  ======  =======  =====================================================
@@ -333,8 +338,9 @@ except CONTROL.CLEAR, where the repeat runs a second clear walk.
 
 The master must follow these rules.
 
-- It resends every transfer that comes back unchanged, until it comes back
-  done.
+- It resends every transfer to an existing node that comes back unchanged,
+  until it comes back done. It sends nothing to other addresses, which no
+  node decodes (section 6.1).
 - It keeps at most one transfer outstanding to each node, and sends the
   next transfer to that node only after the previous one came back done.
   Without this rule a resent write could overtake a later write to the same
@@ -370,8 +376,19 @@ inserts (bucket full) or match keys that they were not written for.
 --------------------
 
 Both resets are asynchronous at the ports and are synchronized inside, so
-they act two to three cycles of their own clock after they change. The
-effect of each is shown below.
+they act two to three cycles of their own clock after they change. For
+``rst_n``, count as edge 1 the first ``clk`` edge at the port that comes no
+earlier than 333 ps before the fall (at SS; section 6 of the specification
+gives the offsets).
+
+- ``key_ready`` and ``cmd_ready`` are low from edge 3 (edge 4 if the west
+  column's synchronizer resolves late), and a key or command accepted before
+  then is dropped with the rest.
+- The result port's synchronizer takes the fall at edge 1 or 2, so
+  ``result_valid`` can still be offered, and a result taken, at edge 4 at
+  the latest.
+
+The effect of each reset is shown below.
 
 ==========================================  =============================================  =======================================
 item                                        ``rst_n`` alone                                ``ring_rst_n`` alone
@@ -402,8 +419,14 @@ arbiter runs a clear walk: 256 clear slots, one per bucket index, each
 writing zero to that bucket's action word in every tuple at once. The walk
 starts at most 8 cycles after the internal release of ``rst_n``. Keys and
 commands accepted before a write to CONTROL.CLEAR takes effect are carried
-out before its walk starts. ``key_ready`` and ``cmd_ready`` are low
-during the walk, and STATUS.READY reads 0 until it ends.
+out before its walk starts. ``key_ready`` and ``cmd_ready`` fall at the edge
+at which the write takes effect and stay low until its walk ends. The walk
+starts once both input registers are empty and no command is in flight, so
+at most 12 slots pass between that edge and the first clear slot, when two
+commands wait behind a command in flight. A write of 1 during a walk runs
+another walk after it. A command accepted before the write comes back done
+can lose its entry to the walk, because a reset of the crossing can repeat
+the write (section 6.2). STATUS.READY reads 0 until the walk ends.
 
 7.3 Minimum lengths
 -------------------

@@ -349,10 +349,24 @@ The minimum lengths follow from these synchronizers.
   the synchronized release adds two to three cycles more.
 
 The result port synchronizes ``rst_n`` with its own two flops at the east
-edge, and its reset can start or end one cycle apart from that of the west
-column. No result moves from the release until the clear walk has ended, and
-while one side is already in reset the other only drops results or credits
-that its own reset clears a cycle later.
+edge. The top bounds the raw resets at 1.5 ns to every synchronizer, and flat
+timing measures what decides the edge at which each synchronizer takes a
+change: its offset, which is the reset's arrival at the first stage plus that
+flop's setup, less the flop's clock arrival, all counted from the ports. A
+synchronizer takes a change at the first edge at the port that comes no
+earlier than the change plus its offset. At SS on the routed frozen assembly
+the offsets of the 19 ``clk`` synchronizers of ``rst_n`` (the west column's,
+the result port's and two in each partition) run from -482 to +245 ps: the
+west column's is -333 ps and the result port's comes 577 ps after it. Those
+of ``ring_rst_n`` spread over 777 ps on ``clk``. Every spread is under the
+941 ps period, and flat timing fails when one reaches it. The result port's
+reset therefore starts and ends at the same edge as the west column's or one
+edge later, and each partition's at most one edge before or after it, or one
+more where a synchronizer resolves late. The clear walk starts seven cycles
+after the west column's release and so covers the latest partition. No
+result moves from the release until the walk has ended, and while one side
+is already in reset the other only drops results or credits that its own
+reset clears a cycle later.
 
 No port accepts a transfer while the logic behind it is in reset.
 ``key_ready`` and ``cmd_ready`` are register outputs that reset low, and a
