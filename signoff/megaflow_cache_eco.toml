@@ -28,8 +28,9 @@ gds   = "build/megaflow_cache_eco/final.gds"
 start  = "build/megaflow_cache/final.def"
 keep   = ["ports", "netlist", "placement", "clock_tree", "pins", "pin_order", "outline"]
 except = ["eco_slew_buffer*", "hold13180", "_14063_", "_16424_",
-          "eco_budget_hold*", "_12650_", "_12653_", "hold22777", "hold22781", "hold22782", "hold22785"]
-reason = "the late change is inside the partition, which keeps its abstract's pins and outline; the assembly adds a buffer beside a destination table register whose net into a hold cell of the fix stage reads over the slew limit with the new views, and that net's three loads take the buffer's output; and it adds hold buffers ahead of the six top cells that drive ring inputs of u_tuple0 whose top part of hold reads under 5 ps on the new views, which then take the buffers' outputs"
+          "eco_budget_hold*", "_12650_", "_12653_", "hold22777", "hold22778", "hold22781", "hold22782",
+          "hold22785"]
+reason = "the late change is inside the partition, which keeps its abstract's pins and outline; the assembly adds a buffer beside a destination table register whose net into a hold cell of the fix stage reads over the slew limit with the new views, and that net's three loads take the buffer's output; and it adds hold buffers ahead of the seven top cells that drive ring inputs of u_tuple0 whose top part of hold reads under 5 ps on the new views, which then take the buffers' outputs"
 
 # ============================================================================
 # Macros

@@ -23,30 +23,29 @@ gds   = "build/tuple_engine_eco/final.gds"
 [frozen]
 start  = "build/tuple_engine/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_registers.seed*", "u_registers.u_seed_gate*", "_07301_", "_07314_", "_07317_", "_07321_", "_07325_", "_07334_",
-          "_07338_", "_07339_", "_07340_", "_07352_", "_07353_", "_07364_", "_07372_", "_07373_",
-          "_07390_", "_07400_", "_07401_", "_07402_", "_07405_", "_07413_", "_07420_", "_07421_",
-          "_07428_", "_07432_", "_07440_", "_07467_", "_07468_", "_07478_", "_07489_", "_07490_",
-          "_07492_", "_07493_", "_07505_", "_07506_", "_07509_", "_07513_", "_07514_", "_07527_",
-          "_07532_", "_07536_", "_07537_", "_07538_", "_07539_", "_07540_", "_07551_", "_07559_",
-          "_07565_", "_07567_", "_07569_", "_07570_", "_07577_", "_07578_", "_07579_", "_07589_",
-          "_07593_", "_07600_", "_07602_", "_07603_", "_07609_", "_07610_", "_07617_", "_07618_",
-          "_07623_", "_07630_", "_07636_", "_07637_", "_07638_", "_07639_", "_07645_", "_07653_",
-          "_07668_", "_07669_", "_07670_", "_07671_", "_07687_", "_07694_", "_07695_", "_07696_",
-          "_07697_", "_07703_", "_07705_", "_07708_", "_07709_", "_07715_", "_07716_", "_07717_",
-          "_07719_", "_07720_", "_07721_", "_07722_", "_07726_", "_07729_", "_07732_", "_07733_",
-          "_07740_", "_07741_", "_07747_", "_07748_", "_07751_", "_07757_", "_07758_", "_07759_",
-          "_07762_", "_07764_", "_07765_", "_07767_", "_07769_", "_07770_", "_07771_", "_07775_",
-          "_07779_", "_07780_", "_07781_", "_07784_", "_07785_", "_07786_", "_07787_", "_07790_",
-          "_07791_", "_07792_", "_07796_", "_07797_", "_07801_", "_07802_", "_07803_", "_07804_",
-          "_07805_", "_07806_", "_07811_", "_07812_", "_07813_", "_07814_", "_07815_", "_07816_",
-          "_07817_", "_07822_", "_07823_", "_07824_", "_07825_", "_07826_", "_07827_", "_07830_",
-          "_07832_", "_07833_", "_07834_", "_07835_", "_07836_", "_07838_", "_07839_", "_07840_",
-          "_07841_", "_07843_", "_07844_", "_07845_", "_07846_", "_07847_", "_07848_", "_07849_",
-          "_07851_", "_07852_", "_07853_", "_07854_", "_07855_", "_07856_", "_07857_", "rebuffer1106",
-          "rebuffer1169", "rebuffer1204", "rebuffer1243", "rebuffer1244", "rebuffer1245", "rebuffer1246", "rebuffer476", "remap1305",
-          "remap1306", "remap1308"]
-reason = "the late change adds the seed register, its clock gate and leaf buffers, and its netlist patch removes 176 gates and repeaters of the old hash cones"
+except = ["u_registers.seed*", "u_registers.u_seed_gate*", "_07297_", "_07306_", "_07313_", "_07314_", "_07321_", "_07352_",
+          "_07353_", "_07364_", "_07368_", "_07372_", "_07373_", "_07380_", "_07386_", "_07399_",
+          "_07400_", "_07401_", "_07402_", "_07405_", "_07410_", "_07413_", "_07416_", "_07420_",
+          "_07421_", "_07428_", "_07435_", "_07438_", "_07439_", "_07440_", "_07454_", "_07455_",
+          "_07459_", "_07463_", "_07467_", "_07468_", "_07469_", "_07479_", "_07482_", "_07485_",
+          "_07489_", "_07490_", "_07491_", "_07492_", "_07520_", "_07539_", "_07551_", "_07559_",
+          "_07565_", "_07566_", "_07567_", "_07569_", "_07570_", "_07577_", "_07578_", "_07579_",
+          "_07589_", "_07600_", "_07601_", "_07602_", "_07603_", "_07609_", "_07610_", "_07617_",
+          "_07618_", "_07628_", "_07630_", "_07636_", "_07637_", "_07638_", "_07639_", "_07645_",
+          "_07646_", "_07660_", "_07668_", "_07669_", "_07670_", "_07671_", "_07679_", "_07687_",
+          "_07694_", "_07695_", "_07696_", "_07697_", "_07701_", "_07703_", "_07708_", "_07709_",
+          "_07715_", "_07716_", "_07717_", "_07720_", "_07721_", "_07722_", "_07733_", "_07740_",
+          "_07741_", "_07747_", "_07748_", "_07751_", "_07756_", "_07757_", "_07758_", "_07759_",
+          "_07762_", "_07764_", "_07765_", "_07769_", "_07770_", "_07771_", "_07775_", "_07780_",
+          "_07781_", "_07784_", "_07785_", "_07786_", "_07790_", "_07791_", "_07796_", "_07797_",
+          "_07801_", "_07804_", "_07805_", "_07806_", "_07807_", "_07811_", "_07812_", "_07813_",
+          "_07814_", "_07815_", "_07816_", "_07817_", "_07822_", "_07823_", "_07824_", "_07825_",
+          "_07826_", "_07827_", "_07830_", "_07831_", "_07832_", "_07833_", "_07834_", "_07835_",
+          "_07836_", "_07838_", "_07839_", "_07840_", "_07841_", "_07844_", "_07845_", "_07846_",
+          "_07847_", "_07848_", "_07849_", "_07851_", "_07852_", "_07853_", "_07854_", "_07855_",
+          "_07856_", "_07857_", "_08132_", "load_slew2296", "rebuffer1106", "rebuffer1107", "rebuffer1169", "rebuffer1204",
+          "rebuffer1243", "rebuffer1244", "rebuffer1246", "rebuffer475", "rebuffer476", "remap1306", "remap1316"]
+reason = "the late change adds the seed register, its clock gate and leaf buffers, and its netlist patch removes 173 gates and repeaters of the old hash cones"
 
 # ============================================================================
 # Macros

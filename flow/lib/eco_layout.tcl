@@ -301,6 +301,78 @@ proc eco_destroy_wires {nets} {
   }
 }
 
+# Instances between the ports that match the patterns and their registers,
+# walked over the netlist from the ports: forward through the loads from
+# inputs, back through the drivers from outputs, ending at registers and
+# macros, which are included.
+proc eco_port_cone {patterns direction} {
+  set io [expr {$direction eq "input" ? "INPUT" : "OUTPUT"}]
+  set nets {}
+  foreach bterm [[block] getBTerms] {
+    if {[$bterm getIoType] ne $io} {
+      continue
+    }
+    foreach pattern $patterns {
+      if {[string match $pattern [$bterm getName]]} {
+        lappend nets [$bterm getNet]
+        break
+      }
+    }
+  }
+  set cone [dict create]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {$direction eq "input" ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[dict exists $cone [$inst getName]]} {
+        continue
+      }
+      dict set cone [$inst getName] 1
+      if {[[$inst getMaster] isSequential]} {
+        continue
+      }
+      foreach next [$inst getITerms] {
+        if {$direction eq "input" ? [$next isOutputSignal] : [$next isInputSignal]} {
+          lappend nets [$next getNet]
+        }
+      }
+    }
+  }
+  return $cone
+}
+
+# Signal nets on the paths between the given ports and their registers: every
+# cell on such a net, its driver too, lies between an input port and its first
+# registers or between the last registers and an output port.
+proc eco_port_path_nets {inputs outputs} {
+  set cells [dict merge [eco_port_cone $inputs input] [eco_port_cone $outputs output]]
+  set nets {}
+  foreach net [eco_signal_nets] {
+    set iterms [$net getITerms]
+    if {[llength $iterms] == 0} {
+      continue
+    }
+    set on_path 1
+    foreach iterm $iterms {
+      if {![dict exists $cells [[$iterm getInst] getName]]} {
+        set on_path 0
+        break
+      }
+    }
+    if {$on_path} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
 # Signal nets with wire whose bounding box meets any of the boxes (um), grown
 # by the margin, and, with a height given, whose wire stays below it
 proc eco_nets_in_boxes {boxes {margin 0} {height {}}} {

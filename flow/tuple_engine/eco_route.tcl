@@ -52,11 +52,26 @@ set touched  [eco_read_nets $stage_dir/touched_nets.txt]
 # wires reach into the south band or the mouth of the channel beside it
 # (eco_setup.tcl). Every other wire stays, and the global route, with its
 # capacity cut where the router left markers in the trials, routes only the
-# nets without wires.
+# nets without wires. Frozen nets between some ports and their registers keep
+# their wires there too, unless the change touches them (eco_setup.tcl).
 eco_route_adjust $route_adjustments
 global_route -start_incremental
 eco_destroy_wires $touched
 set rerouted [eco_nets_in_boxes $reroute_boxes]
+set kept_port_nets 0
+if {$keep_port_path_wires} {
+  set port_nets [dict create]
+  foreach net [eco_port_path_nets $kept_wire_inputs $kept_wire_outputs] {
+    dict set port_nets [$net getName] 1
+  }
+  set boxed [llength $rerouted]
+  set rerouted [lmap net $rerouted {
+    if {[dict exists $port_nets [$net getName]]} { continue }
+    set net
+  }]
+  set kept_port_nets [expr {$boxed - [llength $rerouted]}]
+  puts "eco: [dict size $port_nets] nets on port paths, $kept_port_nets of them in the boxes keep their wires"
+}
 eco_destroy_wires $rerouted
 puts "eco: [llength $touched] nets of the change and [llength $rerouted] frozen nets around it are routed again"
 global_route -end_incremental -congestion_report_file $report_dir/congestion.rpt
@@ -153,6 +168,7 @@ eco_figures $figure_file [list \
   cells_added           [llength $all_new] \
   all_new_in_area       "$all_inside of [llength $all_new]" \
   nets_rerouted_frozen  [llength $rerouted] \
+  port_nets_kept        $kept_port_nets \
   route_markers_first   $incremental_markers \
   route_mode            $route_mode \
   router_markers        $markers \

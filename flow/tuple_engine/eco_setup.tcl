@@ -48,6 +48,18 @@ set leaf_gap        15.0
 # u_way1_low. Frozen nets elsewhere keep their wires.
 set reroute_boxes {{0 0 147.4 14} {55 14 100 25}}
 
+# Frozen nets between these ports and their registers keep their wires in the
+# boxes above: the budgeted ports (slot_* in, lookup_* and check_status out)
+# and the scan enable's tree. Routed again with the change, the wire from
+# slot_key[128]'s input buffer to its first hold buffer, 18 um frozen, took
+# 157 um round the crowded south edge, and the port path missed setup by
+# 48 ps; with those kept, a scan enable net of the band went from 110 to
+# 202 um, and sign-off read 0.335 ns of slew at u_ingress.kind[2] (limit
+# 0.32 ns).
+set keep_port_path_wires 1
+set kept_wire_inputs  {slot_* scan_en}
+set kept_wire_outputs {lookup_* check_status}
+
 # Global routing capacity taken away, as {box} layer share: over u_way1_low
 # and the channel beside it, just above the reserved M6 band, and on M2 and
 # M4 in the south band below u_way1_low and the channel mouth, whose pins
