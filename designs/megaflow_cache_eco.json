@@ -38,8 +38,7 @@
       "+test=reset_crossing",
       "+test=buckets",
       "+test=seed +cases=build/eco/source/tests/cases",
-      "+test=clear",
-      "+test=seed_groups"
+      "+test=clear"
     ]
   },
   "spec": "build/eco/source/doc/specification.rst",

@@ -138,7 +138,7 @@
          power_up();
 --- a/tb/megaflow_cache_tb_seed.svh
 +++ b/tb/megaflow_cache_tb_seed.svh
-@@ -0,0 +1,291 @@
+@@ -0,0 +1,295 @@
 +// ----------------------------------------------------------------------------
 +// megaflow_cache_tb_seed.svh : hash seed tests of the megaflow cache testbench
 +// ----------------------------------------------------------------------------
@@ -220,7 +220,8 @@
 +  // such keys land in buckets that differ by the product of the group's block
 +  // of HASH_ROWS XOR SEED_ROWS with their difference, so all 256 values of the
 +  // group's byte take buckets of their own and every insert succeeds. Group 5
-+  // and group 1 are each run on a random tuple with one random base key.
++  // and group 1 are each run on a random tuple with one random base key. Part
++  // of the seed run, and a run of its own with +test=seed_groups.
 +  task automatic test_seed_groups();
 +    int           groups [2] = '{5, 1};
 +    int           t;
@@ -272,6 +273,9 @@
 +    // Directed cases of every file, the seed's own among them
 +    test_cases();
 +    watchdog_cycles = clk_edge + 600000;
++
++    // Keys that differ only inside one seeded group
++    test_seed_groups();
 +
 +    // Reset value and read back
 +    power_up();
