@@ -250,9 +250,9 @@ shift mode every scan port takes 5.0 ns outside.
 Three inputs carry a bound instead of a budget, with no hold check.
 ``rst_n`` and ``ring_rst_n`` must reach every synchronizer within 391 ps of
 the partition pin, and the partition's routed reset paths take at most
-59 ps. The top bounds the raw resets at 1.5 ns, and its routed share up to
-the partition pins is at most 630 ps for ``rst_n`` (``u_tuple7``) and
-957 ps for ``ring_rst_n`` (``u_tuple3``) at SS on the frozen assembly. What
+60 ps. The top bounds the raw resets at 1.5 ns, and its routed share up to
+the partition pins is at most 631 ps for ``rst_n`` (``u_tuple7``) and
+957 ps for ``ring_rst_n`` (``u_tuple3``) at SS, in both assemblies. What
 the design needs is that the synchronizers of each clock take a change at
 most one edge apart, which flat timing measures across both levels
 (specification, section 6). ``tuple_id`` is bounded by 941 ps. ``scan_en`` is held by case analysis,

@@ -358,8 +358,9 @@ earlier than the change plus its offset. At SS on the routed frozen assembly
 the offsets of the 19 ``clk`` synchronizers of ``rst_n`` (the west column's,
 the result port's and two in each partition) run from -482 to +245 ps: the
 west column's is -333 ps and the result port's comes 577 ps after it. Those
-of ``ring_rst_n`` spread over 777 ps on ``clk``. Every spread is under the
-941 ps period, and flat timing fails when one reaches it. The result port's
+of ``ring_rst_n`` spread over 777 ps on ``clk``. The late change's assembly
+reads them within 4 ps. Every spread is under the 941 ps period, and flat
+timing fails when one reaches it. The result port's
 reset therefore starts and ends at the same edge as the west column's or one
 edge later, and each partition's at most one edge before or after it, or one
 more where a synchronizer resolves late. The clear walk starts seven cycles

@@ -211,16 +211,13 @@ The following are not covered, or covered only in part.
   path of least slack through each group of partition pins (such as
   ``slot_*`` of one instance), not on every pin. Judged on every pin
   (``make flat-timing-pins``, ``make eco-flat-timing-pins``, not steps of
-  ``make signoff``), on the databases of release 1.1, it finds two parts
-  over budget that the default judgement does not see. In the frozen assembly the top's part of the hold
-  of ``ring_in_data[24]`` into ``u_tuple0`` is -1.8 ps at FF, while the
-  group's path of least slack, ``ring_in_data[21]``, gives +2.4 ps. In the
-  late change's assembly the partition's part of the setup of ``slot_key``
-  into ``u_tuple4``, ``u_tuple5`` and ``u_tuple6`` is up to 243.6 ps at SS
-  against its 241 ps (four pins), counted from the instance's mean register
-  clock arrival; the partition's own sign-off, which counts from a
-  reference register with its own driving cell, reads +17.3 ps of slack on
-  ``slot_key[110]``. Before the late change's assembly had its new step
-  (``runs/eco-assembly.rst``, section 8), the same judgement read the top's
-  part of ``ring_in_data[24]`` there at -2.7 ps at FF; after it, the ring
-  inputs are within budget and the same four slot pins over.
+  ``make signoff``), on the databases of release 1.2, it finds one part
+  over budget in each assembly that the default judgement does not see. In
+  the frozen assembly the top's part of the hold of ``ring_in_data[24]``
+  into ``u_tuple0`` is -1.8 ps at FF, while the group's path of least
+  slack, ``ring_in_data[21]``, gives +2.4 ps. In the late change's assembly
+  the partition's part of the hold of ``ring_in_addr[7]`` into ``u_tuple0``
+  is -1.4 ps at FF, counted from the instance's mean register clock
+  arrival; the change routes that pin's wire again, and keeping the ring
+  ports' wires left its route 2,118 markers (``runs/release-1.2.rst``,
+  section 3).
