@@ -266,9 +266,10 @@ signoff:
 	signoff run signoff/megaflow_cache.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) check-floorplan-megaflow_cache || status=1; \
 	$(MAKE) checks || status=1; \
-	$(MAKE) flat-timing || status=1; \
+	$(MAKE) flat-timing flat-timing-case || status=1; \
 	$(MAKE) clock-levels || status=1; \
 	$(MAKE) hold-ends hold-ends-case || status=1; \
+	$(MAKE) eco-hash-check eco-cases-check || status=1; \
 	$(MAKE) eco-tuple_engine eco-views-tuple_engine eco-outline-tuple_engine || status=1; \
 	signoff run signoff/tuple_engine_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) eco-synth-megaflow_cache eco-megaflow_cache || status=1; \
