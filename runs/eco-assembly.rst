@@ -6,6 +6,10 @@
 ECO Assembly: Top on the Seeded Partition
 =========================================
 
+This record gives the assembly as releases 1.0 and 1.1 made it. Release 1.2
+makes it again on the views of the mended change, with the same steps; its
+run is in ``runs/release-1.2.rst``, section 4.
+
 1. Change
 =========
 
@@ -329,7 +333,7 @@ FF shift  +862.1 / +2.0
 ========  ================
 
 8. Release 1.1: the Top's Part at the Partition Inputs
-=====================================================
+======================================================
 
 On the power-recovered databases of release 1.1 flat timing of the
 assembly read the top's part of the hold of the ring inputs into

@@ -108,3 +108,7 @@ release11-te,tuple_engine,final,28.3,0.0,10.1,,0,1428.7,7541,2.6,2026-12-25,46e1
 release11-top,megaflow_cache,final,25.9,0.0,-5.7,,0,4964.6,25211,24.4,2026-12-25,46e1af0,release-1.1.rst,release run of 1.1; same files as record11-top; SIGNOFF PASS (30 checks; setup +7.9 ps hold +10.5 ps; 327.38 mW); own checks; flat timing; clock levels and hold table pass
 release11-eco-te,tuple_engine_eco,final,13.1,0.0,10.1,,0,1617.0,,,2026-12-25,46e1af0,release-1.1.rst,release run of 1.1; same files as record11-eco-te; SIGNOFF PASS (30 checks); 38.30 mW; outline check passes
 release11-eco-top,megaflow_cache_eco,final,25.9,0.0,-5.7,,0,4965.3,25220,24.4,2026-12-25,46e1af0,release-1.1.rst,release run of 1.1; same files as eco11-top; SIGNOFF PASS (31 checks; setup +7.4 ps hold +9.6 ps; 333.61 mW); flat timing passes; make signoff status 0 in 88 minutes
+eco12-1,tuple_engine_eco,final,-48.1,-56.8,10.0,,0,1612.7,9301,8.9,2026-12-26,e2da713,release-1.2.rst,late change with the mended seed matrix on the frozen partition; release 1.1's route settings; slot_key[128] port path -48.1 ps (its input buffer's wire 18 to 157 um)
+eco12-2,tuple_engine_eco,final,20.8,0.0,10.1,,0,,,,2026-12-26,e2da713,release-1.2.rst,frozen wires of the budgeted port paths kept (1580 nets); hash stage +26.9 ps; sign-off slew 0.335 ns at u_ingress.kind[2] SE (scan enable net 110 to 202 um)
+eco12-3,tuple_engine_eco,final,21.6,0.0,10.1,,0,1616.5,9344,8.9,2026-12-26,e2da713,release-1.2.rst,and the scan enable tree's wires (1666 kept); hash stage +22.8 ps; SIGNOFF PASS (29 checks) with --record (setup +24.6 ps hold +8.7 ps; 38.35 mW)
+eco12-top,megaflow_cache_eco,final,25.9,0.0,-5.5,,0,4965.4,25222,24.4,2026-12-26,e2da713,release-1.2.rst,assembly on eco12-3's views; 11 buffers on seven ring inputs of u_tuple0; flat timing passes (setup +21.6 ps hold +7.7 ps; resets spread 730.8 ps on clk)
