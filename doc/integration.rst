@@ -252,7 +252,8 @@ Three inputs carry a bound instead of a budget, with no hold check.
 the partition pin, and the partition's routed reset paths take at most
 60 ps. The top bounds the raw resets at 1.5 ns, and its routed share up to
 the partition pins is at most 631 ps for ``rst_n`` (``u_tuple7``) and
-957 ps for ``ring_rst_n`` (``u_tuple3``) at SS, in both assemblies. What
+957 ps for ``ring_rst_n`` (``u_tuple3``) at SS, in both assemblies (flat
+timing in the release run of release 1.2). What
 the design needs is that the synchronizers of each clock take a change at
 most one edge apart, which flat timing measures across both levels
 (specification, section 6). ``tuple_id`` is bounded by 941 ps. ``scan_en`` is held by case analysis,

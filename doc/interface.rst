@@ -422,8 +422,9 @@ commands accepted before a write to CONTROL.CLEAR takes effect are carried
 out before its walk starts. ``key_ready`` and ``cmd_ready`` fall at the edge
 at which the write takes effect and stay low until its walk ends. The walk
 starts once both input registers are empty and no command is in flight, so
-at most 12 slots pass between that edge and the first clear slot, when two
-commands wait behind a command in flight. A write of 1 during a walk runs
+at most 12 slots pass between that edge and the first clear slot: four for
+each command waiting in its input register, three for a command in flight,
+and the slot in which the walk starts. A write of 1 during a walk runs
 another walk after it. A command accepted before the write comes back done
 can lose its entry to the walk, because a reset of the crossing can repeat
 the write (section 6.2). STATUS.READY reads 0 until the walk ends.

@@ -6,7 +6,81 @@
 Harmony-MFC Megaflow Cache: Release State
 ==================================================
 
-1. Release 1.1
+1. Release 1.2
+==============
+
+Release 1.2 keeps the frozen partition and top of release 1.1, file for
+file, and makes the late change again as an engineering change on their
+signed-off databases, with a seed matrix whose every group has full rank in
+its sum with the bucket matrix (specification, section 13). It is defined
+as releases 1.0 and 1.1 are: one ``make signoff`` with the release bars from
+a clean checkout that gives SIGNOFF PASS at every level, with every project
+check and flat timing of both assemblies passing.
+
+Release 1.2 is commit ``ad9b182``. Its release run (``runs/release-1.2.rst``,
+section 7) took 108 minutes from a clean checkout and ended with status 0:
+SIGNOFF PASS with the release bars at all four levels (29, 30, 30 and 31
+checks, each compared with the record), with the power goals met
+(partition 37.53 mW, top 327.38 mW, the late change's 38.35 and
+333.98 mW), and every own check, flat timing of both assemblies with its
+spoiled cases, the clock check across the levels, the hold table, and the
+late change's rank check, directed cases and outline check passing. The
+frozen levels are compared with release 1.1's record run (commit
+``5f97d08``) and the late change's levels with their record runs of this
+release. The frozen levels' final DEF and GDS files equal those that a
+clean checkout of release 1.1 (``46e1af0``) builds. ``make handoff
+HANDOFF_ECO=1`` built the hand-off views of all four levels from the run's
+databases.
+
+The table below gives what release 1.2 changes against release 1.1.
+
+=============================  ================================================
+item                           change
+=============================  ================================================
+seed matrix                    every 8x8 group of ``SEED_ROWS`` and of
+                               ``HASH_ROWS XOR SEED_ROWS`` has full rank; the
+                               rank check tests both and fails on release
+                               1.1's matrix; bench run ``seed_groups``
+late change's partition        made again from the frozen partition; the
+                               frozen wires of the port paths of ``slot_*``,
+                               ``lookup_*``, ``check_status`` and of the scan
+                               enable tree are kept
+late change's assembly         made again on the new views; the step that
+                               holds the top's part of hold buffers seven ring
+                               inputs of ``u_tuple0``
+flat timing                    measures the raw resets' offsets at every
+                               synchronizer and judges their spread
+documents                      reset figures (specification 6, interface 7.1,
+                               integration notes 10.4); register fields,
+                               ring master, clear walk, lookups after a
+                               status, clocks, two instances
+partition constraints          comment only
+CI                             the late change's rank check and directed cases
+=============================  ================================================
+
+The known weaknesses of release 1.2 are listed below.
+
+- Flat timing judges each group of partition pins on its path of least
+  slack. Judged on every pin (``make flat-timing-pins`` and ``make
+  eco-flat-timing-pins``, not steps of ``make signoff``), it finds the
+  frozen top's part of the hold of ``ring_in_data[24]`` into ``u_tuple0``
+  at -1.8 ps at FF, and the late change's partition's part of the hold of
+  ``ring_in_addr[7]`` at -1.4 ps at FF, whose wire the change routes again
+  (verification notes, known gaps).
+- The top's setup is +7.9 ps at SS at the command key inputs, where the
+  fix stage's hold padding takes setup.
+- Leakage recovery by threshold voltage was not run (0.66 mW of a
+  partition's 37.53 mW).
+- A clock gate held open changes only power, so no bench run or mutant can
+  catch it.
+- The late change's hash stage keeps +22.8 ps in the flow, not the 95 ps
+  that the specification expected, and its route covers the whole south
+  band, but for the wires it keeps.
+- The top bounds the raw resets at 1.5 ns; the documents' reset figures rest
+  on flat timing's measurement of the routed layout, which fails when a
+  spread reaches the period, and not on a tighter constraint.
+
+2. Release 1.1
 ==============
 
 Release 1.1 recovers power (specification, section 17) and keeps every
@@ -79,7 +153,7 @@ The known weaknesses of release 1.1 are listed below.
   that the specification expected, and its route covers the whole south
   band.
 
-2. Release 1.0
+3. Release 1.0
 ==============
 
 Release 1.0 is defined as a commit from whose clean checkout one
@@ -103,7 +177,7 @@ stage and route trials), the top's floorplan check as a step of
 and on ``59a4dc7`` (10 of 10 steps, 8 minutes); its run on the commits
 after ``628af82`` is given in the README.
 
-3. Runs behind Release 1.0
+4. Runs behind Release 1.0
 ==========================
 
 The verdict of each level in the release run of ``628af82`` is given in the
@@ -128,7 +202,7 @@ levels at SS, TT and FF, and the outline check of the late change's
 partition. ``make handoff HANDOFF_ECO=1`` then built the hand-off views of
 all four levels from the run's databases.
 
-4. Known Weaknesses of Release 1.0
+5. Known Weaknesses of Release 1.0
 ==================================
 
 - The top's tightest end is ``result_ready`` into the result port's output

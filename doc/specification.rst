@@ -355,19 +355,19 @@ change: its offset, which is the reset's arrival at the first stage plus that
 flop's setup, less the flop's clock arrival, all counted from the ports. A
 synchronizer takes a change at the first edge at the port that comes no
 earlier than the change plus its offset. At SS on the routed frozen assembly
-the offsets of the 19 ``clk`` synchronizers of ``rst_n`` (the west column's,
-the result port's and two in each partition) run from -482 to +245 ps: the
-west column's is -333 ps and the result port's comes 577 ps after it. Those
-of ``ring_rst_n`` spread over 777 ps on ``clk``. The late change's assembly
-reads them within 4 ps. Every spread is under the 941 ps period, and flat
-timing fails when one reaches it. The result port's
-reset therefore starts and ends at the same edge as the west column's or one
-edge later, and each partition's at most one edge before or after it, or one
-more where a synchronizer resolves late. The clear walk starts seven cycles
-after the west column's release and so covers the latest partition. No
-result moves from the release until the walk has ended, and while one side
-is already in reset the other only drops results or credits that its own
-reset clears a cycle later.
+(flat timing in the release run of release 1.2) the offsets of the 19 ``clk``
+synchronizers of ``rst_n`` (two in the west column, the result port's and two
+in each partition) run from -482 to +245 ps: the west column's is -333 ps and
+the result port's comes 577 ps after it. Those of ``ring_rst_n`` spread over
+777 ps on ``clk``. The late change's assembly reads them within 4 ps. Every
+spread is under the 941 ps period, and flat timing fails when one reaches it.
+The result port's reset therefore starts and ends at the same edge as the west
+column's or one edge later, and each partition's at most one edge before or
+after it, or one more where a synchronizer resolves late. The clear walk
+starts seven cycles after the west column's release and so covers the latest
+partition. No result moves from the release until the walk has ended, and
+while one side is already in reset the other only drops results or credits
+that its own reset clears a cycle later.
 
 No port accepts a transfer while the logic behind it is in reset.
 ``key_ready`` and ``cmd_ready`` are register outputs that reset low, and a

@@ -191,3 +191,93 @@ a change at most one edge apart, a late resolve aside. The top's 1.5 ns bound
 holds. The partition's constraints keep 391 ps from its pins; the top's
 share, which the documents gave as 550 ps, is up to 957 ps, and what the
 design needs is the spread, which flat timing now judges.
+
+6. Flat Timing on Every Pin
+===========================
+
+Judged on every partition pin (``make flat-timing-pins``,
+``make eco-flat-timing-pins``, not steps of ``make signoff``), flat timing
+of the databases of eco12-3 and eco12-top finds one part over budget in
+each assembly:
+
+::
+
+    fail: u_tuple0/ring_in_data[24] hold: top -1.8 ps against 0.0, partition 68.4 ps against 0.0    (frozen)
+    fail: u_tuple0/ring_in_addr[7] hold: top 130.6 ps against 0.0, partition -1.4 ps against 0.0    (late change)
+
+The first is the frozen top's, as in release 1.1. The second is the late
+change's partition's part of a ring input whose wire the change routes
+again; the four ``slot_key`` pins that release 1.1's change left up to
+2.6 ps over the partition's 241 ps now pass, since their wires are kept.
+Keeping the ring ports' wires too left the route 2,118 markers (section 3).
+
+7. Record and Release Runs
+==========================
+
+The frozen levels keep release 1.1's recorded figures. The late change's
+two levels were recorded in this build with ``signoff run CONFIG
+--record``, the partition first and then the assembly beside the
+partition's sign-off folder:
+
+======================  ============  ========  ========  ==========  =========
+level                   verdict       setup SS  hold FF   power TT    checks
+======================  ============  ========  ========  ==========  =========
+``tuple_engine_eco``    SIGNOFF PASS  +24.6 ps  +8.7 ps   38.35 mW    29
+``megaflow_cache_eco``  SIGNOFF PASS  +6.4 ps   +10.6 ps  333.98 mW   30
+======================  ============  ========  ========  ==========  =========
+
+The assembly's first record run failed sign-off's design check, which
+allows twelve bench runs, on the thirteenth run ``seed_groups``; the
+sequence moved into the ``seed`` run and the record was made again.
+
+The release run, of commit ``ad9b182``, ran from a clean clone into an
+empty build folder, with the locked limits beside the checkout::
+
+    make signoff CPUS=4-14 THREADS=4 SIGNOFF_JOBS=10 SIGNOFF_FLAGS=--release
+
+It started at 10:50 UTC on 26 December, shared the machine with a CI run
+for its first 19 minutes, and ended with status 0 after 108 minutes:
+
+::
+
+    SIGNOFF PASS tuple_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS megaflow_cache: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS tuple_engine_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS megaflow_cache_eco: 31 passed; not applicable: antenna, rebuilt, faults
+    PASS checks: scan shift, reset X, SLVT share and scan exceptions, each also failing on its case
+    PASS flat timing: SS.func SS.shift FF.func FF.shift                      (frozen assembly)
+    PASS flat timing, tight reset spread: the run fails on it
+    PASS clock levels: SS TT FF
+    eco: directed cases match the generator
+    outline check passed: die and 479 pin shapes as frozen
+    PASS flat timing: SS.func SS.shift FF.func FF.shift                      (late change's assembly)
+
+Every level's ``record`` check passed. The figures equal the record's:
+
+======================  ========  ========  ==========  ========================
+level                   setup SS  hold FF   power TT    coverage, mutants
+======================  ========  ========  ==========  ========================
+``tuple_engine``        +29.5 ps  +7.0 ps   37.53 mW    100/100%, 93/90%
+``megaflow_cache``      +7.9 ps   +10.5 ps  327.38 mW   99.8/99.5%, 97/95%
+``tuple_engine_eco``    +24.6 ps  +8.7 ps   38.35 mW    100/100%, 93/90%
+``megaflow_cache_eco``  +6.4 ps   +10.6 ps  333.98 mW   99.8/99.5%, 97/95%
+======================  ========  ========  ==========  ========================
+
+The final DEF files of all four levels equal those of the record runs'
+build, and those of the frozen levels, with their GDS, equal what a clean
+checkout of release 1.1 (``46e1af0``) builds. Flat timing of the frozen
+assembly reads setup +27.8 ps and hold +3.3 ps, as in release 1.1, and of
+the late change's assembly setup +21.6 ps at SS and hold +7.7 ps at FF.
+``make handoff HANDOFF_ECO=1`` then built the hand-off views of all four
+levels from the run's databases.
+
+8. Open Items
+=============
+
+- Flat timing judged on every pin fails on one part in each assembly
+  (section 6).
+- The top keeps its 1.5 ns bound on the raw resets; the documents' figures
+  rest on flat timing's measurement, which fails when a spread reaches the
+  period.
+- The late change's hash stage keeps +22.8 ps in the flow, against the
+  95 ps that the specification expected.

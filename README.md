@@ -11,8 +11,9 @@ are loaded over a register ring on a 250 MHz clock of its own.
 
 ![Routed top level](runs/megaflow_cache_final.png)
 
-The routed top level of release 1.1 (record run of commit `5f97d08`; the
-release run of `46e1af0` and runs top-p5 and te-p2 built the same files):
+The routed top level of releases 1.1 and 1.2 (record run of commit
+`5f97d08`; the release runs of `46e1af0` and `ad9b182` and runs top-p5 and
+te-p2 built the same files):
 eight partitions in four
 columns and two rows, the top's logic in the west column, the repeater bands
 under each row and between the rows, and the result port stage at the east
@@ -23,13 +24,16 @@ standard cells are under a pixel. The partition is drawn in
 ## Targets and results
 
 The table gives each target of the specification against the measured
-figure of the release run of release 1.1: one `make signoff` from a clean
-checkout of commit `46e1af0` with `SIGNOFF_FLAGS=--release`, which compares
-each level's figures with those recorded in `runs/signoff.csv` by the
-record run of `5f97d08` and, for the late change's assembly, by its
-judgement of section 5 of [runs/release-1.1.rst](runs/release-1.1.rst).
-The release run's figures equal the record's. Release 1.0's figures are in
-[runs/release-1.0.rst](runs/release-1.0.rst). Every figure that rests on the
+figure of the release run of release 1.2: one `make signoff` from a clean
+checkout of commit `ad9b182` with `SIGNOFF_FLAGS=--release`, which compares
+each level's figures with those recorded in `runs/signoff.csv`: for the
+frozen levels by the record run of release 1.1 (`5f97d08`), and for the
+late change's levels by their record runs of release 1.2
+([runs/release-1.2.rst](runs/release-1.2.rst)). The frozen levels'
+final DEF and GDS files equal those that a clean checkout of release 1.1
+builds. Releases 1.0 and 1.1 are recorded in
+[runs/release-1.0.rst](runs/release-1.0.rst) and
+[runs/release-1.1.rst](runs/release-1.1.rst). Every figure that rests on the
 SRAMs' typical-only timing view or on the stated macro power is an estimate.
 
 | target | limit | measured | run |
@@ -54,60 +58,63 @@ SRAMs' typical-only timing view or on the stated macro power is an estimate.
 | flat timing across both levels | setup and hold met, partition budgets held | pass: setup +27.8 ps at SS, hold +3.3 ps; slot crossing top 680 of 700 ps, partition 207 of 241 ps; judged on each group's path of least slack (see Open) | release run, `make flat-timing` |
 | clock skew across levels | project's bound 50 ps | pass at SS, TT and FF | release run, `make clock-levels` |
 | scan shift, four-state reset, SLVT share, scan exceptions | pass; SLVT at most 35% | pass; SLVT 29.0% top, 7.3% partition | release run, `make checks` |
-| late change, partition sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 30 checks; setup +13.3 ps, hold +8.0 ps; hash stage +26.6 ps in the flow | release run |
-| late change, assembly sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 31 checks; setup +7.4 ps, hold +9.6 ps | release run |
-| late change, flat timing | setup and hold met, partition budgets held | pass: setup +22.3 ps at SS, hold +9.1 ps at FF; the top's part of the ring input hold into `u_tuple0` +20.8 ps (-2.7 ps before the assembly's new step); judged on each group's path of least slack (see Open) | release run, `make eco-flat-timing` |
-| late change, power at TT | 40.0 mW, 350.0 mW | 38.30 mW partition, 333.61 mW assembly | release run |
+| late change, seed matrix | keys that differ in one group never share a bucket, under any seed | every group of `SEED_ROWS` and of `HASH_ROWS XOR SEED_ROWS` of full rank; 256 inserts of such keys under seed bits 5 and 1 all succeed | `make eco-hash-check`, bench `+test=seed` |
+| late change, partition sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 30 checks; setup +24.6 ps, hold +8.7 ps; hash stage +22.8 ps in the flow | release run |
+| late change, assembly sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 31 checks; setup +6.4 ps (`cmd_key[45]`), hold +10.6 ps | release run |
+| late change, flat timing | setup and hold met, partition budgets held | pass: setup +21.6 ps at SS, hold +7.7 ps at FF; judged on each group's path of least slack (see Open) | release run, `make eco-flat-timing` |
+| late change, power at TT | 40.0 mW, 350.0 mW | 38.35 mW partition, 333.98 mW assembly | release run |
+| raw resets across both levels | synchronizers of one clock take a change at most one edge apart | pass: `rst_n` offsets on `clk` spread 727.0 ps of 941 (730.8 in the late change's assembly), the result port 577.5 ps after the west column, `ring_rst_n` 777.4 ps; top's share up to 631 ps (`rst_n`) and 957 ps (`ring_rst_n`) | release run, flat timing |
 | cells | about 169,000 placed (estimate) | 85,539 routed: 25,211 top and 7,541 a partition | release run |
 
 ## State
 
-Release 1.1 is commit `46e1af0` ([doc/release.rst](doc/release.rst)): one
+Release 1.2 is commit `ad9b182` ([doc/release.rst](doc/release.rst)): one
 `make signoff` with the release bars from its clean checkout gave SIGNOFF
-PASS at all four levels and ended with status 0 in 88 minutes
-([runs/release-1.1.rst](runs/release-1.1.rst)). Release 1.0 is commit
-`628af82`, and it still builds: one `make signoff` with the release bars
-from its clean checkout gave SIGNOFF PASS at all four levels.
-
-Release 1.1 recovers the power that the design spent without doing work
-(specification, section 17). Each macro has its own clock gate ahead of the
-leaf buffer of its clock branch, the masked key, bucket and compare key
-registers load only on the slots that act in the partition, and the top's
-result link and result port entries load behind clock gates. Every new gate
-is open while reset is asserted. The partition went from 44.18 to 37.53 mW
-and the top from 380.96 to 327.38 mW. The bench and its stimulus are locked
-from this release and are unchanged. The layouts that led to the release's
-flow are recorded in [runs/power-recovery.rst](runs/power-recovery.rst).
+PASS at all four levels and ended with status 0 in 108 minutes
+([runs/release-1.2.rst](runs/release-1.2.rst)). It keeps the frozen
+partition and top of release 1.1 and makes the late change again, as an
+engineering change on their signed-off databases, with a seed matrix whose
+every group has full rank in its sum with the bucket matrix. Release 1.1 is
+commit `46e1af0`, whose late change has the former seed matrix (a clean
+checkout of it builds the same frozen levels, file for file), and release
+1.0 is
+commit `628af82`, whose release run is recorded in
+[runs/release-1.0.rst](runs/release-1.0.rst).
 
 Closed:
 
-- The RTL of the recovery, through the bench's 12 runs, coverage, mutants,
-  equivalence and the four-state reset check at both levels.
-- All four levels of release 1.1: SIGNOFF PASS with the release bars from a
-  clean checkout of `46e1af0` (29, 30, 30 and 31 checks, `record` compared),
-  with the power goals met (37.53 and 327.38 mW; the late change's 38.30
-  and 333.61 mW), and the top's floorplan check, `make checks`, flat timing
-  of both assemblies, the clock check across the levels, the hold table of
-  the worst ends and the late change's outline check passing. The final
-  DEF files of the frozen levels equal, file for file, those of the record
-  run and of the scratch runs te-p2 and top-p5.
-- The late change's assembly measures the top's own part of hold at each
-  partition input that a top register drives, and buffers the top cells
-  that drive a pin under 5 ps: flat timing of the assembly, which missed
-  that budget on the ring inputs into `u_tuple0` by 2.7 ps, now passes
-  ([runs/eco-assembly.rst](runs/eco-assembly.rst), section 8).
-- `runs/signoff.csv` holds the figures of the record run for three levels
-  and of the late change's assembly with its new step, and the release run
-  compared every level with them.
-- The power records of releases 1.0 and 1.1 by class, unit and clock gate
-  ([runs/power-1.0.rst](runs/power-1.0.rst),
-  [runs/power-1.1.rst](runs/power-1.1.rst)).
-- The review rows R18 to R21 with their cover (doc/design_review.rst), the
-  specification's section 17, and the verification notes.
-- The flow's and sign-off's hold at the ten worst ends of each level, side
-  by side (`make hold-ends`, a step of `make signoff`), and a fix stage that
-  gives the ends behind `result_ready` the measured extraction gap: the
-  top's hold at `result_ready` is no longer its worst end.
+- The seed matrix: with seed bit *g* set, keys that differ only inside
+  group *g* no longer share buckets (release 1.1's matrix was singular in
+  26 of the 32 groups of its sum with the bucket matrix). The generator,
+  the rank check with three spoiled packages, the directed cases, the
+  bench's `seed_groups` sequence in the `seed` run (it failed on the former
+  matrix), interface 3.3 and specification 13.
+- The late change's partition made again from the frozen partition, with
+  the frozen wires of the budgeted port paths and of the scan enable tree
+  kept; its outline and every pin as frozen (outline check, with its
+  spoiled case). The assembly made again on its views.
+- All four levels of release 1.2: SIGNOFF PASS with the release bars from a
+  clean checkout of `ad9b182` (29, 30, 30 and 31 checks, `record`
+  compared), with the power goals met (37.53 and 327.38 mW; the late
+  change's 38.35 and 333.98 mW), and the top's floorplan check, `make
+  checks`, flat timing of both assemblies with its spoiled cases, the clock
+  check across the levels, the hold table of the worst ends, the late
+  change's rank check, directed cases and outline check passing. The final
+  DEF and GDS files of the frozen levels equal those that a clean checkout
+  of release 1.1 (`46e1af0`) builds.
+- The raw resets: flat timing measures the offset of every reset
+  synchronizer of both levels and fails when those of one clock spread
+  over its period, or when the result port's does not follow the west
+  column's within a period (a spoiled case with a 100 ps bound fails). The
+  figures are stated in specification 6, interface 7.1 and integration notes
+  10.4, and the partition's constraints no longer give the top a 550 ps
+  share.
+- The interface and integration notes: register fields, STATUS's reset
+  value, the ring master's rule for addresses without a node, when the
+  readies fall after `rst_n`, CONTROL.CLEAR in mid-traffic, lookups after a
+  command's status, running clocks, two instances on one ring.
+- `runs/signoff.csv` holds the figures of release 1.1's record run for the
+  frozen levels and of release 1.2's record runs for the late change's.
 - The hand-off views of all four levels, built by `make handoff
   HANDOFF_ECO=1` from the release run's databases.
 - CI on the commits of this state: see the last line of this section.
@@ -120,36 +127,34 @@ Open:
   `make eco-flat-timing-pins`, not steps of `make signoff`), it fails on
   the release run's databases: in the frozen assembly the top's part of
   the hold of `ring_in_data[24]` into `u_tuple0` is -1.8 ps at FF, and in
-  the late change's assembly the partition's part of the setup of four
-  `slot_key` pins into `u_tuple4`, `u_tuple5` and `u_tuple6` is up to
-  243.6 ps against its 241 ps at SS, counted from the mean register
-  arrival (the partition's own sign-off reads +17.3 ps on the same port
-  from its reference register); the partition's input buffer and its two
-  hold buffers take 155 ps of that path. The late change's new step, run
-  on the frozen partition's views, reads the frozen top's part of that
-  ring input under its margin too; the frozen top was not changed
-  (verification notes, known gaps).
+  the late change's assembly the partition's part of the hold of
+  `ring_in_addr[7]` into `u_tuple0` is -1.4 ps at FF, whose wire the change
+  routes again; keeping the ring ports' wires left the change's route 2,118
+  markers (verification notes, known gaps).
+- The top bounds the raw resets at 1.5 ns, and the reset figures of the
+  documents rest on flat timing's measurement of the routed layout rather
+  than on a tighter constraint.
 - Leakage recovery by threshold voltage was not run: leakage is 0.66 mW of
   a partition's 37.53 mW at TT.
 - The top's setup is +7.9 ps at SS, at the command key inputs into the slot
   arbiter, where the fix stage's hold padding on the inputs takes setup
-  (release 1.0: +28.3 ps).
-- The fix stage's new slew step reads slew on placement estimates and found
-  no net over its limit in the record run; the routed slew of the nets into
-  its hold cells is judged by sign-off alone
+  (+6.4 ps in the late change's assembly; release 1.0: +28.3 ps).
+- The fix stage's slew step reads slew on placement estimates; the routed
+  slew of the nets into its hold cells is judged by sign-off alone
   ([runs/power-recovery.rst](runs/power-recovery.rst)).
 - A clock gate held open changes only power, so neither the bench nor the
   mutants can catch it (verification notes).
-- The late change's route covers the whole south band and cuts capacity
-  below the channel mouth; its hash stage keeps +26.6 ps in the flow, not
-  the 95 ps that section 13 of the specification expected.
+- The late change's route covers the whole south band, but for the wires it
+  keeps, and cuts capacity below the channel mouth; its hash stage keeps
+  +22.8 ps in the flow, not the 95 ps that section 13 of the specification
+  expected.
 - The late change's assembly reads the partition's mean register insertion
-  from the partition's own figures, 9.3 ps longer at FF than flat timing
-  reads it in place, so it buffers more than flat timing would ask.
+  from the partition's own figures, longer at FF than flat timing reads it
+  in place, so it buffers more than flat timing would ask.
 - `signoff/pending` lists no open item.
 
-CI (`bash .ci/run`) passed 11 of 11 steps in 11 minutes on a clean clone
-of `62b43ca`, as on `eaf1c3c` before it; the commits after `62b43ca` change
+CI (`bash .ci/run`) passed 12 of 12 steps on a clean clone of `ad9b182`,
+sharing the machine with the release run; the commits after it change
 documents only.
 
 ## Use
@@ -161,18 +166,19 @@ tools named in [tools/README.rst](tools/README.rst).
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: function checks, coverage and mutants of both levels, the flow through placement of the partition, its equivalence proof, the floorplan check and the early sign-off of both levels |
+| `bash .ci/run` | the test command: function checks, coverage and mutants of both levels, the late change's rank check and directed cases, the flow through placement of the partition, its equivalence proof, the floorplan check and the early sign-off of both levels |
 | `make bench` | every testbench run on the simulator |
 | `make place-B`, `make final-B` (B is `tuple_engine` or `megaflow_cache`) | synthesis, floorplan, scan and placement of one level; then clock tree, routing, the top's fix stage, fill and GDS |
 | `make final-image-B` | the picture of a routed level |
 | `make views-tuple_engine` | the partition's LEF and Liberty views for the top |
-| `make flat-timing` | flat timing of both levels with their parasitics |
+| `make flat-timing`, `make flat-timing-case` | flat timing of both levels with their parasitics, and the raw resets' offsets at every synchronizer; its spoiled cases |
 | `make flat-timing-pins`, `make eco-flat-timing-pins` | the same with every partition pin judged on its own path (outside `make signoff`; both fail on the items under Open) |
 | `make checks` | scan shift through every chain, four-state reset, SLVT share, scan exception proof |
 | `make hold-ends` | the flow's and sign-off's hold at FF at each level's ten worst ends, side by side |
 | `make power-record SIGNOFF_DIR=...` | power by class, unit and clock gate from a sign-off run |
 | `make handoff` | hand-off views of each level: GDS, LEF, Liberty by corner, netlist, SPEF, SDC |
 | `make eco-source`, `make eco-bench` | the late change's patches applied to a copy, and its bench |
+| `make eco-hash-check`, `make eco-cases-check` | the late change's hash matrices and their sum against the rank check, which must fail on its three spoiled packages, and its directed cases against their generator |
 | `make eco-tuple_engine`, `make eco-views-tuple_engine`, `make eco-outline-tuple_engine` | the late change on the routed partition, its views, and the proof that its outline and pins are unchanged |
 | `make eco-route-trial-NAME` | the late change's route stage with one of the route trials' settings, into its own folder |
 | `make eco-megaflow_cache`, `make eco-flat-timing` | the assembly on the changed partition's views, and its flat timing |
