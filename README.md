@@ -154,8 +154,8 @@ Open:
 - `signoff/pending` lists no open item.
 
 CI (`bash .ci/run`) passed 12 of 12 steps on a clean clone of `ad9b182`,
-sharing the machine with the release run; the commits after it change
-documents only.
+sharing the machine with the release run, and again in 16 minutes on a
+clean clone of `4b33f75`; the commits after it change this line only.
 
 ## Use
 
