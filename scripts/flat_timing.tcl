@@ -2,7 +2,9 @@
 # flat_timing.tcl : flat timing of the top and its partitions
 ################################################################################
 # Each port budget of the partition splits the crossings of its pins between
-# the levels. By default each group of pins is judged on its path of least
+# the levels. The other side of a crossing is the top, or on a ring hop from
+# one partition to the next the upstream partition and the top's wires
+# together. By default each group of pins is judged on its path of least
 # slack; with FLAT_EVERY_PIN=1 every pin is judged on its own path, and each
 # row names the pin with the least margin.
 
@@ -337,6 +339,13 @@ proc partition_mean {name clock} {
 }
 
 set crossing_file [open $report_dir/crossings.rpt w]
+# With every pin judged, each pin's row also goes to pins.rpt, the start of
+# its path too, so that the margins of all pins can be read.
+if {$every_pin} {
+  set pin_file [open $report_dir/pins.rpt w]
+  puts $pin_file [format "%-28s %-5s %8s %8s %8s %9s %8s  %-12s %s" \
+    pin check slack top budget partition budget verdict startpoint]
+}
 set crossing_rows 0
 set crossing_paths {input 0 output 0}
 puts [format "flat: %-8s %-16s %-6s %-5s %8s %8s %8s %9s %8s  %s" \
@@ -348,12 +357,22 @@ foreach name $partition_names {
     if {[llength $pins] == 0} {
       continue
     }
+    # The other side is the top and every other partition, since a ring hop
+    # and a scan link run from one partition's pin to the next one's over
+    # top wires alone. On such a hop the other side's share holds the
+    # upstream partition's part and the top's wires.
+    set others $top_registers
+    dict for {owner registers} $partition_registers {
+      if {$owner ne $name} {
+        lappend others {*}$registers
+      }
+    }
     if {$direction eq "input"} {
-      set from $top_registers
+      set from $others
       set to [dict get $partition_registers $name]
     } else {
       set from [dict get $partition_registers $name]
-      set to $top_registers
+      set to $others
     }
     # Each pin is a group of its own when every pin is judged; otherwise the
     # group of the entry is judged on its path of least slack.
@@ -416,6 +435,11 @@ foreach name $partition_names {
             $label $kind $top_share $top_budget $partition_share $partition_budget]
         }
         set worst [expr {min($slack, $top_margin, $partition_margin)}]
+        if {$every_pin} {
+          puts $pin_file [format "%-28s %-5s %8.1f %8.1f %8.1f %9.1f %8.1f  %-12s %s" \
+            $label $kind $slack $top_share $top_budget $partition_share $partition_budget \
+            [string map {" " _} $verdict] $startpoint]
+        }
         lappend rows [list $worst $label $slack $top_share $top_budget $partition_share $partition_budget \
           $verdict $text]
       }
@@ -446,6 +470,9 @@ foreach name $partition_names {
   }
 }
 close $crossing_file
+if {$every_pin} {
+  close $pin_file
+}
 
 # Both directions of the clk interface cross registers in every mode.
 foreach direction {input output} {
