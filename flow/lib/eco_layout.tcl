@@ -436,6 +436,151 @@ proc eco_router_markers {drc_file} {
 }
 
 # ------------------------------------------------------------------------------
+# Hold shares of the budgeted inputs
+# ------------------------------------------------------------------------------
+# Flat timing splits a crossing at the first cell pin inside the partition:
+# the wire from the partition's pin to that cell is the top's. The
+# partition's part of an input's hold is then the path's hold slack less the
+# delay from the input delay's reference, the partition's mean clock arrival,
+# to that first cell pin. Returns one {share port endpoint_pin scene} for the
+# worst path into each register that a matching port reaches, at each scene.
+proc eco_input_hold_shares {patterns scenes} {
+  set rows {}
+  foreach port [get_ports $patterns] {
+    set port_name [get_full_name $port]
+    foreach scene $scenes {
+      with_output_to_variable text {report_checks -path_delay min -scene $scene -from $port \
+        -group_path_count 1000 -endpoint_path_count 1 -format full -fields input_pins -digits 3}
+      set paths 0
+      foreach block_text [lrange [regsplit {\nStartpoint:} "\n$text"] 1 end] {
+        set reference ""
+        set edge ""
+        set end_pin ""
+        set slack ""
+        set after_port 0
+        foreach line [split $block_text "\n"] {
+          if {[regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+[v^]\s+input external delay} $line -> delay time]} {
+            set reference $time
+          } elseif {$reference ne "" && !$after_port && [regexp {\(in\)\s*$} $line]} {
+            set after_port 1
+          } elseif {[regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+[v^]\s+(\S+)} $line -> delay time pin]} {
+            if {$after_port && $edge eq ""} {
+              set edge $time
+            }
+            if {$after_port} {
+              set end_pin $pin
+            }
+          } elseif {[regexp {data arrival time} $line]} {
+            set after_port 0
+          } elseif {[regexp {^\s*(-?[0-9.]+)\s+slack} $line -> slack]} {
+            break
+          }
+        }
+        if {$reference eq "" || $edge eq "" || $end_pin eq "" || $slack eq ""} {
+          error "eco: hold path from $port_name at $scene not parsed"
+        }
+        lappend rows [list [expr {$slack - ($edge - $reference)}] $port_name $end_pin $scene]
+        incr paths
+      }
+      if {$paths == 0 && [regexp {Startpoint:} $text]} {
+        error "eco: hold paths from $port_name at $scene not parsed"
+      }
+    }
+  }
+  return $rows
+}
+
+proc regsplit {pattern text} {
+  set parts {}
+  set start 0
+  foreach match [regexp -all -inline -indices $pattern $text] {
+    lappend parts [string range $text $start [expr {[lindex $match 0] - 1}]]
+    set start [expr {[lindex $match 1] + 1}]
+  }
+  lappend parts [string range $text $start end]
+  return $parts
+}
+
+# The least share of each pattern's ports, as {pattern share port endpoint scene}
+proc eco_least_shares {rows margins} {
+  set least {}
+  foreach {pattern margin} $margins {
+    set worst ""
+    foreach row $rows {
+      if {[string match $pattern [lindex $row 1]] && ($worst eq "" || [lindex $row 0] < [lindex $worst 0])} {
+        set worst $row
+      }
+    }
+    if {$worst eq ""} {
+      error "eco: no hold path from a port of $pattern"
+    }
+    lappend least [list $pattern {*}$worst]
+  }
+  return $least
+}
+
+# Endpoints whose share misses its pattern's margin, as {endpoint_pin shortfall},
+# each with the largest shortfall over its ports and scenes
+proc eco_short_shares {rows margins} {
+  set short [dict create]
+  foreach row $rows {
+    lassign $row share port end_pin scene
+    foreach {pattern margin} $margins {
+      if {[string match $pattern $port]} {
+        set missing [expr {$margin - $share}]
+        if {$missing > 0 && (![dict exists $short $end_pin] || [dict get $short $end_pin] < $missing)} {
+          dict set short $end_pin $missing
+        }
+        break
+      }
+    }
+  }
+  return $short
+}
+
+# Only the given cells move while they are legalized; every other placed cell is locked.
+proc eco_legalize_only {insts} {
+  set moving [dict create]
+  foreach inst $insts {
+    dict set moving [$inst getName] 1
+  }
+  set locked {}
+  foreach inst [[block] getInsts] {
+    if {![dict exists $moving [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  eco_unlock $locked
+  check_placement -verbose
+}
+
+# Delay cells in front of each short endpoint, enough of them at the
+# estimated delay of one, beside the endpoint's cell. Returns the nets whose
+# pins changed, for the router; the new cells are added to ::eco_pad_cells.
+proc eco_pad_endpoints {short cell cell_delay} {
+  set changed {}
+  set count 0
+  dict for {end_pin missing} $short {
+    set pin [get_pins $end_pin]
+    set net [get_nets -of_objects $pin]
+    set inst [[block] findInst [get_full_name [get_cells -of_objects $pin]]]
+    lassign [$inst getLocation] x y
+    set cells [expr {int(ceil($missing / $cell_delay))}]
+    for {set i 0} {$i < $cells} {incr i} {
+      lappend changed [get_full_name [get_nets -of_objects $pin]]
+      lappend ::eco_pad_cells [insert_buffer -buffer_cell $cell -load_pins $pin \
+        -location [list [to_um $x] [to_um $y]] -buffer_name hold_share -net_name hold_share_net]
+      incr count
+    }
+    lappend changed [get_full_name [get_nets -of_objects $pin]]
+  }
+  puts "eco: $count delay cells in front of [dict size $short] endpoints short of their input hold share"
+  return [lsort -unique $changed]
+}
+
+# ------------------------------------------------------------------------------
 # Figures
 # ------------------------------------------------------------------------------
 # Worst setup slack at the slow corner into the data pins of the named registers

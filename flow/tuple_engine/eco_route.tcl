@@ -153,6 +153,57 @@ if {$routed_wns < $port_margin || $routed_hash_slack < $routed_margin || $routed
 }
 lassign $final final_wns final_hash_slack final_hold
 
+# ------------------------------------------------------------------------------
+# Hold shares of the budgeted inputs
+# ------------------------------------------------------------------------------
+# Each budgeted input keeps its share of hold, counted as flat timing counts
+# it, to the margin of its pattern at both corners (eco_setup.tcl). Endpoints
+# short of it get delay cells in front, which are legalized and routed while
+# every other cell and wire stays; the round repeats on the new extraction.
+set share_rows [eco_input_hold_shares [dict keys $input_hold_margins] {slow fast}]
+set short [eco_short_shares $share_rows $input_hold_margins]
+set share_rounds 0
+set ::eco_pad_cells {}
+while {[dict size $short] > 0} {
+  if {$share_rounds == $input_hold_rounds} {
+    error "eco: [dict size $short] endpoints still short of their input hold share after $share_rounds rounds,\
+      such as [lindex [dict keys $short] 0]"
+  }
+  incr share_rounds
+  set before [llength $::eco_pad_cells]
+  global_route -start_incremental
+  set changed [eco_pad_endpoints $short $input_hold_cell $input_hold_cell_delay]
+  eco_legalize_only [lmap cell [lrange $::eco_pad_cells $before end] {[block] findInst [get_full_name $cell]}]
+  eco_destroy_wires [lmap name $changed {[block] findNet $name}]
+  global_route -end_incremental -congestion_report_file $report_dir/congestion_shares.rpt
+  set markers [eco_detailed_route $drc_file]
+  if {$markers > 0} {
+    set markers [eco_detailed_route $drc_file]
+  }
+  if {$markers > 0} {
+    error "eco: the route of the delay cells for input hold shares left $markers markers"
+  }
+  set final [eco_extracted_timing $rcx_rules $report_dir/shares.spef $hash_stage]
+  lassign $final final_wns final_hash_slack final_hold
+  puts [format "eco: input hold shares, round %d, setup %.1f ps, hash stage %.1f ps, hold %.1f ps" \
+    $share_rounds {*}$final]
+  set share_rows [eco_input_hold_shares [dict keys $input_hold_margins] {slow fast}]
+  set short [eco_short_shares $share_rows $input_hold_margins]
+}
+set share_file [open $report_dir/input_hold_shares.rpt w]
+puts $share_file [format "%8s  %-6s %-24s %s" share corner port endpoint]
+foreach row [lsort -real -index 0 $share_rows] {
+  lassign $row share port end_pin scene
+  puts $share_file [format "%8.1f  %-6s %-24s %s" $share $scene $port $end_pin]
+}
+close $share_file
+set least_shares {}
+foreach row [eco_least_shares $share_rows $input_hold_margins] {
+  lassign $row pattern share port end_pin scene
+  puts [format "eco: least input hold share of %s: %.1f ps at %s, %s" $pattern $share $port $scene]
+  lappend least_shares "$pattern [format %.1f $share]"
+}
+
 set moved [eco_moved_cells $places $frozen]
 if {[llength $moved] > 0} {
   error "eco: [llength $moved] frozen cells moved, such as [lindex $moved 0]"
@@ -177,7 +228,10 @@ eco_figures $figure_file [list \
   hash_slack_final_ps   [format %.1f $final_hash_slack] \
   wns_routed_ps         [format %.1f $routed_wns] \
   wns_final_ps          [format %.1f $final_wns] \
-  hold_final_ps         [format %.1f $final_hold]]
+  hold_final_ps         [format %.1f $final_hold] \
+  input_hold_cells      [llength $::eco_pad_cells] \
+  input_hold_rounds     $share_rounds \
+  input_hold_least_ps   [join $least_shares {, }]]
 
 if {$trial ne ""} {
   write_db $report_dir/route.odb

@@ -60,6 +60,22 @@ set keep_port_path_wires 1
 set kept_wire_inputs  {slot_* scan_en}
 set kept_wire_outputs {lookup_* check_status}
 
+# Hold shares of the budgeted inputs, counted as flat timing counts them
+# (eco_layout.tcl), and the margin of each pattern in ps. On the layouts of
+# release 1.2 flat timing read a ring input's share up to 8.6 ps below the
+# flow's figure (u_tuple0, whose ring input the ring slave launches on a
+# clock path that it shares with none of the partition's registers), and a
+# slot input's up to 1.3 ps below. Release 1.2's ring_in_addr[7] read 5.2 ps
+# here and -1.4 ps in flat timing at FF. Ring inputs have some 600 ps of
+# setup in hand inside the partition, so they keep 15 ps; slot inputs,
+# whose setup share is close to its budget, keep 5 ps. A short endpoint gets
+# BUFx2 cells in front, one for each 8 ps missing (about the cell's delay at
+# FF with one load), in up to three rounds.
+set input_hold_margins    {ring_in_* 15.0 slot_* 5.0}
+set input_hold_cell       BUFx2_ASAP7_75t_L
+set input_hold_cell_delay 8.0
+set input_hold_rounds     3
+
 # Global routing capacity taken away, as {box} layer share: over u_way1_low
 # and the channel beside it, just above the reserved M6 band, and on M2 and
 # M4 in the south band below u_way1_low and the channel mouth, whose pins
