@@ -253,7 +253,9 @@ include flow/eco.mk
 # Sign-off of every level
 # ------------------------------------------------------------------------------
 # Outside CI. Each level is built to GDS, then judged whole, one at a time; the
-# own checks follow, then the late change's levels on the frozen ones. Every step runs, and make fails if any of them failed.
+# own checks follow, then the late change's levels on the frozen ones, whose
+# assembly's flat timing is judged on every pin as well. Every step runs, and
+# make fails if any of them failed.
 SIGNOFF_JOBS ?= $(THREADS)
 # SIGNOFF_FLAGS=--release applies the release bars to every level.
 SIGNOFF_FLAGS ?=
@@ -274,7 +276,7 @@ signoff:
 	signoff run signoff/tuple_engine_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) eco-synth-megaflow_cache eco-megaflow_cache || status=1; \
 	signoff run signoff/megaflow_cache_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) eco-flat-timing || status=1; \
+	$(MAKE) eco-flat-timing eco-flat-timing-pins || status=1; \
 	exit $$status
 
 .PHONY: signoff

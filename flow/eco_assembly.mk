@@ -160,7 +160,7 @@ eco-flat-timing: $(ECO_TOP)/final.def
 	  FLAT_PARTITION_NETLIST=$(ECO_PARTITION)/final.v FLAT_PARTITION_SPEF=$(ECO_PARTITION)/final.spef \
 	  FLAT_BUDGETS=$(ECO_FLAT_BUDGETS) FLAT_EVERY_PIN=$(FLAT_EVERY_PIN)
 
-# The same with every pin judged on its own path; not a step of make signoff
+# The same with every pin judged on its own path, a step of make signoff
 eco-flat-timing-pins:
 	@$(MAKE) --no-print-directory -f flow/eco_assembly.mk eco-flat-timing FLAT_EVERY_PIN=1
 
