@@ -95,7 +95,8 @@ flat-timing-case:
 # Every pin
 # ------------------------------------------------------------------------------
 # The same sessions with every pin of each budget judged on its own path.
-# Not a step of make signoff.
+# make signoff runs it on the late change's assembly (eco-flat-timing-pins)
+# and not on the frozen one, whose listed miss it fails.
 flat-timing-pins:
 	@$(MAKE) --no-print-directory -f Makefile flat-timing FLAT_EVERY_PIN=1 FLAT_DIR=$(FLAT_DIR)_pins
 
