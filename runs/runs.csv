@@ -112,3 +112,5 @@ eco12-1,tuple_engine_eco,final,-48.1,-56.8,10.0,,0,1612.7,9301,8.9,2026-12-26,e2
 eco12-2,tuple_engine_eco,final,20.8,0.0,10.1,,0,,,,2026-12-26,e2da713,release-1.2.rst,frozen wires of the budgeted port paths kept (1580 nets); hash stage +26.9 ps; sign-off slew 0.335 ns at u_ingress.kind[2] SE (scan enable net 110 to 202 um)
 eco12-3,tuple_engine_eco,final,21.6,0.0,10.1,,0,1616.5,9344,8.9,2026-12-26,e2da713,release-1.2.rst,and the scan enable tree's wires (1666 kept); hash stage +22.8 ps; SIGNOFF PASS (29 checks) with --record (setup +24.6 ps hold +8.7 ps; 38.35 mW)
 eco12-top,megaflow_cache_eco,final,25.9,0.0,-5.5,,0,4965.4,25222,24.4,2026-12-26,e2da713,release-1.2.rst,assembly on eco12-3's views; 11 buffers on seven ring inputs of u_tuple0; flat timing passes (setup +21.6 ps hold +7.7 ps; resets spread 730.8 ps on clk)
+eco13-1,tuple_engine_eco,final,21.6,0.0,10.1,,0,1617.1,9352,8.9,2026-12-26,f2fa5d4,release-1.3.rst,late change with each ring and slot input's share of hold held to 15 and 5 ps; 8 BUFx2 before 7 ring node registers in one round; least ring input share 16.0 ps in the flow; SIGNOFF PASS (29 checks) with --record (setup +24.6 ps hold +8.7 ps; 38.35 mW)
+eco13-top,megaflow_cache_eco,final,25.9,0.0,-5.5,,0,4965.4,25222,24.4,2026-12-26,f2fa5d4,release-1.3.rst,assembly on eco13-1's views; 11 buffers on ring inputs of u_tuple0; flat timing on every pin passes (least partition share of a ring input 13.3 ps at FF); SIGNOFF PASS (30 checks) with --record (setup +6.4 ps hold +10.6 ps; 333.98 mW)

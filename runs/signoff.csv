@@ -43,7 +43,7 @@ megaflow_cache_eco,hold_slack_ns,0.010631
 megaflow_cache_eco,max_delays_ns,2.441
 megaflow_cache_eco,multicycles,26
 megaflow_cache_eco,period_ns,0.941
-megaflow_cache_eco,power_mw,333.977
+megaflow_cache_eco,power_mw,333.985
 megaflow_cache_eco,setup_slack_ns,0.006434
 megaflow_cache_eco,synth_cells,11611
 megaflow_cache_eco,timed_endpoints,28636
@@ -82,7 +82,7 @@ tuple_engine_eco,bench_seeded_latency_cycles,13
 tuple_engine_eco,bench_workload_end_ns,15859.6
 tuple_engine_eco,bench_workload_latency_max_cycles,15
 tuple_engine_eco,bench_workload_start_ns,6261.4
-tuple_engine_eco,cell_area_um2,1616.98
+tuple_engine_eco,cell_area_um2,1617.56
 tuple_engine_eco,core_area_um2,13957.2
 tuple_engine_eco,die_area_um2,14483.1
 tuple_engine_eco,excepted_endpoints,484
@@ -90,8 +90,8 @@ tuple_engine_eco,exceptions,18
 tuple_engine_eco,hold_slack_ns,0.008736
 tuple_engine_eco,max_delays_ns,1.332
 tuple_engine_eco,period_ns,0.941
-tuple_engine_eco,power_mw,38.3495
+tuple_engine_eco,power_mw,38.3504
 tuple_engine_eco,setup_slack_ns,0.024648
 tuple_engine_eco,synth_cells,6417
 tuple_engine_eco,timed_endpoints,11718
-tuple_engine_eco,wire_length_um,171333
+tuple_engine_eco,wire_length_um,171338
