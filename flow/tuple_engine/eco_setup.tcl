@@ -66,8 +66,8 @@ set kept_wire_outputs {lookup_* check_status}
 # flow's figure (u_tuple0, whose ring input the ring slave launches on a
 # clock path that it shares with none of the partition's registers), and a
 # slot input's up to 1.3 ps below. Release 1.2's ring_in_addr[7] read 5.2 ps
-# here and -1.4 ps in flat timing at FF. Ring inputs have some 600 ps of
-# setup in hand inside the partition, so they keep 15 ps; slot inputs,
+# here and -1.4 ps in flat timing at FF. Ring inputs have some 370 ps of
+# setup in hand inside the partition at SS, so they keep 15 ps; slot inputs,
 # whose setup share is close to its budget, keep 5 ps. A short endpoint gets
 # BUFx2 cells in front, one for each 8 ps missing (about the cell's delay at
 # FF with one load), in up to three rounds.
