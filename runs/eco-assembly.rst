@@ -8,7 +8,8 @@ ECO Assembly: Top on the Seeded Partition
 
 This record gives the assembly as releases 1.0 and 1.1 made it. Release 1.2
 makes it again on the views of the mended change, with the same steps; its
-run is in ``runs/release-1.2.rst``, section 4.
+run is in ``runs/release-1.2.rst``, section 4, and release 1.3's in
+``runs/release-1.3.rst``, section 4.
 
 1. Change
 =========

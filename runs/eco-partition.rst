@@ -9,7 +9,9 @@ Hash Seed Change on the Routed Partition
 This record gives the change as releases 1.0 and 1.1 made it, with their
 seed matrix. Release 1.2 makes it again with the mended seed matrix, and its
 route keeps the frozen wires of the port paths and of the scan enable tree;
-its runs are in ``runs/release-1.2.rst``, section 3.
+its runs are in ``runs/release-1.2.rst``, section 3. Release 1.3's route
+also holds each ring and slot input's share of hold as flat timing counts
+it (``runs/release-1.3.rst``, section 3).
 
 1. Change
 =========
