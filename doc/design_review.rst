@@ -9,9 +9,12 @@ Harmony-MFC Megaflow Cache: Design Review
 The plan was reviewed in two rounds before design work, by working concrete
 cases through it (rows R and C). Rows R14 to R17 come from the review of the
 result port, a change after the RTL freeze, and rows R18 to R21 from the
-review of the power recovery, a change after release 1.0. The table below
-gives every fault that held, its severity, the fix now in the design and the
-test or run that covers it. Bench runs are named by their ``+test`` argument.
+review of the power recovery, a change after release 1.0. Rows R22 to R26
+come from the review of the plan to hold the port budgets at every pin; the
+rules of that plan are not made in release 1.3, except R25's, and those rows
+say what is made and what covers each today. The table below gives every
+fault that held, its severity, the fix now in the design and the test or run
+that covers it. Bench runs are named by their ``+test`` argument.
 
 ====  ===============================================  ========  ===============================================  ====================================
 id    failing case                                     severity  fix                                              test or run
@@ -90,6 +93,24 @@ R21   output registers without reset, gated on acting  serious   the output regi
       partition outputs that the top's ports never               asserted                                         sign-off's mutant runs
       show, and registers with a synchronous reset
       behind a gate closed in reset never reset
+R22   the derate on the top's clock path to a          serious   not made: a share still counts from the          per-pin flat timing of both
+      partition falls in the partition's share of                instance's mean register arrival; the late       assemblies at SS and FF; the top's
+      each crossing                                              change's route holds its input hold shares to    share into u_tuple3 and u_tuple7 is
+                                                                 margins above the gap measured on release 1.2's  not tabled
+                                                                 layouts (up to 8.6 ps)
+R23   a comparison of the partition alone with the     serious   not made: no step compares the partition's own   none
+      place, excused by the extraction gap, passes               share of each pin with its share in place
+      the pin it was written for
+R24   a mean over every register moves the reference   serious   not made: the reference is the mean of the       clock check across levels (make
+      with registers that no port uses                           instance's registers of one clock, at each       clock-levels), against the 50 ps
+                                                                 corner, with no stated insertion                 bound only
+R25   one reference per instance cannot serve the      moderate  flat timing and the partition's constraints      ring rows of the per-pin flat timing
+      ring pins                                                  keep one reference per clock: ring and chain 1   at FF in both assemblies
+                                                                 pins on ring_clk, the others on clk
+R26   the top's hold step replaces the driver that     moderate  not made: the cell that drives a partition       per-pin hold rows of flat timing;
+      the partition's constraints model                          input is not fixed before hold repair; the fix   no step compares the input pin
+                                                                 stage buffers each slot pin whose edge at SS is  edges with the modelled driver's
+                                                                 over 140 ps                                      after the fix stage
 C1    singular blocks of the seed matrix let crafted   moderate  every 8x8 block of the seed matrix, and of its   hash matrix rank check
       flows share one bucket under every seed                    sum with the bucket matrix, is invertible, like  (``scripts/hash_matrix.py --check``),
                                                                  those of the bucket matrix (specification,       ECO bench run ``seed_groups``

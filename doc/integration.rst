@@ -243,8 +243,15 @@ top puts a buffer of its own beside each slot pin whose edge at SS is over
 
 The measured figures are in ps. The ring figures come from ``u_tuple0``
 (input) and ``u_tuple7`` (output), the only ones whose far side is a top
-register. The other ring hops and the scan chain ends run from partition to
-partition or to a port. The scan budgets are those of the functional mode. In
+register. The other ring hops run from one partition to the next over top
+wires alone. Flat timing judges them too, with the upstream partition and
+the top's wires as the other side: at FF the partition's least share of the
+hold of such a ring input is 8.4 ps in the frozen assembly and 19.9 ps in
+the late change's, both at ``u_tuple4``, whose ring input comes from
+``u_tuple3`` across the die (``make flat-timing-pins`` and ``make
+eco-flat-timing-pins`` in the build of ``runs/release-1.3.rst``). Each
+partition's scan chains start and end at top ports, so no register path
+crosses their pins. The scan budgets are those of the functional mode. In
 shift mode every scan port takes 5.0 ns outside.
 
 Three inputs carry a bound instead of a budget, with no hold check.

@@ -6,7 +6,76 @@
 Harmony-MFC Megaflow Cache: Release State
 ==================================================
 
-1. Release 1.2
+1. Release 1.3
+==============
+
+Release 1.3 keeps the frozen partition and top of releases 1.1 and 1.2,
+file for file, and makes the late change again as an engineering change on
+their signed-off databases, so that the changed partition's part of every
+partition pin is within its port budget in flat timing, in all eight
+placements. It is defined as the releases before it are: one ``make
+signoff`` with the release bars from a clean checkout that gives SIGNOFF
+PASS at every level, with every project check and flat timing of both
+assemblies passing; ``make signoff`` now also judges the late change's
+assembly on every pin.
+
+Release 1.3 is commit ``35c331f``. Its release run (``runs/release-1.3.rst``,
+section 6) took 126 minutes from a clean checkout and ended with status 0:
+SIGNOFF PASS with the release bars at all four levels (29, 30, 30 and 31
+checks, each compared with the record), with the power goals met
+(partition 37.53 mW, top 327.38 mW, the late change's 38.35 and
+333.98 mW), and every own check, flat timing of both assemblies with its
+spoiled cases, the late change's assembly judged on every pin, the clock
+check across the levels, the hold table, and the late change's rank check,
+directed cases and outline check passing. The frozen levels are compared
+with release 1.1's record run (commit ``5f97d08``) and the late change's
+levels with their record runs of this release. The frozen levels' final DEF
+and GDS files equal those that release 1.2's release run built, and with
+them those of a clean checkout of release 1.1 (``46e1af0``). ``make handoff
+HANDOFF_ECO=1`` built the hand-off views of all four levels from the run's
+databases.
+
+The table below gives what release 1.3 changes against release 1.2.
+
+=============================  ================================================
+item                           change
+=============================  ================================================
+flat timing                    judges the ring hops from one partition to the
+                               next, which no run judged before, and lists
+                               every pin's row
+``make signoff``               judges the late change's assembly on every pin;
+                               the step fails on release 1.2's databases
+late change's partition        its route holds each ring and slot input's
+                               share of hold, as flat timing counts it, to
+                               15 ps and 5 ps; eight delay cells in front of
+                               seven ring node registers
+late change's assembly         made again on the new views
+documents                      specification 9.3, integration notes 10,
+                               verification notes
+=============================  ================================================
+
+The known weaknesses of release 1.3 are listed below.
+
+- Judged on every pin (``make flat-timing-pins``, outside ``make
+  signoff``), the frozen assembly still reads the frozen top's part of the
+  hold of ``ring_in_data[24]`` into ``u_tuple0`` at -1.8 ps at FF.
+- The late change's route holds the input shares on its own estimate of
+  flat timing's split, which read up to 8.6 ps above flat timing on release
+  1.2's layouts; flat timing on every pin is the judgement.
+- The top's setup is +7.9 ps at SS at the command key inputs, where the
+  fix stage's hold padding takes setup.
+- Leakage recovery by threshold voltage was not run (0.66 mW of a
+  partition's 37.53 mW).
+- A clock gate held open changes only power, so no bench run or mutant can
+  catch it.
+- The late change's hash stage keeps +22.8 ps in the flow, not the 95 ps
+  that the specification expected, and its route covers the whole south
+  band, but for the wires it keeps.
+- The top bounds the raw resets at 1.5 ns; the documents' reset figures rest
+  on flat timing's measurement of the routed layout, which fails when a
+  spread reaches the period, and not on a tighter constraint.
+
+2. Release 1.2
 ==============
 
 Release 1.2 keeps the frozen partition and top of release 1.1, file for
@@ -80,7 +149,7 @@ The known weaknesses of release 1.2 are listed below.
   on flat timing's measurement of the routed layout, which fails when a
   spread reaches the period, and not on a tighter constraint.
 
-2. Release 1.1
+3. Release 1.1
 ==============
 
 Release 1.1 recovers power (specification, section 17) and keeps every
@@ -153,7 +222,7 @@ The known weaknesses of release 1.1 are listed below.
   that the specification expected, and its route covers the whole south
   band.
 
-3. Release 1.0
+4. Release 1.0
 ==============
 
 Release 1.0 is defined as a commit from whose clean checkout one
@@ -177,7 +246,7 @@ stage and route trials), the top's floorplan check as a step of
 and on ``59a4dc7`` (10 of 10 steps, 8 minutes); its run on the commits
 after ``628af82`` is given in the README.
 
-4. Runs behind Release 1.0
+5. Runs behind Release 1.0
 ==========================
 
 The verdict of each level in the release run of ``628af82`` is given in the
@@ -202,7 +271,7 @@ levels at SS, TT and FF, and the outline check of the late change's
 partition. ``make handoff HANDOFF_ECO=1`` then built the hand-off views of
 all four levels from the run's databases.
 
-5. Known Weaknesses of Release 1.0
+6. Known Weaknesses of Release 1.0
 ==================================
 
 - The top's tightest end is ``result_ready`` into the result port's output

@@ -626,12 +626,15 @@ partition's constraints and in its sign-off configuration alike, and flat
 timing holds both levels to these shares. The scan chain ends of chain 0 keep
 550 ps.
 
-Flat timing splits each crossing at the partition's input pin and counts the
-partition's share from the instance's mean register clock arrival at that
-corner, the reference of its own port constraints. As a step of
-``make signoff`` it judges each group of pins of a budget on the group's
-path of least slack; ``make flat-timing-pins`` judges every pin on its own
-path. The needs of both sides
+Flat timing splits each crossing at the first cell pin inside the
+partition and counts the partition's share from the instance's mean
+register clock arrival at that corner, the reference of its own port
+constraints. The other side is the top, or on a ring hop from one partition
+to the next the upstream partition and the top's wires together. As a step
+of ``make signoff`` it judges each group of pins of a budget on the group's
+path of least slack, and the late change's assembly on every pin as well;
+``make flat-timing-pins`` judges every pin of the frozen assembly. The
+needs of both sides
 at SS, measured on the routed top of run top-route-19 with the fix stage of
 release 1.0 (trial fx5 of ``runs/top-fix.rst``), are given below in ps (the
 partition's share holds its uncertainty and setup).

@@ -85,7 +85,10 @@ simulation time of the twelve runs     about 22 s                    40 s
 
 Each mutant that survives the default draw was given a test where the ports
 could show it. Those left change nothing that the ports can see, for the
-reasons in the table below.
+reasons in the table below. Sign-off set the result link's clock gate
+mutant aside in release 1.2's release run and counted it a survivor in
+release 1.3's, with the same RTL and bench (top: 96.7% then 93.3% of all
+mutants, 95% of control mutants in both).
 
 ===========================================  =====================================================
 mutant                                       reason it is not visible
@@ -105,6 +108,9 @@ merge capture gate, scan enable inverted     the capture registers load the same
 tuple 7 ``request`` not cleared at grant     the grant repeats a write of the same value or rereads
                                              the register, and its acknowledge lands after the next
                                              request is captured
+result link clock gate held open             the link data register then loads every cycle, but the
+(``u_link_gate``)                            result port takes it only in the cycle after a send, when
+                                             it holds the sent value, so power only
 ===========================================  =====================================================
 
 4. Protocol Models and Own Checks
@@ -209,15 +215,25 @@ The following are not covered, or covered only in part.
   figure shows it.
 - Flat timing judges the split of each crossing between the levels on the
   path of least slack through each group of partition pins (such as
-  ``slot_*`` of one instance), not on every pin. Judged on every pin
-  (``make flat-timing-pins``, ``make eco-flat-timing-pins``, not steps of
-  ``make signoff``), on the databases of release 1.2, it finds one part
-  over budget in each assembly that the default judgement does not see. In
-  the frozen assembly the top's part of the hold of ``ring_in_data[24]``
-  into ``u_tuple0`` is -1.8 ps at FF, while the group's path of least
-  slack, ``ring_in_data[21]``, gives +2.4 ps. In the late change's assembly
-  the partition's part of the hold of ``ring_in_addr[7]`` into ``u_tuple0``
-  is -1.4 ps at FF, counted from the instance's mean register clock
-  arrival; the change routes that pin's wire again, and keeping the ring
-  ports' wires left its route 2,118 markers (``runs/release-1.2.rst``,
-  section 3).
+  ``slot_*`` of one instance). The late change's assembly is also judged on
+  every pin, as a step of ``make signoff`` (``make eco-flat-timing-pins``);
+  the frozen assembly is judged on every pin only by ``make
+  flat-timing-pins``, outside ``make signoff``, because it fails there: the
+  top's part of the hold of ``ring_in_data[24]`` into ``u_tuple0`` is
+  -1.8 ps at FF, while the group's path of least slack,
+  ``ring_in_data[21]``, gives +2.4 ps. On release 1.2's databases the
+  judgement on every pin failed the late change's assembly too, on the
+  partition's part of the hold of ``ring_in_addr[7]`` into ``u_tuple0``
+  (-1.4 ps at FF); it passes on release 1.3's (``runs/release-1.3.rst``).
+- Until release 1.3 flat timing judged a partition pin only on paths from
+  or to top registers, so the ring inputs of ``u_tuple1`` to ``u_tuple7``,
+  each driven by the partition before it over top wires alone, were judged
+  nowhere. They are now judged with the upstream partition and the top's
+  wires as the other side. The scan chain ends still read "no register
+  path" in both modes, since the chains run between top ports and the
+  partitions; only sign-off's port budgets time them.
+- The late change's route holds each ring and slot input's share of hold to
+  a margin on its own estimate of flat timing's split (15 ps and 5 ps). On
+  release 1.2's layouts flat timing read ring inputs up to 8.6 ps and slot
+  inputs up to 1.3 ps below that estimate, so the margins rest on the gap
+  measured there, not on a bound.
