@@ -11,9 +11,9 @@ are loaded over a register ring on a 250 MHz clock of its own.
 
 ![Routed top level](runs/megaflow_cache_final.png)
 
-The routed top level of releases 1.1 and 1.2 (record run of commit
-`5f97d08`; the release runs of `46e1af0` and `ad9b182` and runs top-p5 and
-te-p2 built the same files):
+The routed top level of releases 1.1 to 1.3 (record run of commit
+`5f97d08`; the release runs of `46e1af0`, `ad9b182` and `35c331f` and runs
+top-p5 and te-p2 built the same files):
 eight partitions in four
 columns and two rows, the top's logic in the west column, the repeater bands
 under each row and between the rows, and the result port stage at the east
@@ -24,16 +24,17 @@ standard cells are under a pixel. The partition is drawn in
 ## Targets and results
 
 The table gives each target of the specification against the measured
-figure of the release run of release 1.2: one `make signoff` from a clean
-checkout of commit `ad9b182` with `SIGNOFF_FLAGS=--release`, which compares
+figure of the release run of release 1.3: one `make signoff` from a clean
+checkout of commit `35c331f` with `SIGNOFF_FLAGS=--release`, which compares
 each level's figures with those recorded in `runs/signoff.csv`: for the
 frozen levels by the record run of release 1.1 (`5f97d08`), and for the
-late change's levels by their record runs of release 1.2
-([runs/release-1.2.rst](runs/release-1.2.rst)). The frozen levels'
+late change's levels by their record runs of release 1.3
+([runs/release-1.3.rst](runs/release-1.3.rst)). The frozen levels'
 final DEF and GDS files equal those that a clean checkout of release 1.1
-builds. Releases 1.0 and 1.1 are recorded in
-[runs/release-1.0.rst](runs/release-1.0.rst) and
-[runs/release-1.1.rst](runs/release-1.1.rst). Every figure that rests on the
+builds. Releases 1.0 to 1.2 are recorded in
+[runs/release-1.0.rst](runs/release-1.0.rst),
+[runs/release-1.1.rst](runs/release-1.1.rst) and
+[runs/release-1.2.rst](runs/release-1.2.rst). Every figure that rests on the
 SRAMs' typical-only timing view or on the stated macro power is an estimate.
 
 | target | limit | measured | run |
@@ -41,7 +42,7 @@ SRAMs' typical-only timing view or on the stated macro power is an estimate.
 | lookup rate with 200 M commands/s | at least 595 M/s | 595.1 M/s, with 200.0 M commands/s | bench `+test=workload` |
 | latency, key accepted to result valid | at most 15 cycles | 13 cycles (workload worst 15) | bench `+test=latency` |
 | RTL line and branch coverage | at least 90% each | 100%, 100% partition; 99.8%, 99.5% top | release run, sign-off coverage |
-| mutants caught, partition and top (all, control) | 85%, 70% | 93%, 90% partition; 97%, 95% top | release run, sign-off mutants |
+| mutants caught, partition and top (all, control) | 85%, 70% | 93%, 90% partition; 93%, 95% top (97%, 95% in release 1.2's run; the result link's clock gate held open survived, see verification notes) | release run, sign-off mutants |
 | power at TT, partition | at most 40.0 mW | 37.53 mW (44.18 in release 1.0) | release run, sign-off power |
 | power at TT, top with eight partitions | at most 350.0 mW | 327.38 mW (380.96 in release 1.0) | release run, sign-off power |
 | partition power by class | none | stated macro power 23.00, macros' Liberty 9.17, registers 2.75, clock tree 1.08, combinational 1.53 mW | record and release runs, [runs/power-1.1.rst](runs/power-1.1.rst) |
@@ -55,82 +56,85 @@ SRAMs' typical-only timing view or on the stated macro power is an estimate.
 | top hold at FF | 0 or more | +10.5 ps (`cmd_key[131]` into the slot arbiter) | release run |
 | top LVS, routing rules, rule deck, IR drop | clean; IR at most 2.0% | pass | release run |
 | top slew and capacitance, clock-pin slew, port register skew | Liberty's limits; 60 ps; 5% of the period | pass | release run |
-| flat timing across both levels | setup and hold met, partition budgets held | pass: setup +27.8 ps at SS, hold +3.3 ps; slot crossing top 680 of 700 ps, partition 207 of 241 ps; judged on each group's path of least slack (see Open) | release run, `make flat-timing` |
+| flat timing across both levels | setup and hold met, partition budgets held | pass: setup +27.8 ps at SS, hold +3.3 ps; slot crossing top 680 of 700 ps, partition 207 of 241 ps; judged on each group's path of least slack, ring hops between partitions included (on every pin it fails, see Open) | release run, `make flat-timing` |
 | clock skew across levels | project's bound 50 ps | pass at SS, TT and FF | release run, `make clock-levels` |
 | scan shift, four-state reset, SLVT share, scan exceptions | pass; SLVT at most 35% | pass; SLVT 29.0% top, 7.3% partition | release run, `make checks` |
 | late change, seed matrix | keys that differ in one group never share a bucket, under any seed | every group of `SEED_ROWS` and of `HASH_ROWS XOR SEED_ROWS` of full rank; 256 inserts of such keys under seed bits 5 and 1 all succeed | `make eco-hash-check`, bench `+test=seed` |
-| late change, partition sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 30 checks; setup +24.6 ps, hold +8.7 ps; hash stage +22.8 ps in the flow | release run |
+| late change, partition sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 30 checks; setup +24.6 ps, hold +8.7 ps; hash stage +22.8 ps in the flow; every ring and slot input's share of hold at least 16.0 and 10.9 ps in the flow | release run |
 | late change, assembly sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 31 checks; setup +6.4 ps (`cmd_key[45]`), hold +10.6 ps | release run |
-| late change, flat timing | setup and hold met, partition budgets held | pass: setup +21.6 ps at SS, hold +7.7 ps at FF; judged on each group's path of least slack (see Open) | release run, `make eco-flat-timing` |
+| late change, flat timing | setup and hold met, partition budgets held | pass on every pin of all eight placements: setup +21.6 ps at SS, hold +7.7 ps at FF; partition's least hold part 13.3 ps at a ring input of `u_tuple0` (-1.4 ps in release 1.2), slot setup part at most 238.2 of 241 ps | release run, `make eco-flat-timing`, `make eco-flat-timing-pins` |
 | late change, power at TT | 40.0 mW, 350.0 mW | 38.35 mW partition, 333.98 mW assembly | release run |
 | raw resets across both levels | synchronizers of one clock take a change at most one edge apart | pass: `rst_n` offsets on `clk` spread 727.0 ps of 941 (730.8 in the late change's assembly), the result port 577.5 ps after the west column, `ring_rst_n` 777.4 ps; top's share up to 631 ps (`rst_n`) and 957 ps (`ring_rst_n`) | release run, flat timing |
 | cells | about 169,000 placed (estimate) | 85,539 routed: 25,211 top and 7,541 a partition | release run |
 
 ## State
 
-Release 1.2 is commit `ad9b182` ([doc/release.rst](doc/release.rst)): one
+Release 1.3 is commit `35c331f` ([doc/release.rst](doc/release.rst)): one
 `make signoff` with the release bars from its clean checkout gave SIGNOFF
-PASS at all four levels and ended with status 0 in 108 minutes
-([runs/release-1.2.rst](runs/release-1.2.rst)). It keeps the frozen
-partition and top of release 1.1 and makes the late change again, as an
-engineering change on their signed-off databases, with a seed matrix whose
-every group has full rank in its sum with the bucket matrix. Release 1.1 is
-commit `46e1af0`, whose late change has the former seed matrix (a clean
-checkout of it builds the same frozen levels, file for file), and release
-1.0 is
-commit `628af82`, whose release run is recorded in
-[runs/release-1.0.rst](runs/release-1.0.rst).
+PASS at all four levels and ended with status 0 in 126 minutes
+([runs/release-1.3.rst](runs/release-1.3.rst)). It keeps the frozen
+partition and top of releases 1.1 and 1.2 and makes the late change again,
+as an engineering change on their signed-off databases, so that the changed
+partition's part of every partition pin is within its port budget in flat
+timing, in all eight placements. Release 1.2 is commit `ad9b182`, whose
+late change left the partition's part of the hold of `ring_in_addr[7]` at
+-1.4 ps; release 1.1 is commit `46e1af0`, whose late change has the former
+seed matrix (clean checkouts of both build the same frozen levels, file for
+file), and release 1.0 is commit `628af82`, whose release run is recorded
+in [runs/release-1.0.rst](runs/release-1.0.rst).
 
 Closed:
 
-- The seed matrix: with seed bit *g* set, keys that differ only inside
-  group *g* no longer share buckets (release 1.1's matrix was singular in
-  26 of the 32 groups of its sum with the bucket matrix). The generator,
-  the rank check with three spoiled packages, the directed cases, the
-  bench's `seed_groups` sequence in the `seed` run (it failed on the former
-  matrix), interface 3.3 and specification 13.
-- The late change's partition made again from the frozen partition, with
-  the frozen wires of the budgeted port paths and of the scan enable tree
-  kept; its outline and every pin as frozen (outline check, with its
-  spoiled case). The assembly made again on its views.
-- All four levels of release 1.2: SIGNOFF PASS with the release bars from a
-  clean checkout of `ad9b182` (29, 30, 30 and 31 checks, `record`
-  compared), with the power goals met (37.53 and 327.38 mW; the late
-  change's 38.35 and 333.98 mW), and the top's floorplan check, `make
-  checks`, flat timing of both assemblies with its spoiled cases, the clock
-  check across the levels, the hold table of the worst ends, the late
-  change's rank check, directed cases and outline check passing. The final
-  DEF and GDS files of the frozen levels equal those that a clean checkout
-  of release 1.1 (`46e1af0`) builds.
+- Flat timing on every pin of the late change's assembly: a step of `make
+  signoff` (`make eco-flat-timing-pins`), which failed on release 1.2's
+  databases (`ring_in_addr[7]`, partition -1.4 ps at FF) and passes on
+  release 1.3's in all four sessions.
+- Flat timing judges the ring hops from one partition to the next, whose
+  pins in `u_tuple1` to `u_tuple7` no run judged before; all of them pass in
+  both assemblies.
+- The late change's route holds each ring and slot input's share of hold,
+  counted as flat timing counts it, to 15 ps and 5 ps: eight delay cells in
+  front of seven ring node registers. Its outline and every pin stay as
+  frozen (outline check, with its spoiled case), and the assembly is made
+  again on its views.
+- The seed matrix (release 1.2): with seed bit *g* set, keys that differ
+  only inside group *g* no longer share buckets. The generator, the rank
+  check with three spoiled packages, the directed cases, the bench's
+  `seed_groups` sequence in the `seed` run, interface 3.3 and
+  specification 13.
+- All four levels of release 1.3: SIGNOFF PASS with the release bars from a
+  clean checkout of `35c331f` (29, 30, 30 and 31 checks), `record` compared, with the power goals met
+  (37.53 and 327.38 mW; the late change's 38.35 and 333.98 mW), and the
+  top's floorplan check, `make checks`, flat timing of both assemblies with
+  its spoiled cases, the clock check across the levels, the hold table of
+  the worst ends, the late change's rank check, directed cases and outline
+  check passing, and the late change's assembly judged on every pin. The
+  final DEF and GDS files of the frozen levels equal those that a clean
+  checkout of release 1.1 (`46e1af0`) builds.
 - The raw resets: flat timing measures the offset of every reset
-  synchronizer of both levels and fails when those of one clock spread
-  over its period, or when the result port's does not follow the west
-  column's within a period (a spoiled case with a 100 ps bound fails). The
-  figures are stated in specification 6, interface 7.1 and integration notes
-  10.4, and the partition's constraints no longer give the top a 550 ps
-  share.
-- The interface and integration notes: register fields, STATUS's reset
-  value, the ring master's rule for addresses without a node, when the
-  readies fall after `rst_n`, CONTROL.CLEAR in mid-traffic, lookups after a
-  command's status, running clocks, two instances on one ring.
+  synchronizer of both levels and fails when those of one clock spread over
+  its period, or when the result port's does not follow the west column's
+  within a period (a spoiled case with a 100 ps bound fails). The figures
+  are stated in specification 6, interface 7.1 and integration notes 10.4.
 - `runs/signoff.csv` holds the figures of release 1.1's record run for the
-  frozen levels and of release 1.2's record runs for the late change's.
+  frozen levels and of release 1.3's record runs for the late change's.
 - The hand-off views of all four levels, built by `make handoff
   HANDOFF_ECO=1` from the release run's databases.
 - CI on the commits of this state: see the last line of this section.
 
 Open:
 
-- Flat timing, as a step of `make signoff`, judges the split of each
-  crossing on the path of least slack through each group of partition
-  pins. Judged on every pin (`make flat-timing-pins`,
-  `make eco-flat-timing-pins`, not steps of `make signoff`), it fails on
-  the release run's databases: in the frozen assembly the top's part of
-  the hold of `ring_in_data[24]` into `u_tuple0` is -1.8 ps at FF, and in
-  the late change's assembly the partition's part of the hold of
-  `ring_in_addr[7]` into `u_tuple0` is -1.4 ps at FF, whose wire the change
-  routes again; keeping the ring ports' wires left the change's route 2,118
-  markers (verification notes, known gaps).
+- Judged on every pin (`make flat-timing-pins`, outside `make signoff`),
+  the frozen assembly fails: the frozen top's part of the hold of
+  `ring_in_data[24]` into `u_tuple0` is -1.8 ps at FF, while the group's
+  path of least slack gives +2.4 ps (verification notes, known gaps).
+- The port budget rules of design review rows R22 to R24 and R26 are not
+  made: a share counts from the instance's mean register arrival, so the
+  derate on the top's clock path to a partition falls in the partition's
+  share; no step compares the partition's own share with the place's; the
+  driver of a partition input is not fixed before hold repair. The late
+  change's input hold margins rest on the gap between its estimate and
+  flat timing measured on release 1.2's layouts (up to 8.6 ps).
 - The top bounds the raw resets at 1.5 ns, and the reset figures of the
   documents rest on flat timing's measurement of the routed layout rather
   than on a tighter constraint.
@@ -153,9 +157,9 @@ Open:
   in place, so it buffers more than flat timing would ask.
 - `signoff/pending` lists no open item.
 
-CI (`bash .ci/run`) passed 12 of 12 steps on a clean clone of `ad9b182`,
-sharing the machine with the release run, and again in 16 minutes on a
-clean clone of `4b33f75`; the commits after it change this line only.
+CI (`bash .ci/run`) passed 12 of 12 steps in 18 minutes on a clean clone
+of `35c331f`, on four cores beside the release run; the commits after it
+change documents and one comment of the late change's settings.
 
 ## Use
 
@@ -172,7 +176,7 @@ tools named in [tools/README.rst](tools/README.rst).
 | `make final-image-B` | the picture of a routed level |
 | `make views-tuple_engine` | the partition's LEF and Liberty views for the top |
 | `make flat-timing`, `make flat-timing-case` | flat timing of both levels with their parasitics, and the raw resets' offsets at every synchronizer; its spoiled cases |
-| `make flat-timing-pins`, `make eco-flat-timing-pins` | the same with every partition pin judged on its own path (outside `make signoff`; both fail on the items under Open) |
+| `make flat-timing-pins`, `make eco-flat-timing-pins` | the same with every partition pin judged on its own path; the second is a step of `make signoff`, the first is not (it fails on the item under Open) |
 | `make checks` | scan shift through every chain, four-state reset, SLVT share, scan exception proof |
 | `make hold-ends` | the flow's and sign-off's hold at FF at each level's ten worst ends, side by side |
 | `make power-record SIGNOFF_DIR=...` | power by class, unit and clock gate from a sign-off run |
@@ -182,7 +186,7 @@ tools named in [tools/README.rst](tools/README.rst).
 | `make eco-tuple_engine`, `make eco-views-tuple_engine`, `make eco-outline-tuple_engine` | the late change on the routed partition, its views, and the proof that its outline and pins are unchanged |
 | `make eco-route-trial-NAME` | the late change's route stage with one of the route trials' settings, into its own folder |
 | `make eco-megaflow_cache`, `make eco-flat-timing` | the assembly on the changed partition's views, and its flat timing |
-| `make signoff` | every level built and judged whole, then the own checks and the hold table, then the late change's levels (outside CI); `SIGNOFF_FLAGS=--release` applies the release bars, and `SIGNOFF_FLAGS=--record` writes the figures that the release bars compare with |
+| `make signoff` | every level built and judged whole, then the own checks and the hold table, then the late change's levels with flat timing on every pin (outside CI); `SIGNOFF_FLAGS=--release` applies the release bars, and `SIGNOFF_FLAGS=--record` writes the figures that the release bars compare with |
 | `make model` | the Murphi models of the slot pipeline (outside CI) |
 
 `build/` is a link, made by hand, to a folder under `/var/cache`.
