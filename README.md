@@ -158,8 +158,9 @@ Open:
 - `signoff/pending` lists no open item.
 
 CI (`bash .ci/run`) passed 12 of 12 steps in 18 minutes on a clean clone
-of `35c331f`, on four cores beside the release run; the commits after it
-change documents and one comment of the late change's settings.
+of `35c331f`, on four cores beside the release run, and again in 18
+minutes on a clean clone of `aa70bef`; the commits after it change this
+line only.
 
 ## Use
 
